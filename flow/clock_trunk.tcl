@@ -6,12 +6,16 @@ set dbu [$block getDbUnitsPerMicron]
 # the platform's average of all layers
 set_wire_rc -clock -layer M5
 
-set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
-set first_master [$db findMaster BUFx6f_ASAP7_75t_L]
+# The whole tree is built of SLVT cells, which take about 13% off each of
+# its ten stages at the slow corner. They are a few hundred cells, against
+# the specification's SLVT share of 32%.
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set first_master [$db findMaster BUFx6f_ASAP7_75t_SL]
+set gate_master [$db findMaster ICGx2_ASAP7_75t_SL]
 
 # The ungated roots must not be of the tree builder's buffer, or it takes
 # their nets for built trees and skips them (CTS-0105).
-set root_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set root_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 
 set trunk_spacing 90.0
 
@@ -116,7 +120,7 @@ for { set stage 0 } { $stage < $stages } { incr stage } {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   $buffer setSourceType TIMING
-  set net [odb::dbNet_create $block [expr { $stage == $stages - 1 ? "clk_tap" : "clk_trunk_$stage" }]]
+  set net [odb::dbNet_create $block [expr { $stage == $stages - 1 ? "clk_tap" : "clk_trunk_${stage}_net" }]]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $driver_net
   [$buffer findITerm Y] connect $net
@@ -163,6 +167,7 @@ foreach iterm $moved_pins {
     }
     lassign [centroid $loads] x y
     set gate [$iterm getInst]
+    $gate swapMaster $gate_master
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
     lappend roots [list $iterm $x $y]
@@ -245,8 +250,8 @@ set ::clock_tree_nets $tree_nets
 # CTS_ARGS replaces every stock option of the clock stage, and the stage
 # reads it after this script
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets \
-  -buf_list BUFx12_ASAP7_75t_L \
-  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list BUFx12_ASAP7_75t_SL \
+  -root_buf BUFx12_ASAP7_75t_SL \
   -sink_clustering_enable \
   -sink_clustering_size 30 \
   -sink_clustering_max_diameter 40 \

@@ -7,8 +7,8 @@ set dbu [$block getDbUnitsPerMicron]
 # in one region of the trunk script's grid share a root buffer, fed from
 # the nearest point of the trunk like the ungated registers' trees, and the
 # balance below brings them to the registers' latency.
-set macro_buffer [$db findMaster BUFx12_ASAP7_75t_L]
-set group_buffer [$db findMaster BUFx16f_ASAP7_75t_L]
+set macro_buffer [$db findMaster BUFx12_ASAP7_75t_SL]
+set group_buffer [$db findMaster BUFx16f_ASAP7_75t_SL]
 set core [$block getCoreArea]
 lassign $::clock_region_grid region_columns region_rows
 set halo [expr { round(0.5 * $dbu) }]
@@ -34,7 +34,7 @@ dict for {macro pins} $macro_pins {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   $buffer setSourceType TIMING
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   foreach iterm $pins {
@@ -61,7 +61,7 @@ dict for {region members} $groups {
   $root setLocation $x $y
   $root setPlacementStatus PLACED
   $root setSourceType TIMING
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$root findITerm Y] connect $net
   foreach member $members {
@@ -73,6 +73,159 @@ dict for {region members} $groups {
   utl::info FLW 973 [format "macros of region %s: %d, clocked from %s" $region \
     [llength $members] $source]
 }
+
+# Scan chains in clock leaf order. Chains are stitched by location before
+# the tree exists, so that most neighbours in a chain hang on different
+# leaves, or different gated trees, and each such hop needs hold buffers at
+# the fast corner. Each chain keeps its flops and its ends, and its flops
+# are regrouped by leaf buffer, the groups in their mean order along the
+# old chain. A synchronizer's two stages stay together.
+proc scan_successors { net visited_name } {
+  upvar $visited_name visited
+  set found {}
+  set pending [list $net]
+  while { [llength $pending] > 0 } {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if { [string match SDFH* $master_name] && [[$iterm getMTerm] getName] eq "SI" } {
+        lappend found $inst
+      } elseif { [string match BUF* $master_name] } {
+        set output [[$inst findITerm Y] getNet]
+        if { $output ne "NULL" && ![info exists visited([$inst getName])] } {
+          set visited([$inst getName]) $inst
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc reconnect { iterm net } {
+  set old [$iterm getNet]
+  if { $old ne "NULL" } {
+    set kept [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $kept
+  }
+  $iterm connect $net
+}
+
+proc clock_leaf { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  set driver [$net getFirstOutput]
+  return [expr { $driver eq "NULL" ? [$net getName] : [[$driver getInst] getName] }]
+}
+
+set scan_ports [lsearch -all -inline [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in\[*}]
+set hops_before 0
+set hops_after 0
+foreach port $scan_ports {
+  regexp {\[(\d+)\]} $port -> chain
+  array unset visited
+  set first_net [[$block findBTerm $port] getNet]
+  set members {}
+  set next [scan_successors $first_net visited]
+  while { [llength $next] == 1 } {
+    lappend members [lindex $next 0]
+    set next [scan_successors [[[lindex $next 0] findITerm QN] getNet] visited]
+  }
+  if { [llength $next] > 1 } {
+    utl::error FLW 966 "scan chain $chain branches after [llength $members] flops"
+  }
+  set out_term [$block findBTerm "scan_out\[$chain\]"]
+  set out_driver [[$out_term getNet] getFirstOutput]
+  if { [llength $members] == 0 || $out_driver eq "NULL" } {
+    utl::error FLW 967 "scan chain $chain cannot be traced"
+  }
+  set last_net [[[lindex $members end] findITerm QN] getNet]
+  set ending [[$out_driver getInst] findITerm A]
+  if { ![info exists visited([[$out_driver getInst] getName])] && [$ending getNet] ne $last_net } {
+    utl::error FLW 968 "scan chain $chain does not end at scan_out\[$chain\]"
+  }
+
+  # synchronizer pairs as one unit, each unit under its first flop's leaf
+  set units {}
+  for { set index 0 } { $index < [llength $members] } { incr index } {
+    set inst [lindex $members $index]
+    if { [string match *stage1_q* [$inst getName]] && $index + 1 < [llength $members] } {
+      lappend units [list $index [list $inst [lindex $members [incr index]]]]
+    } else {
+      lappend units [list $index [list $inst]]
+    }
+  }
+  set groups [dict create]
+  foreach unit $units {
+    lassign $unit index insts
+    dict lappend groups [clock_leaf [lindex $insts 0]] $unit
+  }
+  set keyed {}
+  dict for {leaf group} $groups {
+    set sum 0.0
+    foreach unit $group {
+      set sum [expr { $sum + [lindex $unit 0] }]
+    }
+    lappend keyed [list [expr { $sum / [llength $group] }] $group]
+  }
+  set order {}
+  foreach entry [lsort -real -index 0 $keyed] {
+    foreach unit [lindex $entry 1] {
+      lappend order {*}[lindex $unit 1]
+    }
+  }
+
+  for { set index 1 } { $index < [llength $members] } { incr index } {
+    if { [clock_leaf [lindex $members $index]] ne [clock_leaf [lindex $members [expr { $index - 1 }]]] } {
+      incr hops_before
+    }
+    if { [clock_leaf [lindex $order $index]] ne [clock_leaf [lindex $order [expr { $index - 1 }]]] } {
+      incr hops_after
+    }
+  }
+
+  # the new chain, straight from each QN to the next SI
+  set previous [[[lindex $members 0] findITerm SI] getNet]
+  foreach inst $order {
+    reconnect [$inst findITerm SI] $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  reconnect $ending $previous
+
+  # buffers that only the old chain used
+  set removed 1
+  while { $removed } {
+    set removed 0
+    foreach name [array names visited] {
+      set buffer $visited($name)
+      set output [[$buffer findITerm Y] getNet]
+      set loads 0
+      if { $output ne "NULL" } {
+        set loads [llength [$output getBTerms]]
+        foreach iterm [$output getITerms] {
+          if { [$iterm isInputSignal] } {
+            incr loads
+          }
+        }
+      }
+      if { $loads == 0 } {
+        odb::dbInst_destroy $buffer
+        if { $output ne "NULL" } {
+          odb::dbNet_destroy $output
+        }
+        unset visited($name)
+        set removed 1
+      }
+    }
+  }
+}
+utl::info FLW 965 "scan chains by clock leaf: $hops_before leaf changes before, $hops_after after"
 
 # port budgets count from the built tree, and the latencies are balanced
 # with the clocks propagated
@@ -108,15 +261,6 @@ proc slow_latency { pins } {
   return [expr { $count > 0 ? $sum / $count * 1e12 : 0.0 }]
 }
 
-proc input_pin { inst } {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isInputSignal] } {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 proc insert_delay { input count } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::clock_delay_cell]
@@ -129,7 +273,7 @@ proc insert_delay { input count } {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     $buffer setSourceType TIMING
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
@@ -138,9 +282,9 @@ proc insert_delay { input count } {
   $input connect $net
 }
 
-set ::clock_delay_cell BUFx2_ASAP7_75t_L
+set ::clock_delay_cell BUFx2_ASAP7_75t_SL
 set ::clock_delay_count 0
-set delay_step 15.0
+set delay_step 12.0
 
 # sinks as timing pins
 set sink_pins [dict create]
@@ -151,17 +295,20 @@ foreach iterm $::macro_clock_pins {
   dict set sink_pins $iterm [sta::find_pin [$iterm getName]]
 }
 
-# leaf buffers below the clock pin, with their sinks, and the tree
-# builder's roots, each with its leaf buffers
+# Leaf buffers below the clock pin, with their sinks, and the tree
+# builder's roots, each with its leaf buffers. Each cell is padded at the
+# input that the clock arrives on, which for a clock gate is CLK and not
+# its enable.
 set leaves [dict create]
+set leaf_inputs [dict create]
 set roots [dict create]
-set pending [list [list [$block findNet $::clock_root_net] ""]]
+set pending [list [list [$block findNet $::clock_root_net] "" ""]]
 while { [llength $pending] > 0 } {
-  lassign [lindex $pending 0] net root
+  lassign [lindex $pending 0] net root input
   set pending [lrange $pending 1 end]
   set driver [$net getFirstOutput]
   if { [lsearch -exact $::clock_tree_nets [$net getName]] >= 0 } {
-    set root [input_pin [$driver getInst]]
+    set root $input
   }
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } {
@@ -169,6 +316,7 @@ while { [llength $pending] > 0 } {
     }
     if { [dict exists $sink_pins $iterm] } {
       dict lappend leaves [$driver getInst] [dict get $sink_pins $iterm]
+      dict set leaf_inputs [$driver getInst] $input
       if { $root ne "" } {
         dict lappend roots $root [$driver getInst]
       }
@@ -176,7 +324,7 @@ while { [llength $pending] > 0 } {
     }
     set output [[$iterm getInst] getFirstOutput]
     if { $output ne "NULL" && [$output getNet] ne "NULL" } {
-      lappend pending [list [$output getNet] $root]
+      lappend pending [list [$output getNet] $root $iterm]
     }
   }
 }
@@ -195,13 +343,59 @@ foreach {leaf latency} $latest_leaves {
   utl::info FLW 976 [format "late leaf %s: %.1f ps" [$leaf getName] $latency]
 }
 
-# whole trees first, by their latest leaf
-dict for {root root_leaves} $roots {
-  set root_leaves [lsort -unique $root_leaves]
-  set latest [tcl::mathfunc::max {*}[lmap leaf $root_leaves { dict get $leaf_latency $leaf }]]
-  set count [expr { int(($target - $latest) / $delay_step) }]
-  if { $count > 0 } {
-    insert_delay $root $count
+# Macros are clocked ahead of the registers. Their inputs need 50 ps of
+# hold at every corner, which took about 4,000 hold buffers with the macros
+# on time, while the same inputs keep over 250 ps of setup slack. The lead
+# stays inside the skew limit, which counts the macro clock pins too.
+set macro_lead 35.0
+set leaf_target [dict create]
+dict for {leaf pins} $leaves {
+  set inst [[sta::sta_to_db_pin [lindex $pins 0]] getInst]
+  set macro [expr { [[$inst getMaster] getType] eq "BLOCK" }]
+  dict set leaf_target $leaf [expr { $macro ? $target - $macro_lead : $target }]
+}
+
+proc measure_leaves { leaves } {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set latency [dict create]
+  dict for {leaf pins} $leaves {
+    dict set latency $leaf [slow_latency $pins]
+  }
+  return $latency
+}
+
+# Whole trees first, by their latest leaf. A delay buffer's own delay
+# depends on its load, so the first pass takes a long step and stops short,
+# and later passes use the step that each tree showed. A tree padded past
+# the target cannot be taken back.
+set root_steps [dict create]
+set root_last [dict create]
+for { set pass 0 } { $pass < 3 } { incr pass } {
+  if { $pass > 0 } {
+    set leaf_latency [measure_leaves $leaves]
+  }
+  set inserted 0
+  dict for {root root_leaves} $roots {
+    set root_leaves [lsort -unique $root_leaves]
+    set latest [tcl::mathfunc::max {*}[lmap leaf $root_leaves { dict get $leaf_latency $leaf }]]
+    if { [dict exists $root_last $root] } {
+      lassign [dict get $root_last $root] before count
+      if { $count > 0 && $latest > $before } {
+        dict set root_steps $root [expr { ($latest - $before) / $count }]
+      }
+    }
+    set step [expr { [dict exists $root_steps $root] ? [dict get $root_steps $root] : 2 * $delay_step }]
+    set count [expr { int(($target - $latest) / $step) }]
+    dict set root_last $root [list $latest $count]
+    if { $count > 0 } {
+      insert_delay $root $count
+      incr inserted $count
+    }
+  }
+  utl::info FLW 977 "clock balance tree pass $pass: $inserted delay buffers"
+  if { $inserted == 0 } {
+    break
   }
 }
 
@@ -209,11 +403,7 @@ dict for {root root_leaves} $roots {
 set steps [dict create]
 set last [dict create]
 for { set pass 0 } { $pass < 3 } { incr pass } {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  dict for {leaf pins} $leaves {
-    dict set leaf_latency $leaf [slow_latency $pins]
-  }
+  set leaf_latency [measure_leaves $leaves]
   set inserted 0
   dict for {leaf latency} $leaf_latency {
     if { [dict exists $last $leaf] } {
@@ -223,10 +413,10 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
       }
     }
     set step [expr { [dict exists $steps $leaf] ? [dict get $steps $leaf] : $delay_step }]
-    set count [expr { int(round(($target - $latency) / $step)) }]
+    set count [expr { int(round(([dict get $leaf_target $leaf] - $latency) / $step)) }]
     dict set last $leaf [list $latency $count]
-    if { $count > 0 } {
-      insert_delay [input_pin $leaf] $count
+    if { $count > 0 && [dict get $leaf_inputs $leaf] ne "" } {
+      insert_delay [dict get $leaf_inputs $leaf] $count
       incr inserted $count
     }
   }
@@ -235,6 +425,16 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
     break
   }
 }
+set leaf_latency [measure_leaves $leaves]
+set over {}
+dict for {leaf latency} $leaf_latency {
+  if { $latency > [dict get $leaf_target $leaf] + $delay_step } {
+    lappend over $leaf
+  }
+}
+utl::info FLW 978 [format "clock balance: leaf means %.1f to %.1f ps, %d leaves over their target" \
+  [tcl::mathfunc::min {*}[dict values $leaf_latency]] [tcl::mathfunc::max {*}[dict values $leaf_latency]] \
+  [llength $over]]
 
 # port budgets count from the mean arrival, which the balance has moved,
 # so the constraints are read again

@@ -329,6 +329,25 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# SLVT at most 32% of the cells, taps, fill and macros left out
+set cell_count 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] ne "CORE" || [string match TAPCELL* [$master getName]] } {
+    continue
+  }
+  incr cell_count
+  if { [string match *_ASAP7_75t_SL [$master getName]] } {
+    incr slvt_count
+  }
+}
+set slvt_share [expr { 100.0 * $slvt_count / max(1, $cell_count) }]
+puts [format "SLVT share: %d of %d cells, %.1f%%" $slvt_count $cell_count $slvt_share]
+if { $slvt_share > 32.0 } {
+  fail [format "SLVT share %.1f%% over 32%%" $slvt_share]
+}
+
 if { [llength $failures] } {
   puts "check_flow_settings ($database): [llength $failures] failures"
   exit 1

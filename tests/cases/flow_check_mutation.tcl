@@ -55,4 +55,17 @@ foreach iterm [$net getITerms] {
   }
 }
 
+# every third cell swapped to its SLVT twin, about 33% in all
+set db [ord::get_db]
+set index 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if { [regexp {^(.*_ASAP7_75t_)L$} $name -> stem] && ![$inst isDoNotTouch] && [incr index] % 3 == 0 } {
+    set twin [$db findMaster ${stem}SL]
+    if { $twin ne "NULL" } {
+      $inst swapMaster $twin
+    }
+  }
+}
+
 write_db $::env(RESULTS_DIR)/3_place_bad.odb
