@@ -286,6 +286,11 @@ set ::clock_delay_cell BUFx2_ASAP7_75t_SL
 set ::clock_delay_count 0
 set delay_step 12.0
 
+# A measured step can read short, because padding one branch unloads the
+# net that it shares with the others and makes them all earlier. A step
+# under 15 ps padded trees one to three buffers past the target.
+set min_step 15.0
+
 # sinks as timing pins
 set sink_pins [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -366,9 +371,10 @@ proc measure_leaves { leaves } {
 }
 
 # Whole trees first, by their latest leaf. A delay buffer's own delay
-# depends on its load, so the first pass takes a long step and stops short,
-# and later passes use the step that each tree showed. A tree padded past
-# the target cannot be taken back.
+# depends on its load, so the first pass takes a long step, and later passes
+# use the step that each tree showed. A tree padded past the target cannot
+# be taken back, and one step over put 2,000 sinks over the insertion
+# limit, so each tree stops a step short and its leaves make up the rest.
 set root_steps [dict create]
 set root_last [dict create]
 for { set pass 0 } { $pass < 3 } { incr pass } {
@@ -385,8 +391,8 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
         dict set root_steps $root [expr { ($latest - $before) / $count }]
       }
     }
-    set step [expr { [dict exists $root_steps $root] ? [dict get $root_steps $root] : 2 * $delay_step }]
-    set count [expr { int(($target - $latest) / $step) }]
+    set step [expr { [dict exists $root_steps $root] ? max($min_step, [dict get $root_steps $root]) : 2 * $delay_step }]
+    set count [expr { int(($target - $latest) / $step) - 1 }]
     dict set root_last $root [list $latest $count]
     if { $count > 0 } {
       insert_delay $root $count
@@ -412,8 +418,8 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
         dict set steps $leaf [expr { ($latency - $before) / $count }]
       }
     }
-    set step [expr { [dict exists $steps $leaf] ? [dict get $steps $leaf] : $delay_step }]
-    set count [expr { int(round(([dict get $leaf_target $leaf] - $latency) / $step)) }]
+    set step [expr { [dict exists $steps $leaf] ? max($min_step, [dict get $steps $leaf]) : $delay_step }]
+    set count [expr { int(floor(([dict get $leaf_target $leaf] - $latency) / $step)) }]
     dict set last $leaf [list $latency $count]
     if { $count > 0 && [dict get $leaf_inputs $leaf] ne "" } {
       insert_delay [dict get $leaf_inputs $leaf] $count
