@@ -134,22 +134,31 @@ known (Kirkham-TXMAC specification, Power grid).
 Hand-off views
 --------------
 
-The Makefile is to build the views from a clean checkout into its output
-folder, one set for each revision. That target is not written yet.
+``make views`` writes the views of the routed A0 block into
+``build/views``, and ``make views-b0`` those of B0 into
+``build/views_b0``. Each view and corner is made in an OpenROAD session of
+its own by ``flow/views.tcl``.
 
-=============  ==============================================  ====================================================
-view           A0                                              B0
-=============  ==============================================  ====================================================
-layout         ``out/txmac.gds``                               ``out/txmac_b0.gds``
-abstract       ``out/txmac.lef``                               ``out/txmac_b0.lef``
-timing model   ``out/txmac_ss.lib``, ``out/txmac_ff.lib``      ``out/txmac_b0_ss.lib``, ``out/txmac_b0_ff.lib``
-netlist        ``out/txmac.v``                                 ``out/txmac_b0.v``
-parasitics     ``out/txmac.spef``                              ``out/txmac_b0.spef``
-constraints    ``out/txmac_func.sdc``,                         the same files as A0
-               ``out/txmac_shift.sdc``
-=============  ==============================================  ====================================================
+===========  ========================================  =============================================
+view         file                                      made by
+===========  ========================================  =============================================
+layout       ``txmac.gds``                             the flow's ``6_final.gds``, copied
+abstract     ``txmac.lef``                             ``write_abstract_lef -bloat_occupied_layers``
+netlist      ``txmac.v``, ``txmac_pg.v``               ``write_verilog``, without and with supplies
+parasitics   ``txmac_slow.spef``, ``txmac_fast.spef``  OpenRCX with the platform's rules
+timing       ``txmac_slow.lib``, ``txmac_fast.lib``    ``write_timing_model`` on the corner's SPEF
+constraints  ``txmac_func.sdc``, ``txmac_shift.sdc``,  each mode's SDC as committed, and the
+             ``txmac_flow.sdc``                        flow's ``6_final.sdc`` as the flow timed it
+===========  ========================================  =============================================
 
-The Liberty models are for the SS corner (0.63 V, 100 C) and the FF corner.
-ASAP7 has one RC extraction set, so one SPEF serves both. B0 uses the same
-constraints as A0. Until both revisions sign off, the views come from the
-best routed database, and the README says which checks are still open.
+``txmac.v`` leaves out taps, fillers and decaps, and ``txmac_pg.v`` keeps
+every cell for LVS. The models time the functional mode with the clock tree
+built and ``scan_en`` at 0. The clock ports have no driving cell there,
+because ``write_timing_model`` would add its delay to every arc, while the
+data inputs keep the SDC's BUFx2 driver. The slow model is at SS (0.63 V,
+100 C) and the fast one at FF (0.77 V, 0 C). ASAP7 has one set of
+extraction rules, so both SPEF files hold the same RC. The models leave out
+the SDC's derates, and the register file macros have a typical view only
+and an empty cell in the GDS. Until both revisions sign off, the views come
+from the best routed database, and the README says which checks are still
+open.

@@ -235,7 +235,12 @@ command                                                     result
                                                             4.7 s of simulation in all
 ``signoff run signoff/txmac.toml --only mutants``           28 of 30 caught (one more proved equivalent), and
                                                             20 of 20 in control logic
+``signoff run signoff/txmac.toml --only coverage``          98.9% of lines (791 of 800) and 98.4% of branches
+                                                            (302 of 307), 234 s at two jobs (run V2)
 ==========================================================  ==================================================
+
+Continuous integration runs design, bench, mutants and coverage on every
+commit (``make function-ci``), so coverage below 90% fails the build.
 
 The same ten runs also pass with the instance built at 80 and at 160
 slots, from a copy of the bench with a parameter override kept outside

@@ -81,3 +81,6 @@ export PRE_CTS_TCL = $(TXMAC_FLOW)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TXMAC_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(TXMAC_FLOW)/final_rc.tcl

@@ -42,6 +42,7 @@ C2     383 / 437, 54      233 / 262, 29        11,141       -10.8     -44.1     
 C3     323 / 385, 62      217 / 246, 29        4,786        -2.3      -7.0      10,669
 C4     not measured                            4,403        -17.7     -4.2      8,070
 C5     298 / 351, 52      206 / 241, 35        4,298        +26.3     -6.2      7,019
+C6     300 / 341, 42      199 / 239, 40        4,057        +29.9     -4.7      6,811
 =====  =================  ===================  ===========  ========  ========  =============
 
 C2 is the 80-slot placement and is given for comparison. The WNS columns
@@ -55,8 +56,22 @@ are the stage's own estimate after repair, with a hold margin of 10 ps.
     clock fast: 10686 sinks, insertion min 206.2 max 241.1 mean 222.3 ps, skew 34.9 ps (limits 350, 80) PASS
 
 C5 misses the insertion limit by 0.7 ps at one spare flop, and 32 leaves
-still end more than one delay step over the target. Skew meets 80 ps at both
-corners with the macros counted. Most of the 7,019 hold buffers now sit
+still end more than one delay step over the target. The whole tree of the
+south-east ungated registers sat one step high. Padding one tree unloads
+the trunk net that it shares with the others, so every tree gets earlier,
+and the step that a tree measures reads short. A trial in which each tree
+stopped a step short, without any other change, padded one tree on a step
+that read far too short and put a leaf at 434 ps. In C6 each tree stops a
+step short, no measured step counts as less than 15 ps (an SLVT BUFx2 gives
+17 to 18 ps here), and each leaf rounds its count down. Three leaves then end over their target, and the slow
+corner passes::
+
+    [INFO FLW-0978] clock balance: leaf means 298.5 to 336.5 ps, 3 leaves over their target
+    clock slow: 10686 sinks, insertion min 299.5 max 341.1 mean 326.8 ps, skew 41.6 ps (limits 350, 80) PASS
+    clock fast: 10686 sinks, insertion min 198.6 max 239.0 mean 218.7 ps, skew 40.4 ps (limits 350, 80) PASS
+
+Skew meets 80 ps at both corners in C5 and C6 with the macros counted.
+Most of the hold buffers now sit
 between flops of different gated trees (INVx1 and NOR2 inputs after a QN,
 and D pins), where the trees differ by up to 35 ps at the fast corner.
 These figures rest on placement estimates and on the macro's typical-only

@@ -1,4 +1,4 @@
-include = "signoff/txmac.limits.toml"
+include = ["signoff/txmac.limits.toml", "signoff/txmac_power.toml"]
 design = "design.json"
 
 [files]
@@ -34,13 +34,23 @@ reason = "each reset pin reaches only the two-flop reset synchronizer of its own
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.access_request_q"]
+from = ["u_ring.access_request"]
 reason = "the ring side's request level of the four-phase handshake"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.access_acknowledge_q", "u_regs.core_ready_q"]
+from = ["u_regs.access_acknowledge", "u_regs.core_ready"]
 reason = "the core side's acknowledge level and the core-ready level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.access_address", "u_ring.access_write", "u_ring.access_write_data"]
+reason = "held by the ring side from the request's rise until the acknowledge is seen, and taken by the core side on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_read_data", "u_regs.access_status"]
+reason = "held by the core side from the acknowledge's rise until the request falls, and taken by the ring side on the synchronized acknowledge"
 
 # In shift both clocks run at 10 ns and the functional ports keep the
 # budgets of func.

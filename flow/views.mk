@@ -1,0 +1,45 @@
+# hand-off views of the routed block
+VIEWS_DIR ?= $(CURDIR)/build/views
+VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
+VIEWS_FLOW_SDC ?= $(FLOW_RESULTS)/6_final.sdc
+VIEWS_THREADS ?= 4
+
+# placement gives early views of a database before routing, with wires
+# estimated from placement
+VIEWS_PARASITICS ?= extracted
+
+views_run = $(ORFS) run NUM_CORES=$(VIEWS_THREADS) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(2) \
+	VIEWS_STEP='$(1)' VIEWS_PARASITICS=$(VIEWS_PARASITICS) VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_DIR=$(abspath $(VIEWS_DIR))
+
+.PHONY: views
+views: $(addprefix $(VIEWS_DIR)/txmac, .gds .lef .v _pg.v _slow.lib _slow.spef _fast.lib _fast.spef \
+	_func.sdc _shift.sdc _flow.sdc)
+
+$(VIEWS_DIR)/txmac.gds: $(VIEWS_GDS)
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/txmac.lef: $(VIEWS_ODB) flow/views.tcl
+	$(call views_run,abstract,abstract)
+
+$(VIEWS_DIR)/txmac.v $(VIEWS_DIR)/txmac_pg.v &: $(VIEWS_ODB) flow/views.tcl
+	$(call views_run,netlist,netlist)
+
+# one session for each corner, which extracts its SPEF and writes the
+# Liberty model from it
+$(VIEWS_DIR)/txmac_%.lib $(VIEWS_DIR)/txmac_%.spef: $(VIEWS_ODB) flow/views.tcl constraints/txmac_func.sdc
+	$(call views_run,timing $*,$*)
+
+# the constraints of both modes as written, and the flow's own
+$(VIEWS_DIR)/txmac_%.sdc: constraints/txmac_%.sdc
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/txmac_flow.sdc: $(VIEWS_FLOW_SDC)
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# the routed database, with its GDS and SDC
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.sdc &:
+	$(MAKE) final
