@@ -19,7 +19,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(1)'
 ORFS = $(call orfs,$(LAYOUT_DONT_USE))
 
-.PHONY: synth floorplan place cts route final flow-ci flow-checks ci function-ci early-ci spares-check unit b0-count scan-check xprop picture clock-check
+.PHONY: synth floorplan place cts grt route final signoff final-checks views-b0 picture-routed flow-ci flow-checks ci function-ci early-ci spares-check unit b0-count scan-check xprop picture clock-check ir-sources
 
 # Each stage starts again from the saved database of the stage before, and
 # builds that one first only when it is missing.
@@ -35,8 +35,13 @@ place: | $(FLOW_RESULTS)/2_floorplan.odb
 cts: | $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) do-cts
 
-route: | $(FLOW_RESULTS)/4_cts.odb
-	$(ORFS) do-route
+# global route alone, to judge overflow and timing before detailed routing
+grt: | $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-grt
+
+# detailed route and filler cells from the saved global route
+route: | $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: | $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-final do-gds
@@ -52,6 +57,9 @@ $(FLOW_RESULTS)/3_place.odb:
 
 $(FLOW_RESULTS)/4_cts.odb:
 	$(MAKE) cts
+
+$(FLOW_RESULTS)/5_1_grt.odb:
+	$(MAKE) grt
 
 $(FLOW_RESULTS)/5_route.odb:
 	$(MAKE) route
@@ -78,7 +86,7 @@ spares-check: | $(FLOW_RESULTS)/3_place.odb
 ci: function-ci xprop flow-ci early-ci scan-check
 
 function-ci:
-	signoff run signoff/txmac.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j $(NUM_CORES)
+	signoff run signoff/txmac.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j $(NUM_CORES)
 
 early-ci: | $(FLOW_RESULTS)/3_place.odb
 	signoff run signoff/txmac.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/ci-early -j $(NUM_CORES)
@@ -106,8 +114,56 @@ b0-count: | $(FLOW_RESULTS)/1_2_yosys.v
 $(FLOW_RESULTS)/1_2_yosys.v:
 	$(MAKE) synth
 
+# feed points of the supply bumps for the sign-off drop analysis, from the
+# power grid of the floorplan
+ir-sources: | $(FLOW_RESULTS)/2_floorplan.odb
+	mkdir -p build/ir_sources
+	ODB_FILE=$(FLOW_RESULTS)/2_floorplan.odb IR_SOURCES_DIR=build/ir_sources openroad -no_init -exit scripts/ir_sources.tcl
+	cp build/ir_sources/ir_sources.toml signoff/txmac_power.toml
+
 # layout picture of the placed design for the README
 picture: | $(FLOW_RESULTS)/3_place.odb
 	mkdir -p build/picture
 	echo 'read_db $(FLOW_RESULTS)/3_place.odb; write_def build/picture/placed.def' | openroad -no_init -exit
 	klayout -zz -r scripts/layout_picture.py -rd def=build/picture/placed.def -rd out=doc/img/placed.png
+
+# the same of the routed design, with its wires on M4 to M7
+picture-routed: | $(FLOW_RESULTS)/6_final.odb
+	klayout -zz -r scripts/layout_picture.py -rd def=$(FLOW_RESULTS)/6_final.def -rd out=doc/img/routed.png -rd wires=1
+
+# The whole sign-off: every stage from a clean checkout to GDS, the views,
+# the sign-off command on the final database, and the project's own checks
+# on it. The checks all run, and the target fails at the end if any failed.
+signoff:
+	$(MAKE) synth
+	$(MAKE) floorplan
+	$(MAKE) place
+	$(MAKE) cts
+	$(MAKE) grt
+	$(MAKE) route
+	$(MAKE) final
+	$(MAKE) views
+	status=0; \
+	signoff run signoff/txmac.toml --out build/signoff/txmac -j $(NUM_CORES) || status=1; \
+	$(MAKE) final-checks || status=1; \
+	$(MAKE) b0 || status=1; \
+	$(MAKE) views-b0 || status=1; \
+	signoff run signoff/txmac_b0.toml --out build/signoff/txmac_b0 -j $(NUM_CORES) || status=1; \
+	exit $$status
+
+final-checks: | $(FLOW_RESULTS)/6_final.odb
+	status=0; \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_flow_settings.tcl RUN_LOG_NAME_STEM=check_flow_settings_final CHECK_DB=6_final.odb || status=1; \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=check_clock_final CHECK_DB=6_final.odb CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
+	ODB_FILE=$(FLOW_RESULTS)/6_final.odb openroad -no_init -exit $(CURDIR)/scripts/check_spares.tcl || status=1; \
+	sh tests/scan/scan_shift.sh $(FLOW_RESULTS)/6_final.v || status=1; \
+	sh tests/xprop/xprop.sh || status=1; \
+	exit $$status
+
+include flow/views.mk
+include eco/b0/b0.mk
+
+# the same views of B0
+views-b0:
+	$(MAKE) views VIEWS_DIR=$(CURDIR)/build/views_b0 VIEWS_ODB=$(B0_RESULTS)/6_final.odb \
+		VIEWS_GDS=$(B0_RESULTS)/6_final.gds VIEWS_FLOW_SDC=$(B0_RESULTS)/6_final.sdc

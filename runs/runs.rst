@@ -23,6 +23,16 @@ V1     4e0355a, CAL_SLOTS 40      coverage                                      
 F1     P2 placement               scan flush                                                   32 chains, 11,365 flops, no mismatch
 P4     83bc7f1, CAL_SLOTS 40      placement     +187.1    0         -13.5                      61,959 instances; CI in 33 min 57 s
 X1     RTL 8f309cb                four-state                                                   no unknown control output
+P5     fa0d8af, CAL_SLOTS 40      placement     +72.0     0         -9.2                       61,959 instances; flow report, scan_en free
+C3     P5, SLVT tree, chains      clock tree    -2.3                -7.0                       10,669 hold buffers; insertion 385 ps
+       by leaf
+C4     P5, tree passes, macros    clock tree    -17.7               -4.2                       8,070 hold buffers
+       35 ps early
+C5     P5, ea19f8d                clock tree    +26.3     0         -6.2                       7,019 hold buffers; insertion 351 ps
+C6     P5, 674c2d5                clock tree    +29.9     0         -4.7                       6,811 hold buffers; insertion 341 ps
+V2     aa4b432                    coverage                                                     98.9% lines, 98.4% branches
+G1     C5 after global route      global route  -0.7      -0.7      +0.7      0                73,350 instances, 52.6%
+L1     G1 database                logic checks                                                 equiv, structure, gatesim, crossings pass; rtl fails
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
@@ -32,6 +42,7 @@ Records of the runs that decided something:
 * `First clock tree with the stock builder <clock_tree_stock.rst>`_ (C1)
 * `Trial netlist at 40 slots <trial_40.rst>`_ (P3)
 * `Clock trunk and balanced branches <clock_tree_trunk.rst>`_ (C2)
+* `Clock tree at 40 slots <clock_tree_40.rst>`_ (C3 to C6)
 
 I1 is ``scripts/check_ir.tcl`` on a placement of the flow's hooks in
 ``build/flow_fp/real``, with every cell at an activity of 0.5, 2 mW per

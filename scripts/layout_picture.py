@@ -1,5 +1,6 @@
-# klayout -zz -r scripts/layout_picture.py -rd def=DEF -rd out=PNG
-# draws the cell and macro outlines of a placed or routed DEF
+# klayout -zz -r scripts/layout_picture.py -rd def=DEF -rd out=PNG [-rd wires=1]
+# draws the cell and macro outlines of a placed or routed DEF, and with
+# wires=1 the signal routing on M4 to M7 as well
 import os
 import pya
 
@@ -26,6 +27,8 @@ view.zoom_fit()
 # outlines only, without labels
 view.set_config("text-visible", "false")
 colours = {"OUTLINE": 0x3050a0}
+if globals().get("wires", "0") == "1":
+    colours.update({"M4": 0x60b060, "M5": 0xd09030, "M6": 0xb050b0, "M7": 0xd04040})
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()

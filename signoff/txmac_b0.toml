@@ -1,0 +1,128 @@
+# the same power feed as A0, since B0 keeps its grid
+include = ["signoff/txmac.limits.toml", "signoff/txmac_power.toml"]
+design = "design_b0.json"
+
+# A0's routed database and B0's results folder
+[vars]
+a0 = "build/flow/results/asap7/txmac/base/6_final.odb"
+b0 = "build/b0/flow/results/asap7/txmac/b0"
+
+# A0's synthesized netlist with the spare gate lists in place (make b0-synth),
+# and the layout that the ECO made from A0's
+[files]
+synth = "build/b0/synth/b0_synth.v"
+odb = "$b0/6_final.odb"
+gds = "$b0/6_final.gds"
+
+# B0 is a metal-only respin, so every cell of A0 keeps its master and place
+# and only wiring from M1 up may differ. Ports, pins, outline and the clock
+# tree are kept as well, because the new flops are spare flops that A0
+# already clocked from its leaves and stitched into its chains.
+[frozen]
+start = "$a0"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+reason = "the ECO only reconnects spare cells and kept nets of A0 and reroutes them in metal"
+
+# No cell is added, moved or resized. A removed cell is held by the
+# placement keep instead, because the seven tie cells that the ECO frees are
+# left in place without a net and count as removed in the netlist.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# the kit's view has the wrong ports, so the model is our own
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/txmac_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txmac_shift.sdc"]
+
+# scan flops and chains are added by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin reaches only the two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.access_request"]
+reason = "the ring side's request level of the four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.access_acknowledge", "u_regs.core_ready"]
+reason = "the core side's acknowledge level and the core-ready level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.access_address", "u_ring.access_write", "u_ring.access_write_data"]
+reason = "held by the ring side from the request's rise until the acknowledge is seen, and taken by the core side on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_read_data", "u_regs.access_status"]
+reason = "held by the core side from the acknowledge's rise until the request falls, and taken by the ring side on the synchronized acknowledge"
+
+# In shift both clocks run at 10 ns and the functional ports keep the
+# budgets of func.
+[[timing.port]]
+name = "pb_rsp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "pb_req_*"
+modes = ["shift"]
+output_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "pcs_*"
+modes = ["shift"]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# clocks, resets, scan_en, and the scan ports in func: the same driver and load
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
