@@ -280,8 +280,13 @@ These are not reached by the bench.
   a refusal where the timing allowed one.
 * The 64-bit atomicity of counter reads. A carry into bit 32 needs 4 GB of
   traffic on one channel.
-* Revision B0 (threshold 48 and the underrun register at 0x0003). The model
-  and the contract table hold the B0 values, but only the A0 build is run.
+* Revision B0 is run from a patched copy of the bench (``eco/b0/tb.patch``,
+  applied by ``make b0-tb``), with the threshold at 48 and the underrun
+  register at 0x0003 read after each underrun and each reset. It passes on
+  the B0 RTL (``signoff run signoff/txmac_b0.toml --only design,bench``, 14
+  of 14 items, 403.89 Gb/s) and fails on A0's. Gate-level runs, mutants and
+  coverage of B0 have not been run, and the delay between an underrun and
+  the register's update is not checked, because the interface states none.
 * Scan shift. ``scan_en`` stays low, and ``scan_out`` is not judged.
 * A skip inside a frame within the contract on a channel with slots 5 to 8
   cycles apart, which the rules exclude at a threshold of 56 (see above).
