@@ -11,48 +11,48 @@ to the PCS. Four more macros hold 64-bit statistics counters, read over a
 daisy-chained register ring on its own 100 MHz clock.
 
 The design is not signed off. The first full pass to GDS and the whole
-sign-off run are the next work (see Status).
+sign-off run are in progress (see Status).
 
 ![placed layout](doc/img/placed.png)
 
 ## Targets and results
 
-Figures name the run that gave them (see `runs/runs.rst`). P3 is the
-continuous-integration run on commit d8f6736 at `CAL_SLOTS` 40; its bench
-figures come from `signoff run --only lock,design,bench,mutants` in the same
-run. Nothing after placement has been measured on the 40-slot design.
+Figures name the run that gave them (see `runs/runs.rst`). Runs after P4
+are on commit fa0d8af's placement (P5, identical to P3) with the clock tree
+scripts of the run named.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.8888 ns, slack >= 0 | +187.1 ps at placement, ideal clocks | P3 |
-| hold at SS and FF | slack >= 0 | not met: -44.1 ps after the trunk tree and repair (80 slots) | C2 |
+| core clock, setup at SS with OCV | 0.8888 ns, slack >= 0 | -2.6 ps after global route and repair (placement parasitics +29.9 ps after the tree) | G2, C6 |
+| hold at SS and FF | slack >= 0 | -1.1 ps after global route and repair | G2 |
 | ring clock | 100 MHz, asynchronous | constrained; early sign-off `sdc` and `constrained` pass | P3 |
 | modes | `func`, `shift` at 100 MHz | both constrained; early sign-off passes in both | P3 |
-| port budgets | 355, 445, 400 ps; ring 5 ns | in the SDC; early sign-off `sdc` passes; not timed after a clock tree | P3 |
-| clock insertion, skew | <= 350 ps, <= 80 ps | insertion not met: 437 ps at SS (262 at FF); skew 54 ps at SS, 29 at FF (80 slots, placement parasitics) | C2 |
-| SLVT share | <= 32% of cells | 3.7% | P3 |
+| port budgets | 355, 445, 400 ps; ring 5 ns | in the SDC; early sign-off `sdc` passes; not timed on a routed database yet | P3 |
+| clock insertion, skew | <= 350 ps, <= 80 ps | 341 ps and 42 ps at SS, 239 ps and 40 ps at FF, macros counted (placement parasitics) | C6 |
+| SLVT share | <= 32% of cells | 3.8% at placement | P5 |
 | outline, utilization | 1.6:1, 48% at floorplan | 1.600, 48.13% (core 196.128 x 122.580 um) | P3 |
-| pin sides, clock pin | west, east, south; clk at the south-west | held by `scripts/check_flow_settings.tcl` | P3 |
-| routing layers | signals M1 to M7 | flow settings held; not routed yet | P3 |
+| pin sides, clock pin | west, east, south; clk at the south-west | held by `scripts/check_flow_settings.tcl` | P5 |
+| routing layers | signals M1 to M7 | global route on M2 to M7 with no overflow | G2 |
 | static IR drop | <= 3% per rail | 0.95% VDD, 1.63% VSS (estimate: activity 0.5, before the clock tree, 80 slots) | I1 |
 | spare cells | >= 2% of instances, within 30 um | 2.65%, farthest point 19.13 um | P3 |
 | latency | <= 11 cycles | 7 | P3 |
 | throughput | >= 400 Gb/s | 403.91 Gb/s | P3 |
 | size | about 51,000 placed cells | 58,167 without taps (56,058 synthesized) | P3 |
-| coverage | 90% of lines and branches | 98.9% lines, 98.4% branches | V1 |
+| coverage | 90% of lines and branches | 98.9% lines, 98.4% branches | V2 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | P3 |
-| scan chains | flushed end to end | 32 chains, 10,804 scan flops, no mismatch | P4 |
+| scan chains | flushed end to end | 32 chains, 10,804 scan flops, no mismatch; chains restitched by clock leaf pass the flush too | P4 |
 | reset | no unknown control output after reset | none in a four-state simulation | X1 |
 
 ## Status
 
-The RTL, the testbench and its reference model, the constraints and the
-flow through placement are in place, and the trial netlist meets its timing
-bar at placement. Open: the clock tree (the trunk meets skew but misses the
-insertion limit at the slow corner, and hold repair does not converge), routing, GDS, the whole
-sign-off run, the B0 ECO script and its sign-off, and the size, which stays
-about 14% above the plan at the smallest accepted calendar. What is still
-missed is listed in `signoff/pending`.
+The RTL, the testbench and its reference model, the constraints, the flow
+to the clock tree and global route, the B0 ECO script with its bench patch,
+and the views target are in place. The clock tree meets insertion and skew
+at both corners on placement parasitics (C6). Logic checks on the globally
+routed database (L1) pass `equiv`, `structure`, `gatesim` and `crossings`;
+`rtl` fails because registers that synthesis merges are not paired (see
+`signoff/pending`). Detailed routing, GDS and the whole sign-off run are
+the next results. What is still missed is listed in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -66,8 +66,8 @@ missed is listed in `signoff/pending`.
 | `tests/cases/` | inputs that the project's own checks are seen to fail on |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | OpenROAD-flow-scripts configuration and the floorplan, macro, pin, grid, scan and spare-cell hooks |
-| `scripts/` | project checks of the placed design: flow settings, spares, IR trial |
-| `eco/b0/` | the metal-only B0 change: RTL patch, spare-cell gate lists and their count |
+| `scripts/` | project checks: flow settings and SLVT share, spares, insertion and skew, IR trial and feed points, layout picture |
+| `eco/b0/` | the metal-only B0 change: RTL and bench patches, spare-cell gate lists, the ECO script, the B0 netlist and the base-layer XOR |
 | `signoff/` | sign-off configuration; `txmac.limits.toml` is the locked specification |
 | `doc/` | specification, interface, integration notes, design review, verification plan |
 | `runs/` | table of runs and records of the runs that decided something |
@@ -85,12 +85,17 @@ never committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run` of lock, design, bench and mutants; the four-state reset check; the flow through placement with the flow and spare checks; `signoff run --early` on the placed database; the scan flush |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one flow stage each, from the saved database of the stage before |
+| `make ci` | the test command: `signoff run` of lock, design, bench, mutants and coverage; the four-state reset check; the flow through placement with the flow, SLVT and spare checks; `signoff run --early` on the placed database; the scan flush |
+| `make signoff` | the whole sign-off from a clean checkout: every stage to GDS, the views, `signoff run` on A0, the own checks on the final database (`make final-checks`), the B0 change and `signoff run` on B0 |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | one flow stage each, from the saved database of the stage before |
+| `make final-checks` | flow settings, SLVT share, insertion and skew, spares, scan flush and four-state check on the final database |
+| `make views`, `make views-b0` | hand-off views of A0 and B0 (GDS, LEF, netlists, SPEF and Liberty at SS and FF, SDCs) |
+| `make b0` | the B0 RTL and bench patches, B0 netlist, the spare-cell ECO on A0's routed database, B0 GDS and the base-layer XOR |
 | `make unit` | the unit benches in `tests/unit/` |
 | `make b0-count` | the B0 spare-cell count against the synthesized netlist |
 | `make scan-check`, `make xprop` | the scan flush and the four-state reset check alone |
-| `make picture` | `doc/img/placed.png` from the placed database |
 | `make clock-check` | insertion delay and skew of `clk` at both corners on the clock-tree database |
+| `make ir-sources` | the bump feed points of `signoff/txmac_power.toml` from the floorplan's grid |
+| `make picture`, `make picture-routed` | `doc/img/placed.png` and `doc/img/routed.png` |
 
 `make ci` is what continuous integration runs (`.ci/run`).
