@@ -33,6 +33,8 @@ C6     P5, 674c2d5                clock tree    +29.9     0         -4.7        
 V2     aa4b432                    coverage                                                     98.9% lines, 98.4% branches
 G1     C5 after global route      global route  -0.7      -0.7      +0.7      0                73,350 instances, 52.6%
 L1     G1 database                logic checks                                                 equiv, structure, gatesim, crossings pass; rtl fails
+R1     G1 database                detail route                                                 stopped after the first pass (22,806 markers) for R2
+G2     C6 after global route      global route  -2.6      -4.2      -1.1      0                72,922 instances, 52.4%
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
