@@ -62,3 +62,25 @@ of commit 83bc7f1, with the four-state check and the scan flush added: the
 placement is P3's to the instance, the flush passed on all 32 chains and
 10,804 scan flops of the 40-slot netlist, and the whole command took 33
 minutes 57 seconds.
+
+L1 is ``signoff run`` with ``--only equiv,rtl,structure,crossings`` and
+then ``--only gatesim,crossings`` on G1's database, from a copy of
+``signoff/txmac.toml`` whose ``files.odb`` named ``5_1_grt.odb``. The
+netlist is proved equal to the synthesized one, the bench passes on both
+netlists from every start (20 of 20), and the crossings pass once they were
+listed under the names that the netlist gives them (7 of 7). ``rtl`` fails::
+
+    fail registers: 3317 of 10672 registers' next states differ from the RTL
+    note: 89 registers of the RTL have no partner: u_merge.u_crc.r1_zero_bytes_q[0], ...
+    note: 24 registers of the final netlist have no partner: u_merge.delay_fetch_q[0], ...
+
+The unpaired registers are ones that synthesis merges with an equal
+register. For example, ``u_calendar`` loads ``slot_fetch`` and
+``pb_req_valid`` from the same ``fetch``, the netlist keeps only
+``pb_req_valid``, and the check's reading of the RTL names the register
+after its output net ``slot_fetch``. The check then treats such registers
+as unknowns, and the registers that they feed (the merge unit's input
+register, its shift of fetch flags, the statistics lookups) fail to match.
+This reading of the cause rests on the names in ``points.txt`` and on the
+two netlists; the fix (one register for each such pair in the RTL, or
+synthesis that keeps the RTL's names) has not been tried.
