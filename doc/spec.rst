@@ -644,7 +644,9 @@ net in its list. The macro clock pins hang on the register tree.
 Clock gates are few and large, 10 to 30 in the design, each gating at
 least 32 flops (a calendar page, a stage's data register, a counter
 pipeline), because the tree builder balances gated branches only coarsely.
-Flops and clock buffers are LVT, and SLVT is at most 32% of cells.
+Flops are LVT. The trunk, the tree buffers, the delay buffers of the
+balance and the clock gates are SLVT, which takes about 13% off each stage
+at the slow corner for a few hundred cells. SLVT is at most 32% of cells.
 
 ==============================  ========  ========
 part                            latency   skew
@@ -664,11 +666,16 @@ and is held to the same limits.
 
 ``flow/clock_trunk.tcl`` builds the trunk and the tree roots before the
 tree builder runs, and ``flow/post_cts.tcl`` hangs the macros on their own
-buffers and balances the branches at the slow corner.
+buffers and balances the branches at the slow corner. The balance pads
+whole trees first and then single leaves, at the pin where the clock
+arrives, up to the latest leaf. The macros are clocked 35 ps ahead of the
+registers, because their inputs need 50 ps of hold at every corner and
+have over 250 ps of setup slack. The lead counts against the skew limit.
 ``scripts/check_clock.tcl`` measures insertion delay and skew over every
-register and macro clock pin, one corner a session. The first trials are
-in the run record "Clock trunk and balanced branches": skew meets its
-limit at both corners, and insertion at the slow corner does not yet.
+register and macro clock pin, one corner a session. The trials are in the
+run records "Clock trunk and balanced branches" and "Clock tree at 40
+slots". On placement parasitics the slow corner gives 341 ps of insertion
+and 42 ps of skew, and the fast corner 239 ps and 40 ps (run C6).
 
 Power grid
 ----------
@@ -718,7 +725,10 @@ and stitched by location after global placement into 32 chains
 (``flow/scan_stitch.tcl``, ``scan_in[31:0]``, ``scan_out[31:0]``). A chain
 holds at most about 600 flops, never mixes ``clk`` and ``ring_clk`` flops,
 and never ends on a synchronizer's first stage. With the estimate of 9,000
-flops the chains hold about 280 each. In mode ``shift`` the clock gates
+flops the chains hold about 280 each. Once the clock tree is built,
+``flow/post_cts.tcl`` orders each chain again by clock leaf, keeping its
+flops and its ends, so that neighbours in a chain share a leaf and the
+shift paths need few hold buffers. In mode ``shift`` the clock gates
 are open through their test enable.
 
 ``flow/spares.tcl`` places the spare cells after global placement. The
