@@ -33,6 +33,8 @@ C6     P5, 674c2d5                clock tree    +29.9     0         -4.7        
 V2     aa4b432                    coverage                                                     98.9% lines, 98.4% branches
 G1     C5 after global route      global route  -0.7      -0.7      +0.7      0                73,350 instances, 52.6%
 L1     G1 database                logic checks                                                 equiv, structure, gatesim, crossings pass; rtl fails
+L2     L1 with one merged pair    logic check                                                  rtl: 2,780 differ, 1,546 unmatched (from 3,317, 2,082)
+       removed (scratch copy)
 R1     G1 database                detail route                                                 stopped after the first pass (22,806 markers) for R2
 G2     C6 after global route      global route  -2.6      -4.2      -1.1      0                72,922 instances, 52.4%
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
@@ -81,6 +83,12 @@ register. For example, ``u_calendar`` loads ``slot_fetch`` and
 after its output net ``slot_fetch``. The check then treats such registers
 as unknowns, and the registers that they feed (the merge unit's input
 register, its shift of fetch flags, the statistics lookups) fail to match.
-This reading of the cause rests on the names in ``points.txt`` and on the
-two netlists; the fix (one register for each such pair in the RTL, or
-synthesis that keeps the RTL's names) has not been tried.
+A trial on a scratch copy (run L2: ``slot_fetch`` driven from
+``pb_req_valid`` in place of its own register, then synthesis, floorplan and
+``--only rtl`` on the floorplan database) paired the merge unit's input
+register and its fetch flags. Unmatched registers fell from 2,082 to 1,546
+and differing ones from 3,317 to 2,780. The rest come from the other merged
+pairs (``skip_set_channel``, the statistics unit's channel and match
+registers, bits of the merge unit's field registers). Giving each such pair
+one register in the RTL is the fix. It is an RTL change, so it waits for
+the next full pass and is not in A0.
