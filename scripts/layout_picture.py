@@ -26,9 +26,13 @@ view.zoom_fit()
 
 # outlines only, without labels
 view.set_config("text-visible", "false")
+# With wires, the filler cells' outlines would cover the core, so only
+# the wires are drawn.
 colours = {"OUTLINE": 0x3050a0}
+patterns = {"OUTLINE": 3}
 if globals().get("wires", "0") == "1":
-    colours.update({"M4": 0x60b060, "M5": 0xd09030, "M6": 0xb050b0, "M7": 0xd04040})
+    colours = {"M4": 0x40a040, "M5": 0xd09030, "M6": 0xa040c0, "M7": 0xd02020}
+    patterns = {"M4": 1, "M5": 1, "M6": 1, "M7": 1}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
@@ -37,7 +41,7 @@ while not layer.at_end():
     if name in colours:
         properties.fill_color = colours[name]
         properties.frame_color = colours[name]
-        properties.dither_pattern = 3
+        properties.dither_pattern = patterns[name]
     view.set_layer_properties(layer, properties)
     layer.next()
 
