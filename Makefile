@@ -44,7 +44,9 @@ route: | $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: | $(FLOW_RESULTS)/5_route.odb
-	$(ORFS) do-final do-gds
+	$(ORFS) do-final
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/port_names.tcl RUN_LOG_NAME_STEM=port_names
+	$(ORFS) do-gds
 
 $(FLOW_RESULTS)/1_synth.odb:
 	$(MAKE) synth

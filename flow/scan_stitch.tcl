@@ -141,10 +141,17 @@ foreach {chain flops} $chains {
   }
 }
 
+# A name for a cell or net at a scan port, such as scan_in_3. A bracket
+# that is not a bus index does not survive the SPEF of the final database,
+# which then fails to fit the layout.
+proc port_name { name } {
+  return [string map {[ _ ] {}} $name]
+}
+
 # a buffer at a scan port, for a port that has none yet
 proc port_buffer { name } {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${name}_buffer"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "[port_name $name]_buffer"]
   set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
@@ -162,7 +169,7 @@ proc scan_in_net { name } {
   }
   set buffer [port_buffer $name]
   [$buffer findITerm A] connect $net
-  set inside [odb::dbNet_create $block "${name}_inside"]
+  set inside [odb::dbNet_create $block "[port_name $name]_inside"]
   [$buffer findITerm Y] connect $inside
   return $inside
 }
