@@ -10,49 +10,59 @@ written back. Each cycle at most one 64-byte word with per-byte control goes
 to the PCS. Four more macros hold 64-bit statistics counters, read over a
 daisy-chained register ring on its own 100 MHz clock.
 
-The design is not signed off. The first full pass to GDS and the whole
-sign-off run are in progress (see Status).
+The design is not signed off. The first full pass reached GDS (run R2),
+and the whole sign-off run on it (S3, with S4 after the scan port names
+were fixed) ends in SIGNOFF FAIL on `rtl`, `slack`, `ir`, `clocks` and
+`electrical`. Each miss is listed in `signoff/pending` with its figure and
+cause.
 
-![placed layout](doc/img/placed.png)
+![routed layout](doc/img/routed.png)
 
 ## Targets and results
 
-Figures name the run that gave them (see `runs/runs.rst`). Runs after P4
-are on commit fa0d8af's placement (P5, identical to P3) with the clock tree
-scripts of the run named.
+Figures name the run that gave them (see `runs/runs.rst`). R2 is the
+routed design: the placement of P5, the clock tree of C6, global route G2
+and a clean detailed route. S3 is `signoff run signoff/txmac.toml` on R2,
+and S4 repeats its layout and timing checks after the scan port buffers
+were renamed.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.8888 ns, slack >= 0 | -2.6 ps after global route and repair (placement parasitics +29.9 ps after the tree) | G2, C6 |
-| hold at SS and FF | slack >= 0 | -1.1 ps after global route and repair | G2 |
-| ring clock | 100 MHz, asynchronous | constrained; early sign-off `sdc` and `constrained` pass | P3 |
-| modes | `func`, `shift` at 100 MHz | both constrained; early sign-off passes in both | P3 |
-| port budgets | 355, 445, 400 ps; ring 5 ns | in the SDC; early sign-off `sdc` passes; not timed on a routed database yet | P3 |
-| clock insertion, skew | <= 350 ps, <= 80 ps | 341 ps and 42 ps at SS, 239 ps and 40 ps at FF, macros counted (placement parasitics) | C6 |
-| SLVT share | <= 32% of cells | 3.8% at placement | P5 |
-| outline, utilization | 1.6:1, 48% at floorplan | 1.600, 48.13% (core 196.128 x 122.580 um) | P3 |
-| pin sides, clock pin | west, east, south; clk at the south-west | held by `scripts/check_flow_settings.tcl` | P5 |
-| routing layers | signals M1 to M7 | global route on M2 to M7 with no overflow | G2 |
-| static IR drop | <= 3% per rail | 0.95% VDD, 1.63% VSS (estimate: activity 0.5, before the clock tree, 80 slots) | I1 |
-| spare cells | >= 2% of instances, within 30 um | 2.65%, farthest point 19.13 um | P3 |
-| latency | <= 11 cycles | 7 | P3 |
-| throughput | >= 400 Gb/s | 403.91 Gb/s | P3 |
-| size | about 51,000 placed cells | 58,167 without taps (56,058 synthesized) | P3 |
-| coverage | 90% of lines and branches | 98.9% lines, 98.4% branches | V2 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | P3 |
-| scan chains | flushed end to end | 32 chains, 10,804 scan flops, no mismatch; chains restitched by clock leaf pass the flush too | P4 |
-| reset | no unknown control output after reset | none in a four-state simulation | X1 |
+| core clock, setup at SS with OCV | 0.8888 ns, slack >= 0 | not met: -10.5 ps at 6 endpoints of the CRC loop | S4 |
+| hold at SS and FF | slack >= 0 | not met: -2.8 ps at one endpoint in `func` at FF; -41.3 ps at 16 scan inputs in `shift` | S4 |
+| ring clock | 100 MHz, asynchronous | timed; crossings listed and checked (7 of 7) | S3 |
+| modes | `func`, `shift` at 100 MHz | both timed at SS, TT and FF; `sdc`, `constrained`, `exceptions` pass | S3 |
+| port budgets | 355, 445, 400 ps; ring 5 ns | met at every corner; port registers within 25.8 ps of the mean arrival | S3 |
+| clock insertion, skew | <= 350 ps, <= 80 ps | 329 ps and 48 ps at SS, 236 ps and 52 ps at FF, macros counted | R2 |
+| clock slew | 60 ps (sign-off) | not met: 65.6 ps at 6 pins at TT | S4 |
+| SLVT share | <= 32% of cells | 5.4% | R2 |
+| outline, utilization | 1.6:1, 48% at floorplan | 1.600, 48.13% (core 196.128 x 122.580 um); 52.4% routed | P3, S3 |
+| pin sides, clock pin | west, east, south; clk at the south-west | held by `scripts/check_flow_settings.tcl` on the final database | R2 |
+| routing layers | signals M1 to M7 | signals on M2 to M7 only; router and LVS clean; the DRC deck clean on the 55 of 273 windows that it ran | S3 |
+| static IR drop | <= 3% per rail | not met: VDD 3.08%, VSS 4.13% (estimate, typical-only macro model) | S4 |
+| power | | 148.8 mW at TT on the workload, 106.5 mW of it in the macros (estimate) | S4 |
+| spare cells | >= 2% of instances, within 30 um | 2.26% of 72,922, farthest point 19.13 um | R2 |
+| latency | <= 11 cycles | 7 | S3 |
+| throughput | >= 400 Gb/s | 403.91 Gb/s | S3 |
+| size | about 51,000 placed cells | 69,130 placed cells routed (58,167 at placement; 56,045 synthesized) | S3 |
+| coverage | 90% of lines and branches | 98.9% lines, 98.4% branches | S3 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | S3 |
+| gate-level bench | every run on both netlists | 20 of 20 | S3 |
+| equivalence | final = synthesized = RTL | `equiv` passes; `rtl` fails on merged register pairs | S3 |
+| scan chains | flushed end to end | 32 chains, 10,804 scan flops, on the final netlist | R2 |
+| reset | no unknown control output after reset | none in a four-state simulation | R2 |
 
 ## Status
 
 The RTL, the testbench and its reference model, the constraints, the flow
-to the clock tree and global route, the B0 ECO script with its bench patch,
-and the views target are in place. The clock tree meets insertion and skew
-at both corners on placement parasitics (C6). Logic checks on the globally
-routed database (L1) pass `equiv`, `structure`, `gatesim` and `crossings`;
-`rtl` fails because registers that synthesis merges are not paired (see
-`signoff/pending`). Detailed routing, GDS and the whole sign-off run are
-the next results. What is still missed is listed in `signoff/pending`.
+to GDS, the B0 ECO script with its bench patch, and the views target are
+in place. The RTL is frozen at commit 92e3421, the last RTL change; an RTL
+change now needs a reason from a report, a review or a failing test. The
+one that the `rtl` check calls for (one register for each pair that
+synthesis merges) is the first such change. The next work is a scripted
+repair stage on the routed database for the setup, hold and slew misses,
+hold repair of the scan inputs in the flow, a denser grid or the
+specification's macro power for the drop, and then B0's sign-off run.
 
 ## Layout of the repository
 
