@@ -50,3 +50,59 @@ The own checks on the final database (``make final-checks``) gave:
 The clock figures use the flow's extracted SPEF of the final database. The
 scan flush first failed to build on the final netlist, because the bench's
 clock gate model covered only the LVT gate that the clock stage replaces.
+
+Sign-off of R2
+--------------
+
+``signoff run signoff/txmac.toml --record`` (S3, 36 minutes at 8 jobs)
+passed 21 checks: lock, design, bench, coverage, mutants, gatesim, size,
+equiv, structure, crossings, placement, macros, grid, routing, drc, lvs,
+corners, sdc, constrained, exceptions and goals. The DRC deck ran on 55 of
+the die's 273 windows and found nothing beyond the 15 rules that stock
+blocks also break. ``power`` and ``ir`` could not run, and ``parasitics``
+failed on 128 nets::
+
+    error run: the parasitics do not fit the layout (instance scan_out\[5\]_buffer:A not found)
+    fail SS: 128 of 69035 loaded nets have no or partial parasitics (unrouted or open?)
+
+The 128 nets are the inputs and outputs of the 64 scan port buffers, whose
+names (``scan_in[3]_buffer``) hold brackets that are not a bus index. The
+flow's own final report warned about the same nets (STA-1650). The stitch
+now names them ``scan_in_3_buffer``, and ``flow/port_names.tcl`` renamed
+them in R2's final database, whose GDS was then streamed again. S4 repeated
+parasitics, power, ir, drc, lvs, electrical, slack and clocks on it.
+Parasitics, power, drc and lvs then passed.
+
+S4's misses, which ``signoff/pending`` lists:
+
+::
+
+    fail setup/func/SS: -0.010493 ns (at least 0), u_merge.r0_bytes_q[6]$_DFF_P_/QN to u_merge.u_crc.r1_remainder_q[29]$_DFF_P_/D; 6 of 22490 endpoints miss
+    fail hold/func/FF: -0.002819 ns (at least 0), u_stats.history_value_q[87]$_DFF_P_/QN to u_merge.r5_word_data_q[21]$_DFF_P_/SI; 1 of 22453 endpoints miss
+    fail hold/shift/SS: -0.041259 ns (at least 0), scan_in[1] to u_merge.r0_data_q[9]$_DFF_P_/SI; 16 of 22485 endpoints miss
+    fail drop/VDD: 3.0844 % (at most 3), 21.6 mV at u_context.u_bank5.u_macro (110.02, 110.64)
+    fail drop/VSS: 4.1337 % (at most 3), 28.9 mV at u_stats.u_good_frames.u_macro (129.406, 16.08)
+    fail slew/func/TT: 65.593 ps (at most 60), u_merge.pcs_ctrl[0]$_SDFF_PP0_/CLK; 6 of 10804 pins over
+    fail slew/func/SS: 44 pins over; worst _56302_/A1 0.3529 ns (at most 0.32)
+
+The worst setup path runs from the merge unit's input register through the
+CRC of R1 (a buffer, an AND4, an AO21, a NOR2 and eight XOR levels, 711 ps after the flop).
+Its launch clock arrives at 336.9 ps and its capture clock at 297.5 ps,
+because the r0 tree was padded to the latest leaf and the capturing r1 leaf
+was not, so 40 ps of the 889 ps go to skew on this path. The shift-mode
+hold misses are at the first flop of each chain, because the functional
+constraints that the flow repairs take ``scan_in`` out of hold. The drop is
+worst at the macros, where sign-off adds the specification's 2 mW per macro
+to the kit Liberty's own macro power: 106.5 of the 148.8 mW of the
+workload are macro power, where the specification gives 26 mW.
+
+=======================  ===========  ===========
+figure                   S3           S4
+=======================  ===========  ===========
+setup WNS, func SS       -10.5 ps     -10.5 ps
+hold WNS, func FF        -2.8 ps      -2.8 ps
+hold WNS, shift SS       -54.9 ps     -41.3 ps
+parasitics               128 nets     pass
+power                    not run      148.8 mW
+IR drop VDD / VSS        not run      3.08% / 4.13%
+=======================  ===========  ===========
