@@ -87,10 +87,19 @@ spares-check: | $(FLOW_RESULTS)/3_place.odb
 # placement, then the early sign-off run on the placed database
 ci: function-ci xprop flow-ci early-ci scan-check
 
-function-ci:
+# The kit's register file view carries its own internal power, which
+# sign-off would add to the specification's 2 mW per macro, so sign-off
+# reads a copy without it. Timing arcs and pins are unchanged.
+MACRO_LIB = build/macro/fakeregfile_64x64.lib
+
+$(MACRO_LIB): scripts/macro_lib.awk
+	mkdir -p $(dir $@)
+	awk -f scripts/macro_lib.awk $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib > $@
+
+function-ci: $(MACRO_LIB)
 	signoff run signoff/txmac.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j $(NUM_CORES)
 
-early-ci: | $(FLOW_RESULTS)/3_place.odb
+early-ci: $(MACRO_LIB) | $(FLOW_RESULTS)/3_place.odb
 	signoff run signoff/txmac.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/ci-early -j $(NUM_CORES)
 
 # insertion delay and skew of clk at the slow and the fast corner
@@ -136,7 +145,7 @@ picture-routed: | $(FLOW_RESULTS)/6_final.odb
 # The whole sign-off: every stage from a clean checkout to GDS, the views,
 # the sign-off command on the final database, and the project's own checks
 # on it. The checks all run, and the target fails at the end if any failed.
-signoff:
+signoff: $(MACRO_LIB)
 	$(MAKE) synth
 	$(MAKE) floorplan
 	$(MAKE) place

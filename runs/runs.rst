@@ -40,6 +40,7 @@ G2     C6 after global route      global route  -2.6      -4.2      -1.1      0 
 R2     G2, 674c2d5                detail route                                          0      2 h 15 min; 529,356 um of wire
 S3     R2 final database          sign-off      -10.5     -23.4     -54.9               0      21 checks pass; SIGNOFF FAIL
 S4     S3 after port renames      sign-off      -10.5     -23.4     -41.3               0      power 148.8 mW; drop 3.08% / 4.13%
+S5     S4, macros at 2 mW         power, drop                                                  70.1 mW; drop 1.45% / 1.37% (estimate)
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
@@ -50,7 +51,7 @@ Records of the runs that decided something:
 * `Trial netlist at 40 slots <trial_40.rst>`_ (P3)
 * `Clock trunk and balanced branches <clock_tree_trunk.rst>`_ (C2)
 * `Clock tree at 40 slots <clock_tree_40.rst>`_ (C3 to C6)
-* `First routed design <route.rst>`_ (G2, R2, S3, S4)
+* `First routed design <route.rst>`_ (G2, R2, S3 to S5)
 
 I1 is ``scripts/check_ir.tcl`` on a placement of the flow's hooks in
 ``build/flow_fp/real``, with every cell at an activity of 0.5, 2 mW per

@@ -6,10 +6,13 @@ synth = "build/flow/results/asap7/txmac/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/txmac/base/6_final.odb"
 gds = "build/flow/results/asap7/txmac/base/6_final.gds"
 
-# the kit's view has the wrong ports, so the model is our own
+# The kit's view has the wrong ports, so the model is our own. Its Liberty
+# is the kit's without internal power (make build/macro/...), so that each
+# macro counts at the specification's 2 mW alone.
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
+lib = "build/macro/fakeregfile_64x64.lib"
 
 [[mode]]
 name = "func"

@@ -11,9 +11,9 @@ to the PCS. Four more macros hold 64-bit statistics counters, read over a
 daisy-chained register ring on its own 100 MHz clock.
 
 The design is not signed off. The first full pass reached GDS (run R2),
-and the whole sign-off run on it (S3, with S4 after the scan port names
-were fixed) ends in SIGNOFF FAIL on `rtl`, `slack`, `ir`, `clocks` and
-`electrical`. Each miss is listed in `signoff/pending` with its figure and
+and the whole sign-off run on it (S3, with S4 and S5 after the scan port
+names and the macro power model were fixed) ends in SIGNOFF FAIL on `rtl`,
+`slack`, `clocks` and `electrical`. Each miss is listed in `signoff/pending` with its figure and
 cause.
 
 ![routed layout](doc/img/routed.png)
@@ -23,8 +23,9 @@ cause.
 Figures name the run that gave them (see `runs/runs.rst`). R2 is the
 routed design: the placement of P5, the clock tree of C6, global route G2
 and a clean detailed route. S3 is `signoff run signoff/txmac.toml` on R2,
-and S4 repeats its layout and timing checks after the scan port buffers
-were renamed.
+S4 repeats its layout and timing checks after the scan port buffers
+were renamed, and S5 repeats power and drop with the macros at the
+specification's 2 mW each.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -39,8 +40,8 @@ were renamed.
 | outline, utilization | 1.6:1, 48% at floorplan | 1.600, 48.13% (core 196.128 x 122.580 um); 52.4% routed | P3, S3 |
 | pin sides, clock pin | west, east, south; clk at the south-west | held by `scripts/check_flow_settings.tcl` on the final database | R2 |
 | routing layers | signals M1 to M7 | signals on M2 to M7 only; router and LVS clean; the DRC deck clean on the 55 of 273 windows that it ran | S3 |
-| static IR drop | <= 3% per rail | not met: VDD 3.08%, VSS 4.13% (estimate, typical-only macro model) | S4 |
-| power | | 148.8 mW at TT on the workload, 106.5 mW of it in the macros (estimate) | S4 |
+| static IR drop | <= 3% per rail | VDD 1.45%, VSS 1.37%, with 2 mW per macro (estimate, typical-only macro model) | S5 |
+| power | | 70.1 mW at TT on the workload, 27.8 mW of it in the macros (estimate) | S5 |
 | spare cells | >= 2% of instances, within 30 um | 2.26% of 72,922, farthest point 19.13 um | R2 |
 | latency | <= 11 cycles | 7 | S3 |
 | throughput | >= 400 Gb/s | 403.91 Gb/s | S3 |
@@ -61,8 +62,8 @@ change now needs a reason from a report, a review or a failing test. The
 one that the `rtl` check calls for (one register for each pair that
 synthesis merges) is the first such change. The next work is a scripted
 repair stage on the routed database for the setup, hold and slew misses,
-hold repair of the scan inputs in the flow, a denser grid or the
-specification's macro power for the drop, and then B0's sign-off run.
+hold repair of the scan inputs in the flow, and then B0, whose ECO stopped
+in detailed routing on the routed A0 (DRT-1231).
 
 ## Layout of the repository
 
