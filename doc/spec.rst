@@ -717,6 +717,15 @@ the drop is first checked on the first placed design and the mesh is made
 denser if it misses. This limit is the block's own share. The chip's drop
 from the bumps outward adds to it.
 
+Sign-off adds ``power.macro_mw`` to whatever the macro's Liberty states,
+and the kit's register file view carries about 6 mW of internal power of
+its own at this clock. Sign-off therefore reads a copy of that view without
+internal power (``scripts/macro_lib.awk``), so that each macro draws the
+2 mW of the specification. On the first routed design the workload then
+gives 70.1 mW, and the drop is 1.45% on VDD and 1.37% on VSS (run S5, an
+estimate on the typical-only macro model). With the kit view's power as
+well, the drop was 3.08% and 4.13% (run S4).
+
 Scan and spare cells
 --------------------
 
