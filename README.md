@@ -57,10 +57,10 @@ specification's 2 mW each.
 
 The RTL, the testbench and its reference model, the constraints, the flow
 to GDS, the B0 ECO script with its bench patch, and the views target are
-in place. The RTL is frozen at commit 92e3421, the last RTL change; an RTL
-change now needs a reason from a report, a review or a failing test. The
-one that the `rtl` check calls for (one register for each pair that
-synthesis merges) is the first such change. The next work is a scripted
+in place. The RTL has not changed since commit 92e3421, but it is not
+frozen yet, because the `rtl` check calls for one more change: one
+register for each pair that synthesis merges. The freeze follows that
+change and the pass that proves it. The next work is that change, a scripted
 repair stage on the routed database for the setup, hold and slew misses,
 hold repair of the scan inputs in the flow, and then B0, whose ECO stopped
 in detailed routing on the routed A0 (DRT-1231).
