@@ -120,3 +120,12 @@ The figures rest on the macro's typical-only model and on 2 mW that no
 macro view states, so they are estimates. S5 ran from a copy of
 ``signoff/txmac.toml`` with the macro's ``lib`` set, which is what the
 configuration now holds.
+
+S6 is the whole run again, ``signoff run signoff/txmac.toml --record`` at
+6 jobs on the renamed database with the configuration of commit f9e9c1e.
+It ends in SIGNOFF OPEN: 24 checks pass, and ``rtl``, ``slack``,
+``clocks`` and ``electrical`` fail only on the items that
+``signoff/pending`` lists, with S4's figures. It wrote
+``runs/signoff.csv``::
+
+    SIGNOFF OPEN txmac (not signed off): 24 passed; open: rtl, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -41,6 +41,7 @@ R2     G2, 674c2d5                detail route                                  
 S3     R2 final database          sign-off      -10.5     -23.4     -54.9               0      21 checks pass; SIGNOFF FAIL
 S4     S3 after port renames      sign-off      -10.5     -23.4     -41.3               0      power 148.8 mW; drop 3.08% / 4.13%
 S5     S4, macros at 2 mW         power, drop                                                  70.1 mW; drop 1.45% / 1.37% (estimate)
+S6     R2 after renames, f9e9c1e  sign-off      -10.5     -23.4     -41.3               0      24 checks pass; SIGNOFF OPEN
 B1     R2, make b0                B0 ECO                                                       stopped in detailed route, DRT-1231
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
@@ -52,7 +53,7 @@ Records of the runs that decided something:
 * `Trial netlist at 40 slots <trial_40.rst>`_ (P3)
 * `Clock trunk and balanced branches <clock_tree_trunk.rst>`_ (C2)
 * `Clock tree at 40 slots <clock_tree_40.rst>`_ (C3 to C6)
-* `First routed design <route.rst>`_ (G2, R2, S3 to S5)
+* `First routed design <route.rst>`_ (G2, R2, S3 to S6)
 * `B0 change on the routed A0 <b0.rst>`_ (B1)
 
 I1 is ``scripts/check_ir.tcl`` on a placement of the flow's hooks in

@@ -6,9 +6,10 @@ txmac,core_area_um2,24041.4
 txmac,die_area_um2,25765.8
 txmac,excepted_endpoints,504
 txmac,exceptions,22
-txmac,hold_slack_ns,-0.054912
+txmac,hold_slack_ns,-0.041259
 txmac,max_delays_ns,0.8888
 txmac,period_ns,0.8888
+txmac,power_mw,70.0717
 txmac,setup_slack_ns,-0.010493
 txmac,synth_cells,56045
 txmac,timed_endpoints,46292

@@ -11,9 +11,10 @@ to the PCS. Four more macros hold 64-bit statistics counters, read over a
 daisy-chained register ring on its own 100 MHz clock.
 
 The design is not signed off. The first full pass reached GDS (run R2),
-and the whole sign-off run on it (S3, with S4 and S5 after the scan port
-names and the macro power model were fixed) ends in SIGNOFF FAIL on `rtl`,
-`slack`, `clocks` and `electrical`. Each miss is listed in `signoff/pending` with its figure and
+and the whole sign-off run on it (S6, after S3 to S5 had found the scan
+port names and the macro power model at fault) ends in SIGNOFF OPEN: 24
+checks pass, and `rtl`, `slack`, `clocks` and `electrical` fail only on
+items that `signoff/pending` lists. Each miss is listed in `signoff/pending` with its figure and
 cause.
 
 ![routed layout](doc/img/routed.png)
@@ -24,8 +25,9 @@ Figures name the run that gave them (see `runs/runs.rst`). R2 is the
 routed design: the placement of P5, the clock tree of C6, global route G2
 and a clean detailed route. S3 is `signoff run signoff/txmac.toml` on R2,
 S4 repeats its layout and timing checks after the scan port buffers
-were renamed, and S5 repeats power and drop with the macros at the
-specification's 2 mW each.
+were renamed, S5 repeats power and drop with the macros at the
+specification's 2 mW each, and S6 is the whole run again on that
+configuration, with the same figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
