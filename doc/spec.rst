@@ -670,7 +670,7 @@ buffers and balances the branches at the slow corner. The balance pads
 whole trees first and then single leaves, at the pin where the clock
 arrives, up to the latest leaf. The macros are clocked 35 ps ahead of the
 registers, because their inputs need 50 ps of hold at every corner and
-have over 250 ps of setup slack. The lead counts against the skew limit.
+have over 250 ps of setup slack. Those 35 ps count against the skew limit.
 ``scripts/check_clock.tcl`` measures insertion delay and skew over every
 register and macro clock pin, one corner a session. The trials are in the
 run records "Clock trunk and balanced branches" and "Clock tree at 40
