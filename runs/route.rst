@@ -129,3 +129,10 @@ It ends in SIGNOFF OPEN: 24 checks pass, and ``rtl``, ``slack``,
 ``runs/signoff.csv``::
 
     SIGNOFF OPEN txmac (not signed off): 24 passed; open: rtl, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``make views`` (H1) then wrote the hand-off views of R2 into
+``build/views`` in about four minutes: ``txmac.gds``, ``txmac.lef``,
+``txmac.v`` and ``txmac_pg.v``, ``txmac_slow.spef`` and
+``txmac_fast.spef``, ``txmac_slow.lib`` (0.63 V, 100 C) and
+``txmac_fast.lib`` (0.77 V, 0 C), and the three SDCs. They were not read
+back into another tool in this run.

@@ -42,6 +42,7 @@ S3     R2 final database          sign-off      -10.5     -23.4     -54.9       
 S4     S3 after port renames      sign-off      -10.5     -23.4     -41.3               0      power 148.8 mW; drop 3.08% / 4.13%
 S5     S4, macros at 2 mW         power, drop                                                  70.1 mW; drop 1.45% / 1.37% (estimate)
 S6     R2 after renames, f9e9c1e  sign-off      -10.5     -23.4     -41.3               0      24 checks pass; SIGNOFF OPEN
+H1     R2, make views             hand-off views                                               GDS, LEF, 2 netlists, SPEF and Liberty at SS and FF, 3 SDCs
 B1     R2, make b0                B0 ECO                                                       stopped in detailed route, DRT-1231
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
