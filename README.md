@@ -14,8 +14,7 @@ The design is not signed off. The first full pass reached GDS (run R2),
 and the whole sign-off run on it (S6, after S3 to S5 had found the scan
 port names and the macro power model at fault) ends in SIGNOFF OPEN: 24
 checks pass, and `rtl`, `slack`, `clocks` and `electrical` fail only on
-items that `signoff/pending` lists. Each miss is listed in `signoff/pending` with its figure and
-cause.
+items that `signoff/pending` lists with their figures and causes.
 
 ![routed layout](doc/img/routed.png)
 
