@@ -99,3 +99,10 @@ min = 400.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 11
+
+# outline at RTL freeze: 1.6:1 at 48% starting utilization, spare cells
+# and macros included, which gave a die of 203.04 x 126.90 um
+[[goal]]
+figure = "die_area_um2"
+min = 25500
+max = 26000
