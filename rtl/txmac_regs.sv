@@ -225,8 +225,8 @@ module txmac_regs #(
   // tie cells, so that synthesis keeps one leg a bit for the metal change
   for (genvar bit_index = 0; bit_index < 7; bit_index++) begin : g_reserved_tie
     (* keep *)
-    TIELOx1_ASAP7_75t_L u_tie (
-      .L (reserved_value[bit_index])
+    txmac_tie_low u_tie (
+      .low (reserved_value[bit_index])
     );
   end
   assign reserved_leg = reserved_value & {7{select_reserved_q}};

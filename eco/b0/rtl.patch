@@ -40,8 +40,8 @@
 -  // tie cells, so that synthesis keeps one leg a bit for the metal change
 -  for (genvar bit_index = 0; bit_index < 7; bit_index++) begin : g_reserved_tie
 -    (* keep *)
--    TIELOx1_ASAP7_75t_L u_tie (
--      .L (reserved_value[bit_index])
+-    txmac_tie_low u_tie (
+-      .low (reserved_value[bit_index])
 -    );
 +  // sticky underrun, cleared by core reset only
 +  always_ff @(posedge clk) begin
@@ -59,3 +59,16 @@
    assign reserved_leg = reserved_value & {7{select_reserved_q}};
  
    always_comb begin
+--- a/rtl/txmac_tie_low.sv
++++ /dev/null
+@@ -1,10 +0,0 @@
+-module txmac_tie_low (
+-  output logic low
+-);
+-
+-  (* keep *)
+-  TIELOx1_ASAP7_75t_L u_cell (
+-    .L (low)
+-  );
+-
+-endmodule

@@ -15,7 +15,7 @@ sources() {
   case $1 in
     txmac_calendar_tb) echo "$rtl/txmac_clock_gate.sv $rtl/txmac_calendar.sv" ;;
     txmac_stats_tb) echo "$rtl/txmac_clock_gate.sv $rtl/txmac_stats.sv $regfile" ;;
-    txmac_ring_tb) echo "$rtl/txmac_clock_gate.sv $rtl/txmac_sync.sv $rtl/txmac_reset_sync.sv $rtl/txmac_ring.sv $rtl/txmac_regs.sv $rtl/txmac_calendar.sv $rtl/txmac_stats.sv $regfile" ;;
+    txmac_ring_tb) echo "$rtl/txmac_clock_gate.sv $rtl/txmac_sync.sv $rtl/txmac_reset_sync.sv $rtl/txmac_ring.sv $rtl/txmac_regs.sv $rtl/txmac_tie_low.sv $rtl/txmac_calendar.sv $rtl/txmac_stats.sv $regfile" ;;
     *) return 1 ;;
   esac
 }
