@@ -248,12 +248,15 @@ foreach clock [all_clocks] {
 set ::clock_tree_nets $tree_nets
 
 # CTS_ARGS replaces every stock option of the clock stage, and the stage
-# reads it after this script
+# reads it after this script. Leaf clusters of 30 sinks within 40 um gave
+# leaves up to 85 um wide, whose far sinks missed the clock pin slew limit
+# after routing. 20 sinks within 25 um keep every sink within 36 um of its
+# leaf buffer.
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets \
   -buf_list BUFx12_ASAP7_75t_SL \
   -root_buf BUFx12_ASAP7_75t_SL \
   -sink_clustering_enable \
-  -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 40 \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 25 \
   -repair_clock_nets]
 utl::info FLW 982 "clock tree nets: $tree_nets"

@@ -19,6 +19,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TXMAC_MACRO_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TXMAC_MACRO_LIB)
 
+# the typical corner, at which sign-off judges clock pin slew, for the
+# project's clock report only
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TXMAC_MACRO_LIB)
+
 # The flow times the functional mode with scan_en left free, so that the
 # shift paths between scan flops get hold repair as well.
 export SDC_FILE = $(TXMAC_ROOT)/constraints/txmac_func.sdc

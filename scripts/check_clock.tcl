@@ -6,7 +6,7 @@
 
 set insertion_limit [expr { [info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : 350.0 }]
 set skew_limit [expr { [info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 80.0 }]
-set corners {slow fast}
+set corners {slow typ fast}
 
 # one session for each corner
 if { ![info exists ::env(CHECK_CORNER)] } {
@@ -26,7 +26,8 @@ if { ![info exists ::env(CHECK_CORNER)] } {
 
 set corner $::env(CHECK_CORNER)
 set database [expr { [info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "4_cts.odb" }]
-set libraries [dict get [dict create slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)] $corner]
+set libraries [dict get [dict create slow $::env(SLOW_LIB_FILES) typ $::env(TYP_LIB_FILES) \
+  fast $::env(FAST_LIB_FILES)] $corner]
 foreach library $libraries {
   read_liberty $library
 }
@@ -116,6 +117,22 @@ foreach entry $latencies {
 }
 set mean [expr { $sum / [llength $latencies] }]
 set skew [expr { $latest - $earliest }]
+
+# Worst slew at the sink pins, for the record only. Sign-off judges it at
+# the typical corner.
+set slews {}
+foreach pin $sinks {
+  set vertex [lindex [$pin vertices] 0]
+  set worst 0.0
+  foreach edge {rise fall} {
+    set worst [expr { max($worst, [$vertex slew $edge max] * 1e12) }]
+  }
+  lappend slews [list $worst [get_full_name $pin]]
+}
+set slews [lsort -real -index 0 -decreasing $slews]
+foreach entry [lrange $slews 0 2] {
+  puts [format "clock %s: slew %.1f ps at %s" $corner [lindex $entry 0] [lindex $entry 1]]
+}
 
 puts [format "clock %s: earliest %.1f ps at %s" $corner $earliest $earliest_pin]
 puts [format "clock %s: latest %.1f ps at %s" $corner $latest $latest_pin]
