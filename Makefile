@@ -19,7 +19,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(1)'
 ORFS = $(call orfs,$(LAYOUT_DONT_USE))
 
-.PHONY: synth floorplan place cts grt route eco final signoff final-checks views-b0 picture-routed flow-ci flow-checks ci function-ci early-ci spares-check unit b0-count scan-check xprop picture clock-check ir-sources
+.PHONY: hold-count synth floorplan place cts grt route eco final signoff final-checks views-b0 picture-routed flow-ci flow-checks ci function-ci early-ci spares-check unit b0-count scan-check xprop picture clock-check ir-sources
 
 # Each stage starts again from the saved database of the stage before, and
 # builds that one first only when it is missing.
@@ -39,9 +39,11 @@ cts: | $(FLOW_RESULTS)/3_place.odb
 grt: | $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) do-grt
 
-# detailed route and filler cells from the saved global route
+# Detailed route and filler cells from the saved global route. The router
+# runs alone, at a thread count of its own that its memory allows.
+ROUTE_THREADS ?= 12
 route: | $(FLOW_RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell
+	$(ORFS) do-5_2_route do-5_3_fillcell NUM_CORES=$(ROUTE_THREADS)
 
 # Repair of slew, setup and hold on the extracted routed design, and the
 # changed nets routed again. The router passes over the whole die even for
@@ -118,6 +120,11 @@ early-ci: $(MACRO_LIB) | $(FLOW_RESULTS)/3_place.odb
 clock-check: | $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=check_clock
 
+# hold buffers by class after the tree and at global route
+hold-count: | $(FLOW_RESULTS)/5_1_grt.odb
+	ODB_FILE=$(FLOW_RESULTS)/4_cts.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/count_hold_buffers.tcl RUN_LOG_NAME_STEM=hold_count_cts
+	ODB_FILE=$(FLOW_RESULTS)/5_1_grt.odb HOLD_PARASITICS=global_routing $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/count_hold_buffers.tcl RUN_LOG_NAME_STEM=hold_count_grt
+
 # chains flushed on the placed netlist, and no unknown control output
 # after reset in a four-state simulation of the RTL
 scan-check: | $(FLOW_RESULTS)/3_place.odb
@@ -154,6 +161,8 @@ picture: | $(FLOW_RESULTS)/3_place.odb
 picture-routed: | $(FLOW_RESULTS)/6_final.odb
 	klayout -zz -r scripts/layout_picture.py -rd def=$(FLOW_RESULTS)/6_final.def -rd out=doc/img/routed.png -rd wires=1
 
+SIGNOFF_JOBS ?= 12
+
 # The whole sign-off: every stage from a clean checkout to GDS, the views,
 # the sign-off command on the final database, and the project's own checks
 # on it. The checks all run, and the target fails at the end if any failed.
@@ -168,11 +177,13 @@ signoff: $(MACRO_LIB)
 	$(MAKE) final
 	$(MAKE) views
 	status=0; \
-	signoff run signoff/txmac.toml --out build/signoff/txmac -j $(NUM_CORES) || status=1; \
+	signoff run signoff/txmac.toml --out build/signoff/txmac -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) final-checks || status=1; \
+	$(MAKE) clock-check || status=1; \
+	$(MAKE) hold-count || status=1; \
 	$(MAKE) b0 || status=1; \
 	$(MAKE) views-b0 || status=1; \
-	signoff run signoff/txmac_b0.toml --out build/signoff/txmac_b0 -j $(NUM_CORES) || status=1; \
+	signoff run signoff/txmac_b0.toml --out build/signoff/txmac_b0 -j $(SIGNOFF_JOBS) --record || status=1; \
 	exit $$status
 
 final-checks: | $(FLOW_RESULTS)/6_final.odb

@@ -190,14 +190,23 @@ utl::info FLW 954 [format "clock leaves over %.0f ps at the slow corner: %d buff
 set ::env(SETUP_MOVE_SEQUENCE) sizeup,swap
 repair_timing_helper -setup
 
-# Hold repair on the routed database once stopped with RSZ-3009 (a buffer
-# for a driver without loads). The buffers that it placed are kept and the
-# repair runs once more. Sign-off judges what hold is left.
-for { set attempt 1 } { $attempt <= 2 } { incr attempt } {
-  if { ![catch { repair_timing_helper -hold } message] } {
-    break
+# The spare flops are do-not-touch, so a hold miss at a spare's scan input
+# leaves the resizer no load to buffer, and RSZ-3009 then ends the whole
+# hold repair. They are freed for the hold repair alone, which only adds
+# buffers in front of them.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]] &&
+       [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
   }
-  utl::warn FLW 959 "hold repair attempt $attempt stopped: $message"
+}
+if { [catch { repair_timing_helper -hold } message] } {
+  utl::warn FLW 959 "hold repair stopped: $message"
+}
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
 }
 
 # Only new and resized cells move. The others are locked for the
