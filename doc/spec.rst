@@ -3,7 +3,7 @@ Kirkham-TXMAC specification
 
 ``txmac`` is a channelized 400G Ethernet transmit MAC for one port group of
 the switch. It is one flat block in ASAP7, clocked at 1.125 GHz, with about
-51,000 placed cells and 13 register-file macros of 64 words by 64 bits
+68,000 placed cells and 13 register-file macros of 64 words by 64 bits
 (``fakeregfile_64x64``). Every cycle is one calendar slot. The slot names
 one of up to 64 channels, a segment of up to 64 bytes is fetched for it from
 the packet buffer, the channel's context is read, updated and written back,
@@ -61,10 +61,10 @@ write to the same address returning the old word), ``txmac_clock_gate``
 (one ``ICGx1_ASAP7_75t_L``, test enable on ``scan_en``), ``txmac_sync``
 (two flops) and ``txmac_reset_sync``. ``CAL_SLOTS`` is 40. The statement of
 work accepts 40 to 160 slots and asks for the value that comes nearest
-51,000 placed cells after the first synthesis. Synthesis gave 60,412 cells
-at 80 slots and 55,984 at 40 (``make synth`` in build/flow, and with
-``CAL_SLOTS=40`` in build/flow/cal40). Fewer slots give fewer cells, so 40
-is the nearest value in the range. The rate grid is 400 Gb/s divided by
+51,000 placed cells after the first synthesis. Synthesis gave 60,291 cells
+at 80 slots (run S2) and 55,984 at 40 (run S1). Fewer slots give fewer
+cells, so 40 is the nearest value in the range, although no value in it
+reaches 51,000 (see `Cell count`_). The rate grid is 400 Gb/s divided by
 ``CAL_SLOTS``, 10 Gb/s.
 
 The units meet at these internal interfaces. Cycle *n* is the cycle in
@@ -533,6 +533,88 @@ calendar strands whatever its context still holds, so the interface
 requires the packet buffer to end the channel's traffic at a frame
 boundary and the channel to keep its slots until its open bit reads 0.
 
+Cell count
+----------
+
+The design holds about 68,000 placed cells, which replaces the first plan
+of about 51,000. The routed design R4 holds 67,941 standard cells and the
+13 macros at sign-off (run S8). The plan counted the logic alone, and at
+40 slots the logic is already 51,902 cells. The other 16,039 placed cells
+are hold buffers, repair and port buffers, the clock tree, the spare
+cells, tie cells and one buffer left from synthesis, and the hold buffers
+are more than half of them. The flow removes the other 4,026 buffers of
+synthesis.
+
+The merge unit with its CRC holds 40,478 of the 51,902 logic cells (78%),
+far more than the two fifths that the first plan expected, and none of it
+depends on the calendar depth. The calendar is 3,434 cells at 40 slots and
+grows by about 110 cells a slot, so no depth in the accepted range brings
+the design to 51,000 cells.
+
+=======================================================  ===============  ============
+cells                                                    synthesis of R4  R4 final, S8
+=======================================================  ===============  ============
+context forwarding, residue and history registers        16,578           16,578
+512-bit data pipeline                                    15,513           15,513
+CRC and FCS                                              7,296            7,296
+merge control (state, count and deficit loop, events)    1,091            1,092
+statistics unit                                          5,490            5,490
+calendar engine                                          3,434            3,433
+context store (init sweep)                               617              617
+register block, ring node, synchronizers                 1,869            1,869
+clock gates                                              14               14
+**logic**                                                **51,902**       **51,902**
+tie cells                                                9                845
+buffers of synthesis                                     4,027            1
+clock trunk                                                               3
+clock roots and macro clock buffers                                       24
+clock tree buffers (``clkbuf_*``)                                         481
+clock dummy loads (``clkload*``)                                          130
+clock balance buffers (``clk_delay_*``)                                   856
+hold buffers (``hold*``)                                                  8,636
+repair buffers (``place*``, ``wire*``, ``load_slew*``)                    2,164
+port buffers (``input*``, ``output*``, scan ports)                        1,254
+spare cells                                                               1,645
+**standard cells**                                       **55,938**       **67,941**
+macros                                                   13               13
+=======================================================  ===============  ============
+
+The first three rows of the merge unit are named by their registers. The
+context row holds the residue registers of R1 to R4, the field registers
+of R1, R3 and R4, the context write data, the history register and the
+forwarding matches and selects. The data row holds the input data, the
+data registers of R1 and R2, the word registers of R3 to R6 with their
+control lanes, and the output register. The CRC row holds ``u_crc`` with
+the FCS registers and lanes of R1 to R5. The control row holds the rest of
+the merge unit, the R2 field register among it.
+
+Registers, clock gates, macros and the cells that the flow adds are
+counted by instance name. The other gates of synthesis carry only a
+number, so each is counted with the unit of the nearest register that it
+feeds, counted in gates with buffers passed through, and with the unit of
+most of its loads where several are equally near. Eight gates kept for
+the metal-only revision feed no register and go with the unit that names
+their output net. The two columns differ by one gate, the inverter that
+drives ``pb_req_valid`` and also feeds the merge unit. In synthesis it
+drives the pin and counts with the calendar, and in the routed netlist a
+port buffer stands between them and the tie goes to merge control.
+
+Of the routed design's tie cells, 838 drive tied macro pins, one cell for
+each pin (the 832 write mask bits and the six unused context bits), and 7
+are the reserved read-data legs of the register block. 265 cells have a different size than in synthesis,
+the scan swap not counted, which changes no count. The database of R4
+also holds 1,175 tap cells and 2,604 row end cells, which are not in the
+netlist and not in the placed count (71,733 instances with them), and
+40,197 filler and 52,579 decap cells, which are counted nowhere.
+
+``scripts/size_breakdown.py`` makes both columns and stops on a cell that
+no rule places::
+
+    python3 scripts/size_breakdown.py build/flow/results/asap7/txmac/base/1_2_yosys.v
+    python3 scripts/size_breakdown.py build/flow/results/asap7/txmac/base/6_final.v \
+        --def build/flow/results/asap7/txmac/base/6_final.def \
+        --reference build/flow/results/asap7/txmac/base/1_2_yosys.v
+
 Floorplan
 ---------
 
@@ -546,24 +628,32 @@ rows of 0.27 um and the width to whole sites of 0.054 um. The die adds
 8 rows (2.16 um) north and south and 1.6 times that (3.456 um) east and
 west, so the die keeps the ratio as well. The script reports its figures
 on the ``outline:`` lines of the floorplan log, and it stops if the flow's
-own outline variables are set. The table gives the estimate made before
-the first synthesis, at 80 slots, which the other sizes in this
-specification use.
+own outline variables are set. The table gives R4's figures, which the
+other sizes in this specification use.
 
 ===============================================  ========================
-item                                             value
+item                                             value (R4 floorplan)
 ===============================================  ========================
-standard cells after scan swap, with spares       7,300 um2 (estimate)
-(51,000 cells, about 9,000 scan flops of
-0.36 um2 and 42,000 others of 0.095 um2)
-13 macros of 8.36 x 28.00 um                      3,043 um2
-core area at 48%                                  21,548 um2 (estimate)
-core height, 430 rows of 0.27 um                  116.10 um (estimate)
-core width, 1.6 x height, 3,440 sites of          185.76 um (estimate)
+standard cells of the synthesized netlist         7,525.6 um2
+(55,938, with 10,661 flops)
+scan swap of the 10,661 flops                     777.2 um2
+spare cells, 1,399 at the mean cell size          188.2 um2
+13 macros of 8.36 x 28.00 um                      3,043.0 um2
+total                                             11,534.0 um2
+core area at 48%                                  24,029 um2
+core height, 454 rows of 0.27 um                  122.580 um
+core width, 1.6 x height, 3,632 sites of          196.128 um
 0.054 um
-die                                               192.67 x 120.42 um
-                                                  (estimate)
+utilization at floorplan                          48.0%
+die                                               203.040 x 126.900 um
 ===============================================  ========================
+
+The outline is set by the synthesized netlist, so the cells that the flow
+adds later fill the space that 48% leaves. In the routed design the cells,
+macros, tap and row end cells cover 12,511 um2 of the 24,041 um2 core, a
+utilization of 52% (R4's final database, fillers and decaps not counted).
+The floorplan allows for 1,399 spare cells, and the 35 clusters of R4 hold
+1,645, because every cluster holds the whole set of 47 cells.
 
 Data flows from west to east.
 
@@ -629,8 +719,8 @@ south  ``rst_n``, ``scan_en``, each ``scan_in[i]`` beside                66     
 south  ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``       70     M5     28% to 48% of the core width
 =====  ================================================================  =====  =====  =================================
 
-With the estimated core, the west edge has one pin for every 4.4 M4 tracks
-and the east edge one for every 4.1.
+With R4's core, the west edge has one pin for every 4.7 M4 tracks and the
+east edge one for every 4.3.
 
 Clock plan
 ----------
@@ -733,8 +823,8 @@ Flops are swapped to scan flops after the floorplan (``flow/scan_swap.tcl``)
 and stitched by location after global placement into 32 chains
 (``flow/scan_stitch.tcl``, ``scan_in[31:0]``, ``scan_out[31:0]``). A chain
 holds at most about 600 flops, never mixes ``clk`` and ``ring_clk`` flops,
-and never ends on a synchronizer's first stage. With the estimate of 9,000
-flops the chains hold about 280 each. Once the clock tree is built,
+and never ends on a synchronizer's first stage. The 10,801 scan flops of
+R4, the 140 spare flops among them, give about 340 a chain. Once the clock tree is built,
 ``flow/post_cts.tcl`` orders each chain again by clock leaf, keeping its
 flops and its ends, so that neighbours in a chain share a leaf and the
 shift paths need few hold buffers. In mode ``shift`` the clock gates
@@ -743,9 +833,9 @@ are open through their test enable.
 ``flow/spares.tcl`` places the spare cells after global placement. The
 core is divided into tiles of at most 30 um on a side, and one cluster is
 placed around the centre of each, on the nearest free sites, clear of the
-macros and their keep-outs. The estimated core of 185.76 by 116.10 um gives
-7 columns and 4 rows, 28 clusters, so every point is within 19.7 um of a
-cluster centre before the macros move any. Every cluster holds the set
+macros and their keep-outs. R4's core of 196.128 by 122.580 um gives
+7 columns and 5 rows, 35 clusters, and its farthest point lies 19.13 um
+from a spare cell, macros included. Every cluster holds the set
 below, and gates in the order of the set are added to every cluster until
 the spares reach 2.5% of all instances, against the limit of 2%.
 
@@ -867,6 +957,8 @@ bytes a slot                      64 against 44.4 line bytes booked           19
                                   (10 Gb/s x 40 x 0.8888 ns / 8)
 latency, R0 to output register    7 cycles                                    4 cycles under 11
 latency, request to word          12 cycles (13.3 ns)
+placed cells                      51,902 logic (synthesis of R4) and 16,039   34,059 under 102,000
+                                  added by the flow = 67,941 (S8)
 context                           573 bits                                    3 of 576 free
 frame length field                14 bits, 9,600 bytes                        16,383
 ================================  ==========================================  =====================

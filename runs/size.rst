@@ -24,3 +24,34 @@ specification is 102,000 cells, twice the plan, and the excess over the
 plan is listed as open. What was not tried: a narrower residue path or
 fewer forwarding registers in the merge unit, which would change the
 pipeline that the specification fixes.
+
+Where the cells go
+------------------
+
+``scripts/size_breakdown.py`` counts a netlist by unit and by the flow
+step that added each cell. It was run with ``/usr/bin/python3`` on the
+synthesized netlist of R4 and on R4's final netlist after the repair stage
+E2 (the database that S8 signed off), with that database's DEF for the
+cells outside the netlist::
+
+                                      synthesis   final (S8)
+    logic (units and clock gates)        51,902      51,902
+    standard cells                       55,938      67,941
+    hold buffers                                      8,636
+    repair and port buffers                           3,418
+    clock tree without gates                          1,494
+    spare cells                                       1,645
+    tie cells                                 9         845
+
+Both totals equal S8's ``synth_cells`` and ``placed_cells``. The merge unit
+and its CRC hold 40,478 of the logic cells (78%), so the calendar depth
+cannot bring the design near 51,000, and most of the rest is added by the
+flow, hold buffers above all. The specification now plans about 68,000
+placed cells and gives the table by unit (Kirkham-TXMAC specification,
+Cell count). The script was seen to fail on a missing file, on a copy of
+the synthesized netlist with one gate renamed ``rebuffer7`` ("matches no
+naming rule"), on one with a register moved to an unknown ``u_shadow``
+("belongs to no unit"), and on a DEF cut short ("no COMPONENTS section").
+The unit split of the other gates rests on a rule (the unit of the nearest
+register fed) and is not checked against the RTL hierarchy, which
+synthesis flattens.
