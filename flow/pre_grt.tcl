@@ -1,7 +1,19 @@
-# Routing cost the CRC loop 31 ps of setup against global route (G5 to R4),
-# and took 44 data pins over the slew limit (R2). The repairs at global
-# route keep margins for that.
-set ::env(SETUP_SLACK_MARGIN) 25
+# The platform's layer table underestimates the capacitance of the merge
+# unit's long nets in the channels under the macro row, where two thirds of
+# it is coupling, and routing cost R4 31 ps of setup against its global
+# route. The signal layers take the capacitance per micron that OpenRCX gave
+# those nets in R4, so that repair at global route sees that loss.
+# Resistance stays as the platform gives it.
+set_layer_rc -layer M2 -resistance 4.62311E-02 -capacitance 2.23E-01
+set_layer_rc -layer M4 -resistance 2.03083E-02 -capacitance 2.10E-01
+set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 1.88E-01
+set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 2.16E-01
+set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 1.76E-01
+
+# With that table the estimate still scatters by about 14 ps an endpoint
+# against the routed design, and routing took 44 data pins over the slew
+# limit in R2. The repairs at global route keep margins for that.
+set ::env(SETUP_SLACK_MARGIN) 15
 set ::env(SLEW_MARGIN) 15
 set ::env(CAP_MARGIN) 10
 
