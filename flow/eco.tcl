@@ -190,23 +190,12 @@ utl::info FLW 954 [format "clock leaves over %.0f ps at the slow corner: %d buff
 set ::env(SETUP_MOVE_SEQUENCE) sizeup,swap
 repair_timing_helper -setup
 
-# The spare flops are do-not-touch, so a hold miss at a spare's scan input
-# leaves the resizer no load to buffer, and RSZ-3009 then ends the whole
-# hold repair. They are freed for the hold repair alone, which only adds
-# buffers in front of them.
-set spare_flops {}
-foreach inst [$block getInsts] {
-  if { [string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]] &&
-       [$inst isDoNotTouch] } {
-    $inst setDoNotTouch 0
-    lappend spare_flops $inst
-  }
-}
+# Hold repair once stopped with RSZ-3009 at a spare flop's scan input,
+# while the spare flops were do-not-touch, which left the resizer no load
+# to buffer. They are movable from global route on, and a stop is still
+# logged, since sign-off judges what hold is left.
 if { [catch { repair_timing_helper -hold } message] } {
   utl::warn FLW 959 "hold repair stopped: $message"
-}
-foreach inst $spare_flops {
-  $inst setDoNotTouch 1
 }
 
 # Only new and resized cells move. The others are locked for the

@@ -17,12 +17,14 @@ set ::env(SETUP_SLACK_MARGIN) 15
 set ::env(SLEW_MARGIN) 15
 set ::env(CAP_MARGIN) 10
 
-# Spare flops are placed FIRM and left free for the tree builder. Setup
-# repair here once upsized one, which legalization could not move off a
-# tap cell (DPL-0033), so from here on they are marked like the other
-# spare cells.
+# Spare flops are placed FIRM and left free for the tree builder. In G4
+# setup repair here sized one up, which legalization could not then move
+# off a tap cell (DPL-0033). Marked do-not-touch instead, they stopped the
+# repair where a net that it had to buffer reached a spare's scan input
+# (RSZ-3006). They are made movable here, so that legalization can shift
+# one that repair has sized.
 foreach inst [[ord::get_db_block] getInsts] {
   if { [string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]] } {
-    $inst setDoNotTouch 1
+    $inst setPlacementStatus PLACED
   }
 }
