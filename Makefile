@@ -19,7 +19,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(1)'
 ORFS = $(call orfs,$(LAYOUT_DONT_USE))
 
-.PHONY: hold-count synth floorplan place cts grt route eco final signoff final-checks views-b0 picture-routed flow-ci flow-checks ci function-ci early-ci spares-check unit b0-count scan-check xprop picture clock-check ir-sources
+.PHONY: hold-count synth floorplan place cts grt route eco final signoff final-checks views-b0 picture-routed flow-ci place-ci flow-checks ci function-ci early-ci spares-check unit b0-count scan-check xprop picture clock-check ir-sources
 
 # Each stage starts again from the saved database of the stage before, and
 # builds that one first only when it is missing.
@@ -81,12 +81,18 @@ $(FLOW_RESULTS)/5_route.odb:
 	$(MAKE) eco
 
 # CI: every stage through placement run again, then the checks on the
-# placed design. The stage metrics reports are left out to save time.
-flow-ci:
-	$(MAKE) synth SKIP_REPORT_METRICS=1
-	$(MAKE) floorplan SKIP_REPORT_METRICS=1
-	$(MAKE) place SKIP_REPORT_METRICS=1
+# placed design. The stage metrics reports are left out to save time, and
+# global placement runs without its timing- and routability-driven passes,
+# which took 17 of its 19 minutes. The checks judge constraints, the
+# floorplan, taps, supplies and chains, which those passes do not change.
+flow-ci: place-ci
 	$(MAKE) flow-checks
+
+CI_PLACE = SKIP_REPORT_METRICS=1 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+place-ci:
+	$(MAKE) synth $(CI_PLACE)
+	$(MAKE) floorplan $(CI_PLACE)
+	$(MAKE) place $(CI_PLACE)
 
 flow-checks: | $(FLOW_RESULTS)/3_place.odb
 	CHECK_MODE=func $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_flow_setup.tcl RUN_LOG_NAME_STEM=check_flow_setup_func
@@ -97,9 +103,50 @@ flow-checks: | $(FLOW_RESULTS)/3_place.odb
 spares-check: | $(FLOW_RESULTS)/3_place.odb
 	ODB_FILE=$(FLOW_RESULTS)/3_place.odb openroad -no_init -exit $(CURDIR)/scripts/check_spares.tcl
 
-# sign-off checks that need only the sources, then the flow through
-# placement, then the early sign-off run on the placed database
-ci: function-ci xprop flow-ci early-ci scan-check
+# The checks that need only the sources run beside the flow through
+# placement, and the three checks on the placed database then run side by
+# side. Each part writes its own log under build/ci, and the logs are
+# printed whole at the end, so that the parts' lines never interleave. CI
+# fails if any part failed or did not run.
+CI_FLOW_THREADS ?= 8
+CI_CHECK_THREADS ?= 6
+CI_LOGS = build/ci
+CI_PARTS = sources place flow-checks early scan
+
+ci_part = echo "ci: $(1) started"; \
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(2) > $(CI_LOGS)/$(1).log 2>&1; \
+	status=$$?; \
+	echo "$$status $$(($$(date +%s) - start))" > $(CI_LOGS)/$(1).status; \
+	echo "ci: $(1) ended with status $$status"
+
+ci:
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@($(call ci_part,sources,-k function-ci xprop NUM_CORES=$(CI_CHECK_THREADS))) & \
+	$(call ci_part,place,place-ci NUM_CORES=$(CI_FLOW_THREADS)); \
+	if [ $$status -eq 0 ]; then \
+		($(call ci_part,flow-checks,flow-checks NUM_CORES=$(CI_CHECK_THREADS))) & \
+		($(call ci_part,early,early-ci NUM_CORES=$(CI_CHECK_THREADS))) & \
+		$(call ci_part,scan,scan-check); \
+	fi; \
+	wait
+	@failed=""; \
+	for part in $(CI_PARTS); do \
+		[ -f $(CI_LOGS)/$$part.log ] && { echo "==== $$part: $(CI_LOGS)/$$part.log"; cat $(CI_LOGS)/$$part.log; }; \
+	done; \
+	echo "==== ci summary"; \
+	for part in $(CI_PARTS); do \
+		if [ -f $(CI_LOGS)/$$part.status ]; then \
+			read status seconds < $(CI_LOGS)/$$part.status; \
+		else \
+			status="not run"; seconds=0; \
+		fi; \
+		[ "$$status" = 0 ] && result=pass || { result=FAIL; failed="$$failed $$part"; }; \
+		printf '%-12s %-4s %5d s  (status %s)\n' $$part $$result $$seconds "$$status"; \
+	done; \
+	[ -z "$$failed" ] || { echo "ci: FAIL:$$failed"; exit 1; }; \
+	echo "ci: PASS"
 
 # The kit's register file view carries its own internal power, which
 # sign-off would add to the specification's 2 mW per macro, so sign-off
@@ -137,6 +184,7 @@ unit:
 	sh tests/unit/txmac_unit_tests.sh
 	sh tests/unit/txmac_context_run.sh
 	sh tests/unit/txmac_merge_run.sh
+	sh tests/unit/txmac_tail_place_bad.sh
 
 b0-count: | $(FLOW_RESULTS)/1_2_yosys.v
 	tclsh eco/b0/count.tcl $(FLOW_RESULTS)/1_2_yosys.v

@@ -73,6 +73,16 @@ aborted tails. A frame aborted at its SOP segment is dropped whole and
 never reaches the line. Counters are then read over the ring and compared
 with the model.
 
+Every slot that closes a frame is also checked for the index of *P* at
+which its tail starts. Within the interface the residue inside a frame is
+a multiple of 8 from 8 to 56, because a segment without EOP carries 64
+bytes and every tail ends *P* on a multiple of 8. A tail therefore starts
+at index 8 or later, and an aborted tail at index 56 or earlier. A slot
+outside these bounds fails the run, because the two surviving mutants of
+`Known gaps`_ are unchecked there. ``tests/unit/txmac_tail_place_bad.sh``
+builds a copy of the bench whose packet buffer sends segments without EOP
+of 60 and 56 bytes, and passes only when the check fails on both bounds.
+
 The model also checks itself at the start of every run: the CRC of
 "123456789" against 0xCBF43926, five hand-worked cases of the deficit idle
 rule, back-to-back 60-byte frames (residue 16, 40, 56, then an overflow),
@@ -227,24 +237,31 @@ skips inside frames come from the 100G and 400G scripts.
 Results
 -------
 
-==========================================================  ==================================================
-command                                                     result
-==========================================================  ==================================================
-``signoff run signoff/txmac.toml --only design,bench``      ten runs pass at ``CAL_SLOTS`` 40,
-                                                            ``line_rate_gbps`` 403.91, ``latency_cycles`` 7,
-                                                            4.7 s of simulation in all
-``signoff run signoff/txmac.toml --only mutants``           28 of 30 caught (one more proved equivalent), and
-                                                            20 of 20 in control logic
-``signoff run signoff/txmac.toml --only coverage``          98.9% of lines (791 of 800) and 98.4% of branches
-                                                            (302 of 307), 234 s at two jobs (run V2)
-==========================================================  ==================================================
+Run M1 is ``signoff run signoff/txmac.toml --only
+design,bench,mutants,coverage -j 4``, made with the tail place check in
+every run. It gives SIGNOFF PARTIAL, with the four checks passed.
+
+==========  ======================================================================
+check       result in run M1
+==========  ======================================================================
+design      14 of 14 items pass
+bench       ten runs pass at ``CAL_SLOTS`` 40, ``line_rate_gbps`` 403.91,
+            ``latency_cycles`` 7, 5.1 s of simulation in all, and 22,013 closing
+            slots checked for the place of their tails
+mutants     28 of 30 caught (one more proved equivalent), and 20 of 20 in control
+            logic, 678 s at four jobs
+coverage    98.9% of lines (791 of 800) and 98.4% of branches (302 of 307),
+            372 s at four jobs
+==========  ======================================================================
 
 Continuous integration runs design, bench, mutants and coverage on every
 commit (``make function-ci``), so coverage below 90% fails the build.
 
 The same ten runs also pass with the instance built at 80 and at 160
 slots, from a copy of the bench with a parameter override kept outside
-sign-off. The line rate is then 403.64 and 402.87 Gb/s. The two surviving
+sign-off. The line rate is then 403.64 and 402.87 Gb/s. These two builds
+were run before the tail place check was added and have not been run
+with it. The two surviving
 mutants are listed under `Known gaps`_.
 
 Assumptions
@@ -287,23 +304,46 @@ These are not reached by the bench.
   of 14 items, 403.89 Gb/s) and fails on A0's. Gate-level runs, mutants and
   coverage of B0 have not been run, and the delay between an underrun and
   the register's update is not checked, because the interface states none.
+  With the tail place check added, the patched bench was built outside
+  sign-off on the B0 RTL, and its ten runs pass.
 * Scan shift. ``scan_en`` stays low, and ``scan_out`` is not judged.
 * A skip inside a frame within the contract on a channel with slots 5 to 8
   cycles apart, which the rules exclude at a threshold of 56 (see above).
-* Two mutants of the merge unit survive every run. Both act on where an
-  aborted tail is placed, and the mutant text is all that the bench side
-  knows of them.
+* Two mutants of the merge unit survive every run (run M1). Neither can
+  change an output while the packet buffer keeps to the interface, and the
+  tail place check of `Checks in every run`_ fails any run that leaves the
+  bounds on which this rests. The lane of the second was read from the
+  mutated netlist of run M1.
 
   * ``'position[6] && position < 7'h7B'`` stuck at 1 in the abort fields
-    (``rtl/txmac_merge.sv``, line 116). The condition holds only for a
-    position from 64 to 122. By the interface, Appended bytes, an aborted
-    tail is never appended after data, so it starts at the residue, which
-    is at most 56. The real condition is therefore false at every abort,
-    and the runs abort frames on every residue from 8 to 56 with no output
-    changed by forcing it true.
-  * ``'error_lane || terminate_lane'`` stuck at 0 in the control bits of
-    the appended tail (line 756). The bench checks the control bit of every
-    /E/ and /T/ that is sent, aborted tails are sent on every residue from
-    8 to 56 and good tails at every alignment, and no output changes. The
-    lanes that this term drives are taken to be those that an aborted tail
-    would use from index 64 on, which it never reaches.
+    (``rtl/txmac_merge.sv``, line 116). The mutant stores -5 as the
+    position of every aborted tail. The position is the residue before the
+    abort, with bit 6 set where the tail reaches the new residue, so the
+    real condition holds for every aborted tail that reaches the residue
+    from a residue of 58 or less, and the value is then the same. Where the
+    tail fits the word that its slot sends, ``tail_valid`` is stored low,
+    and the position is not read until a start, an append or another abort
+    writes it again. Where the tail reaches the residue from a residue of 60
+    to 63, the real position is -4 to -1, and only the sign of an aborted
+    tail's position is read, so the control bits are the same. The mutant is
+    therefore equivalent at every output. Its only effect is on the context
+    word held in the context macros, and the proof of equivalence in the
+    mutants check cuts instances out, so the mutant stays a survivor. A
+    residue of 60 to 63 inside a frame is excluded by the check's bound of
+    56.
+  * ``'error_lane || terminate_lane'`` stuck at 0 in ``r3_append_ctrl``
+    (line 756). The mutant acts on lane 6 of the word, not on lanes 64 and
+    up, whose control bits drive nothing. Lane 6 of an appended tail holds
+    /T/ only for a tail that starts at index 2 of *P*, and /E/ only for an
+    aborted tail that starts at index 3 to 6. Inside a frame the residue
+    holds at least the preamble, so no tail starts below index 8, and only
+    a good segment without EOP shorter than 64 bytes, which the interface
+    excludes, reaches lane 6.
+
+  Both states were forced with the short segments of
+  ``tests/unit/txmac_tail_place_bad.sh``. The check fails at the first
+  such slot ("tail starts at index 4 of P, below 8" and "aborted tail
+  starts at index 60 of P, above 56"), and the bench without the check
+  passes both. With each mutant written into a copy of the RTL by hand, the
+  first still sends the same words as the RTL, and the second sends bit 6
+  of ``pcs_ctrl`` low under an /E/.

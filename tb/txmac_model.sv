@@ -137,6 +137,8 @@ package txmac_model_pkg;
     bit [511:0] word_data;
     bit [63:0] word_ctrl;
     bit tail_added;
+    bit tail_aborted;
+    int tail_index;
     bit flag_set;
     bit drained;
 
@@ -318,6 +320,8 @@ package txmac_model_pkg;
       int idles;
       int deficit_next;
       fcs = ~crc[channel];
+      tail_aborted = aborted;
+      tail_index = line_count;
       if (aborted)
         abort_cover[(line_count / 8) % 8][deficit[channel]]++;
       for (int k = 0; k < 4; k++) begin
@@ -363,7 +367,7 @@ package txmac_model_pkg;
     endfunction
 
     // One slot of one channel. fetched is low for a skipped slot; segment.valid low is an
-    // empty response. The outcome is left in word_*, tail_added, flag_set and drained.
+    // empty response. The outcome is left in word_*, tail_*, flag_set and drained.
     function void process_slot(int channel, bit fetched, segment_t segment);
       bit present;
       bit good;
@@ -374,6 +378,8 @@ package txmac_model_pkg;
       word_data = 0;
       word_ctrl = 0;
       tail_added = 0;
+      tail_aborted = 0;
+      tail_index = 0;
       flag_set = 0;
       drained = 0;
 

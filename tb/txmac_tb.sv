@@ -418,6 +418,20 @@ module txmac_tb;
     end
   endfunction
 
+  // Within the interface a frame's residue is a multiple of 8 from 8 to 56, so a tail
+  // starts at index 8 of P or later, and an aborted tail at 56 or earlier. The merge
+  // unit's control of lanes 0 to 7 of an appended tail and its position of an aborted
+  // tail that reaches the residue are checked only inside these bounds, so traffic
+  // that leaves them fails the run.
+  function automatic void check_tail_place(int channel);
+    assert (model.tail_index >= 8)
+      else fail($sformatf("cycle %0d channel %0d: tail starts at index %0d of P, below 8",
+                          cycle, channel, model.tail_index));
+    assert (!model.tail_aborted || model.tail_index <= 56)
+      else fail($sformatf("cycle %0d channel %0d: aborted tail starts at index %0d of P, above 56",
+                          cycle, channel, model.tail_index));
+  endfunction
+
   function automatic void core_step(bit seen_valid, bit [5:0] seen_channel, bit out_valid,
                                     bit [5:0] out_channel, bit [63:0] out_ctrl,
                                     bit [511:0] out_data);
@@ -476,8 +490,10 @@ module txmac_tb;
       if (slot_fetch && seen_valid === 1'b1 && seen_channel == 6'(slot_channel))
         taken = segment;
       model.process_slot(slot_channel, slot_fetch, taken);
-      if (model.tail_added)
+      if (model.tail_added) begin
         closing_slots++;
+        check_tail_place(slot_channel);
+      end
       if (model.flag_set) begin
         model.schedule_skip_set(cycle, slot_channel);
         flag_sets++;
@@ -1408,8 +1424,8 @@ module txmac_tb;
     core_cycles(WORD_DELAY + 4);
     if (word_queue.size() > 0)
       fail($sformatf("%0d words were due and never seen", word_queue.size()));
-    $display("run %s: %0d clk cycles, %0d fetches, %0d skipped slots, %0d words, %0d swaps",
-             test_name, cycle, fetches, skipped_slots, words_seen, swap_count);
+    $display("run %s: %0d clk cycles, %0d fetches, %0d skipped slots, %0d words, %0d swaps, %0d closing slots",
+             test_name, cycle, fetches, skipped_slots, words_seen, swap_count, closing_slots);
     $display("run %s: %0d ring accesses, %0d unanswered, slowest answer %0d ring cycles",
              test_name, accesses, silent_accesses, response_latency_max);
     if (errors == 0)
