@@ -83,7 +83,7 @@ $(FLOW_RESULTS)/5_route.odb:
 # CI: every stage through placement run again, then the checks on the
 # placed design. The stage metrics reports are left out to save time, and
 # global placement runs without its timing- and routability-driven passes,
-# which took 17 of its 19 minutes. The checks judge constraints, the
+# which took it from 2 to 19 minutes. The checks judge constraints, the
 # floorplan, taps, supplies and chains, which those passes do not change.
 flow-ci: place-ci
 	$(MAKE) flow-checks
