@@ -761,8 +761,14 @@ whole trees first and then single leaves, at the pin where the clock
 arrives, up to the latest leaf. The macros are clocked 35 ps ahead of the
 registers, because their inputs need 50 ps of hold at every corner and
 have over 250 ps of setup slack. Those 35 ps count against the skew limit.
+Leaves hold at most 20 sinks within 25 um, which keeps every sink within
+36 um of its leaf buffer (run C9). Wider leaves put their far sinks over
+the 60 ps clock pin slew limit at TT once routed, because the leaf wires
+run on M2 and M3 near their sinks, while the tree stage estimates them on
+M5 and read 13 ps less there (runs C8 and S8).
 ``scripts/check_clock.tcl`` measures insertion delay and skew over every
-register and macro clock pin, one corner a session. The trials are in the
+register and macro clock pin, and reports the worst clock pin slew, at
+SS, TT and FF, one corner a session. The trials are in the
 run records "Clock trunk and balanced branches" and "Clock tree at 40
 slots". On placement parasitics the slow corner gives 341 ps of insertion
 and 42 ps of skew, and the fast corner 239 ps and 40 ps (run C6).
@@ -933,11 +939,17 @@ on this kit. State machines keep their RTL encoding (``-nofsm``), and
 left the ``rtl`` check unable to pair the netlist with the RTL (run
 record "Netlist pairing with the RTL").
 
-Setup repair after the clock tree and at global route keeps 10 ps of
-margin, and repair at global route overfixes slew by 15% and capacitance
-by 10%, because routing cost the first routed design 8 ps of setup on
-the CRC loop and put 44 pins over the slew limit. Hold repair keeps 10 ps
-throughout. After detailed routing, ``flow/eco.tcl`` repairs slew,
+Setup repair after the clock tree keeps 10 ps of margin. At global route
+the estimate takes the wire capacitance per micron that extraction gave
+the merge unit's long nets in R4 on M2 and M4 to M7, 10 to 23% over the
+platform's table, because the channels under the macro row couple those
+nets more than the table allows for. With the table alone, routing cost
+R4 31 ps of setup against its global route (run record "Closure from a
+clean rebuild"). Setup repair there keeps 15 ps of margin for the 14 ps by
+which the estimate still scatters, and repair overfixes slew by 15% and
+capacitance by 10%, because routing once put 44 pins over the slew limit.
+Hold repair keeps 10 ps throughout. Spare flops are movable from global
+route on, so that repair can buffer the nets that reach them. After detailed routing, ``flow/eco.tcl`` repairs slew,
 capacitance, clock leaf slew, setup and hold once more on extracted
 parasitics. It adds hold buffers and resizes cells, but adds no setup
 buffers, because the resizer cannot buffer along a routed net's guides

@@ -70,6 +70,19 @@ B2     R4 after E2, b3c7d52       B0 ECO                                        
                                                                                                base layers identical
 S9     B2                         B0 sign-off,  +0.23               +2.6                       equiv, frozen, slack, electrical, lvs pass;
                                   8 checks                                                     goals lacks the bench figures
+C9     P7, leaves of 20 sinks     clock tree    +13.3     0         -4.1                       6,046 hold buffers; clock pin slew 38.1 ps
+       in 25 um                                                                                at TT
+C10    P7, leaves of 16 sinks     clock tree    +17.3     0         -4.1                       6,981 hold buffers; leaf means up to 377 ps
+       in 20 um
+C11    P7, C9 with the clock      clock tree    +9.1      0         +4.1                       3,860 hold buffers, 2,024 balance buffers,
+       gates at the leaves                                                                     1,063 clock gates
+G6     C9, 37e4ce0                global route                                                 stopped, RSZ-3006 (a do-not-touch spare flop)
+G7     C9, ddd1da8                global route  +14.4     0         +8.0      0                1,510 hold buffers; 644,276 um routed
+M1     f839192 testbench          mutants,                                                     28 of 30, 20 of 20; 98.9% lines, 98.4%
+                                  coverage                                                     branches
+CI1    6401637 and the parallel   CI                                                           passed in 34 min 20 s
+       parts
+CI2    f839192                    CI                                                           passed in 14 min 19 s on a clean clone
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
@@ -84,6 +97,7 @@ Records of the runs that decided something:
 * `B0 change on the routed A0 <b0.rst>`_ (B1, B2, S9)
 * `Netlist pairing with the RTL <rtl_pairing.rst>`_ (L3 to L7)
 * `Closure of the routed design <closure.rst>`_ (G3 to S7)
+* `Closure from a clean rebuild <closure_rebuild.rst>`_ (C9 to G7, and the rebuild)
 
 I1 is ``scripts/check_ir.tcl`` on a placement of the flow's hooks in
 ``build/flow_fp/real``, with every cell at an activity of 0.5, 2 mW per

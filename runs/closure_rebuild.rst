@@ -1,0 +1,166 @@
+Closure from a clean rebuild
+============================
+
+R4 left A0 open on clock pin slew alone (S8), with +0.13 ps of setup that
+the repair stage had won back after routing cost the merge unit about
+31 ps, and with 8,636 hold buffers in 67,941 placed cells. Each class was
+traced to its cause on R4's own databases, the fixes were judged after the
+clock tree or at global route on R4's placement P7, and the whole flow was
+then run again from a fresh clone with an empty build folder (R5).
+
+Clock pin slew
+--------------
+
+The tree builder was given leaf clusters of 30 sinks within 40 um, but it
+did not hold the diameter. In C8 the widest leaf spanned 85 um and the
+farthest sink lay 52 um from its buffer. The slowest pin at sign-off,
+``u_merge.r3_residue_q[30]``, hung 47 um from ``clkbuf_leaf_4_u_merge.r3_clk``.
+The flow's estimate after the tree read 48.7 ps at TT there, against 62.1 ps
+in sign-off, because the leaf wires are routed on M2 and M3 near their
+sinks and the clock stage estimates them on M5.
+
+=====  ================================  ======  =============  ===============  =========  =============  ============
+run    leaf clusters (sinks, diameter)   leaves  widest leaf    farthest sink    TT slew    hold buffers   setup (SS)
+=====  ================================  ======  =============  ===============  =========  =============  ============
+C8     30, 40 um                         358     85.4 um        51.6 um          48.7 ps    7,070          +17.5 ps
+C9     20, 25 um                         546     54.3 um        35.2 um          38.1 ps    6,046          +13.3 ps
+C10    16, 20 um                         684     51.3 um        33.3 um                     6,981          +17.3 ps
+=====  ================================  ======  =============  ===============  =========  =============  ============
+
+All three start from P7 (R4's placement) and read the slew with
+``make clock-check`` after the tree. C10 left 23 leaves over the balance
+target, with leaf means up to 377 ps at SS against the 350 ps insertion limit,
+so C9's setting went into the flow (ef1fea5). Its sinks stay within 36 um
+of their leaf buffer, and fewer sinks share each leaf's spread, which also took 1,024 hold
+buffers off the tree stage. The repair stage's leaf step stays as a safety
+net. The message of ef1fea5 gives the widest leaf
+as 47 um, which was read from the leaves with the farthest sinks only.
+The widest of all spans 54.3 um.
+
+Setup lost in routing
+---------------------
+
+G5 and R4's routed database before repair were timed again the way the
+flow times them, the routed one from its own OpenRCX extraction, and both
+gave the flow's figures back (+10.2 ps and -21.1 ps at SS). Both clock
+edges arrive 25 to 34 ps earlier after routing and move together to within
+9 ps, so the clock is not the cause. The data paths of the 24 worst
+endpoints, in the residue loop (``r3_residue_q``) and the data-side CRC
+(``u_crc.r1_remainder_q``), are 21 to 53 ps slower, mostly in wire delay.
+
+Two kinds of net make the difference. The shift select of the residue
+loop ends in ``net7311``, 99 loads on M2 and M3 from one BUFx10. The router
+chains its pins along the guide, so the far loads sit behind 2.36 kohm
+against the estimate's 1.61 kohm, and that net alone costs 26 to 30 ps on
+14 of the 24 worst endpoints. The long nets on M4 to M6 under the context
+macro row keep their global route layers and lengths to within 4%, but
+extraction gives them 13% more capacitance, two thirds of it coupling::
+
+    G5    99   64.34   75.54   60.81  628.17 v place7312/Y (BUFx10_ASAP7_75t_L)
+                      177.77   55.78  683.95 v _85091_/A (AND2x2_ASAP7_75t_L)
+    R4    99   61.10   60.62   59.70  601.90 v place7312/Y (BUFx10_ASAP7_75t_L)
+                      234.35   76.17  678.07 v _85091_/A (AND2x2_ASAP7_75t_L)
+
+Fitted over the loop's nets, extraction gives these capacitances against
+the platform's layer table, which the global route estimate uses:
+
+=====  ===================  ====================
+layer  table (fF/um)        extracted (fF/um)
+=====  ===================  ====================
+M2     0.185                0.223
+M3     0.154                0.154
+M4     0.189                0.210
+M5     0.172                0.188
+M6     0.176                0.216
+=====  ===================  ====================
+
+With those values set by ``set_layer_rc`` before the estimate, G5 read
+-20.9 ps against the routed -21.1 ps, and a setup repair with a 10 ps
+margin on that estimate brought it to +8.7 ps by changing 86 cells. Per
+endpoint the fitted estimate still scatters by about 14 ps. The table went
+into the global route stage with a 15 ps margin (37e4ce0). Over the whole
+design the stock estimate is not optimistic (two-pin nets read 14% high),
+so the fitted table makes repair at global route do some work that routing
+would not need. A fanout bound on the select tree was tried on G5 alone
+and failed (1,403 buffers added, -210.8 ps), and was not pursued.
+
+With the fitted table, repair at global route met a net that reached a
+spare flop's scan input and stopped (G6, on C9, RSZ-3006), because the spare flops
+were marked do-not-touch at global route after G4's DPL-0033. They are now
+made movable there instead (ddd1da8)::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'spare_c6r0_sdfhx1_3/SI' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net scan_in_28_inside
+
+Hold buffers
+------------
+
+``scripts/count_hold_buffers.tcl`` (``make hold-count``) follows each hold
+buffer chain to the endpoint with the least hold slack and classes it. On
+R4 the counts were:
+
+==========================================  =============  =============  =============
+class                                       C8 (tree)      G5 (global)    E2 (final)
+==========================================  =============  =============  =============
+macro inputs                                1,009          1,336          1,413
+scan shift (``SI``)                         801            1,037          1,045
+functional, between gated trees             3,223          4,130          4,110
+functional, same tree                       2              2              2
+input ports ``pb_rsp_*`` to ``r0_clk``      2,019          2,039          2,039
+input ports ``ring_in_*``                   16             27             27
+total                                       7,070          8,571          8,636
+==========================================  =============  =============  =============
+
+The largest class joins the merge unit's pipeline stages (r6 to r7 1,082
+buffers at G5, r3 to r4 1,005, r4 to r5 728, r1 to r2 603). The trees'
+mean latencies agree to within 10 ps at both corners, so no tree is offset
+as a whole and the balance tracks across corners. The buffers come from
+the leaf spread inside each tree, about 20 ps either way, and from the 5%
+derates on the clock path below the trunk, which pessimism removal cannot
+credit once launch and capture hang on different clock gates. On
+``u_merge.r6_word_data_q[32]`` to ``u_merge.pcs_data[32]`` at FF the credit
+is 10.1 ps, the trunk alone, against 194.2 ps of launch and 237.2 ps of
+capture arrival. The input port class is the cost of the zero minimum
+input delay that the interface sets, against the port registers' late
+clock.
+
+Smaller leaves (C9) answer the first cause. The second needs the gated
+registers to share their tree further down. In C11 every clock gate was
+cloned for each group of at most 16 of its registers within 20 um, and the
+clones were clocked from the region trees like registers. The class fell
+from 2,499 buffers to 355 after the tree:
+
+==========================================  =============  =============
+class (after the tree, P7)                  C9             C11
+==========================================  =============  =============
+macro inputs                                653            819
+scan shift                                  961            512
+functional, between gated trees             2,499          355
+input ports                                 1,933          2,174
+total                                       6,046          3,860
+clock balance buffers                       951            2,024
+clock gates                                 14             1,063
+==========================================  =============  =============
+
+The latency balance then padded each clone on its own, so C11 saved 64
+cells in all (6,947 hold, balance and gate cells against 7,011). It is not in the flow: the clones' effect on equivalence,
+the clock checks and routing has not been run, and the balance would need
+to pad the ungated registers rather than each clone.
+
+Hold repair in the repair stage of R4 (E2) had stopped twice with RSZ-3009
+at ``u_merge.r1_data_q[14]``. Its driver also feeds ``spare_c1r1_sdfhx1_2/SI``,
+a do-not-touch spare flop whose scan hop read 7.4 ps of hold against the
+10 ps margin. The resizer drops do-not-touch loads before it inserts a
+buffer, is left with none, and the error ends the whole repair, so 295
+endpoints stayed between 7.4 and 10 ps. The spare flops are movable from
+global route on, which removes the cause (ddd1da8).
+
+The flow's fast corner
+----------------------
+
+STA-1140 says only that each corner reads the macro's Liberty once more.
+In a session loaded as the flow loads it, with R4's final SPEF, both
+corners carry the macro's setup and hold checks (50 ps) and its read
+clock-to-output (218 ps). Without the macro's file in ``FAST_LIB_FILES``
+the session stops with STA-1112, so the corner lists stay as they are.
+These figures rest on the macro's typical-only model and are estimates.
