@@ -3,162 +3,254 @@ Kirkham-TXMAC integration notes
 
 ``txmac`` is a hard block, one for each port group, that takes frame
 segments from the packet buffer on its west edge and sends 64-byte words to
-the PCS on its east edge. It is delivered in two revisions, A0 and B0,
-with the same footprint, pins and base layers. The die is 1.6 times as
-wide as it is high, and its size follows from the synthesized netlist. The
-estimate made before synthesis is 192.67 by 120.42 um (Kirkham-TXMAC
-specification, Floorplan). What is seen at every port and register is
-specified in the Kirkham-TXMAC interface, which these notes do not
-repeat.
+the PCS on its east edge. Its two revisions, A0 and B0, share footprint,
+pins, clock tree and base layers. The ports and registers are specified in
+the Kirkham-TXMAC interface. Each figure names its run (see Runs). R4 is
+the routed A0 design and S8 its sign-off run, which ended open, so the
+block is not signed off.
 
-Pins
-----
+Outline and pins
+----------------
 
-======  ========================================================================  =====  =====
-edge    ports                                                                     count  layer
-======  ========================================================================  =====  =====
-west    ``pb_rsp_*`` (packet buffer data in), ``pb_req_*`` at the south end       536    M4
-east    ``pcs_*`` (PCS data out)                                                  583    M4
-south   ``clk`` at the west end, then ``rst_n``, ``scan_en``, ``scan_in[31:0]``   137    M5
-        and ``scan_out[31:0]`` in the west quarter, then ``ring_clk``,
-        ``ring_rst_n``, ``ring_in_*`` and ``ring_out_*`` west of centre
-north   none
-top     ``VDD`` and ``VSS`` on M9
-======  ========================================================================  =====  =====
+The die is 203.040 by 126.900 um, with the core inset by 3.456 um on the
+west and east and by 2.160 um on the south and north (R4). Positions are
+pin centres from the die's south-west corner, along the edge. Each signal
+pin is 0.024 um wide and 0.084 um deep at the die edge, on a track of its
+layer, so the pitch column gives a mean step. Buses start with bit 0 at the
+south or west end.
 
-Signals use M1 to M7 inside the block. M8 and M9 carry only power, so the
-chip routes no signal over the block.
+=====  ===================================================  =====  =====  =================  ==========
+edge   ports, from the south or west end                    count  layer  span, R4 (um)      pitch (um)
+=====  ===================================================  =====  =====  =================  ==========
+west   ``pb_req_valid``, ``pb_req_channel``                 7      M4     3.276 to 4.620     0.224
+west   ``pb_rsp_valid``, ``pb_rsp_channel``,                17     M4     4.860 to 8.460     0.225
+       ``pb_rsp_sop``, ``pb_rsp_eop``, ``pb_rsp_bytes``,
+       ``pb_rsp_error``
+west   ``pb_rsp_data``                                      512    M4     8.652 to 123.612   0.225
+east   ``pcs_valid``, ``pcs_channel``                       7      M4     3.276 to 4.524     0.208
+east   ``pcs_ctrl[i]`` then ``pcs_data[8i+7:8i]``, lane 0   576    M4     4.716 to 123.660   0.207
+south  ``clk``                                              1      M5     3.948
+south  ``rst_n``, ``scan_en``, ``scan_in[i]`` beside        66     M5     6.828 to 52.140    0.697
+       ``scan_out[i]``
+south  ``ring_clk``, ``ring_rst_n``, then valid, first and  70     M5     58.668 to 97.308   0.560
+       data of ``ring_in`` and of ``ring_out``
+north  none
+=====  ===================================================  =====  =====  =================  ==========
+
+A PCS lane (a control bit and its byte) takes 1.872 um of the east edge,
+and a scan chain's two pins take 1.394 um of the south edge (R4). Signals
+use M1 to M7, and the abstract obstructs M1 to M9 over the whole outline,
+so the chip routes no signal over the block.
+
+``VDD`` and ``VSS`` are pins on M9 straps 1.6 um wide that run the full
+height of the die, 8 um apart for each rail and alternating every 4 um.
+The 25 ``VSS`` straps are centred from x = 4.456 to 196.456 and the 24
+``VDD`` straps from x = 8.456 to 192.456 (R4). The M8 straps of the mesh
+run east to west on the same pitch and show as pins at the west and east
+edges, ``VSS`` centred from y = 3.16 and ``VDD`` from y = 7.16 (R4).
 
 Clocking
 --------
 
 ``clk`` runs at 1.125 GHz (period 0.8888 ns) and enters at the south-west
-corner, where the switch's clock spine runs. From the ``clk`` pin to every
-register and macro clock pin, the insertion delay is at most 350 ps and the
-skew at most 80 ps, at every corner. The cap lets the chip match this
-block's clock to those of the packet buffer and the PCS on the shared
-buses. Port budgets count from the mean clock arrival at the block's
-registers, so the chip times each bus against that arrival, which the
-block's Liberty model states.
+corner, where the switch's clock spine runs. The macros are clocked 35 ps
+ahead of the registers (Kirkham-TXMAC specification, Clock plan). The
+limits are 350 ps of insertion delay and 80 ps of skew at every corner.
 
-``ring_clk`` runs at 100 MHz and is asynchronous to ``clk``. In scan shift
-both clocks run at 100 MHz. Neither clock is divided or generated inside
-the block.
+======  =============  ===============  =============  ===================
+corner  latest (R4)    earliest (R4)    skew (R4)      mean arrival (S8)
+======  =============  ===============  =============  ===================
+SS      333.0 ps       285.4 ps         47.6 ps        313.0 ps
+TT      not measured   not measured     not measured   247.0 ps
+FF      225.0 ps       188.4 ps         36.6 ps        211.8 ps
+======  =============  ===============  =============  ===================
 
-Resets
-------
+A sink's arrival is the mean of its early and late arrival of the rising
+edge from the ``clk`` pin, so the 5% derates cancel. The sinks are every
+register and macro clock pin that ``clk`` reaches (10,685 in R4). The
+insertion delay is the latest arrival and the skew the latest less the
+earliest. ``make final-checks`` measured R4's final database and SPEF at
+SS and FF only, and sign-off's mean over the same sinks agrees there.
 
-``rst_n`` and ``ring_rst_n`` are active low and asynchronous to the
-clocks. Each is synchronized inside by two flops of its own domain, so it
-acts from the second edge after the first edge that samples it low, and it
-needs no timing from the chip beyond a clean level. Either may be asserted
-alone, and the other domain keeps running (Kirkham-TXMAC interface, Reset
-of one domain). No port accepts a transfer while the logic behind it is in
-reset.
+The chip balances its clock to the mean arrival, because every port budget
+counts from it, and the port registers lie within 17.9 ps of it at every
+corner (S8). The Liberty models carry the tree as clock tree path arcs.
 
-After core reset the block clears its contexts and counters in 64 cycles
-and both calendar pages are empty, so the calendar must be written over
-the ring and a page swap requested before any fetch is issued. Ring
-accesses to core registers are answered with status 1 until the core is
-ready.
+``ring_clk`` runs at 100 MHz, asynchronous to ``clk``, into a small tree at
+the ring node. Its mean arrival is 77.5 ps at SS, 58.9 ps at TT and 48.8 ps
+at FF (S8), and its insertion and skew are not measured. In scan shift both
+clocks run at 100 MHz. Neither clock is divided or generated inside.
 
 Port budgets
 ------------
 
-All data ports are timed against a ``BUFx2_ASAP7_75t_L`` driver and a 4 fF
-load. The minimum outside delay of every port is 0.
+Each budget counts from the mean arrival of its clock at the block's
+registers. In the SDC that reference is ``at_mean_arrival``, the ideal
+edge before the clock tree and a reference pin at the mean arrival after
+it. Every input, the clocks included, is driven by ``BUFx2_ASAP7_75t_L``
+and every output is loaded with 4 fF in both modes. The minimum delay of
+every port is 0. S8 met every budget below at SS, TT and FF.
 
-======================  ==================  ============  ==========  ==================
-interface               ports               clock         mode        outside delay
-======================  ==================  ============  ==========  ==================
-packet buffer data in   ``pb_rsp_*``        ``clk``       func        355 ps
-fetch request out       ``pb_req_*``        ``clk``       func        445 ps
-PCS data out            ``pcs_*``           ``clk``       func        400 ps
-register ring           ``ring_in_*``,      ``ring_clk``  func        5 ns each way
-                        ``ring_out_*``
-scan                    ``scan_in[31:0]``,  both          shift       5 ns each way
-                        ``scan_out[31:0]``
-======================  ==================  ============  ==========  ==================
+======================================  ============  =====================  ====================
+ports                                   clock         ``func``               ``shift``
+======================================  ============  =====================  ====================
+``pb_rsp_*``                            ``clk``       input 355 ps           input 355 ps
+``pb_req_*``                            ``clk``       output 445 ps          output 445 ps
+``pcs_*``                               ``clk``       output 400 ps          output 400 ps
+``ring_in_*``                           ``ring_clk``  input 5 ns             input 5 ns
+``ring_out_*``                          ``ring_clk``  output 5 ns            output 5 ns
+``scan_in[30:0]``, ``scan_out[30:0]``   ``clk``       bounded, see below     5 ns each way
+``scan_in[31]``, ``scan_out[31]``       ``ring_clk``  bounded, see below     5 ns each way
+``rst_n``, ``ring_rst_n``               none          bounded, see below     bounded, see below
+``scan_en``                             none          held at 0              held at 1
+======================================  ============  =====================  ====================
+
+In ``shift`` the ``clk`` period is 10 ns, and the functional ports keep
+their functional budgets. In ``func`` each scan input to its chain, each
+chain end to its ``scan_out`` and each reset to the first stage of its
+synchronizer is bounded to 888.8 ps without clock latency and has no hold
+check. The 32 chains run from ``scan_in[i]`` to ``scan_out[i]``, with the
+``clk`` flops on chains 0 to 30 and the ``ring_clk`` flops on chain 31, at
+most about 600 flops each. ``scan_out`` is tied to 0 in the RTL and driven
+by the chains in the netlist handed off. The clock gates are open while
+``scan_en`` is 1.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are active low and asynchronous. Each passes
+two synchronizer flops of its own domain, so it acts from the second edge
+after the first edge that samples the pin low (Kirkham-TXMAC interface,
+Clocks and resets). Either may be asserted alone while the other domain
+runs, and no port accepts a transfer while the logic behind it is in reset.
+
+==============  =====================================================  =========================================
+ports           ``rst_n`` alone                                        ``ring_rst_n`` alone
+==============  =====================================================  =========================================
+``pb_req_*``    low until the core is ready and a page is swapped in   unchanged
+``pb_rsp_*``    ignored, with the responses to cancelled requests      unchanged
+``pcs_*``       ``pcs_valid`` low and the rest 0                       unchanged
+``ring_*``      beats forwarded, core registers answer status 1        ``ring_out_*`` 0, beats dropped
+==============  =====================================================  =========================================
+
+After core reset the init sweep takes 64 cycles, both calendar pages are
+empty, and an access that the reset caught is answered with status 1 and
+never replayed. After ring reset the node resumes at the next first beat,
+and a core-side access in flight is completed (a write takes effect) and
+its answer discarded.
 
 Registers and ring
 ------------------
 
-The register map and the ring packet format are in the Kirkham-TXMAC
-interface, Registers and Ring protocol. Each node forwards a beat one
-``ring_clk`` cycle after it arrives. The hop count is 6 bits, so one ring
-can address at most 64 nodes. Only one access may be outstanding on a
-whole ring, and the controller waits for the response, or for 256
-``ring_clk`` cycles, before it sends the next request. B0 adds the
-underrun register at 0x0003, which reads 0 in A0.
+===================  ======  ============================================================  ==========
+address              access  contents                                                      revision
+===================  ======  ============================================================  ==========
+0x0000               R       ``CAL_SLOTS`` (40)                                            A0, B0
+0x0001               W       page swap request                                             A0, B0
+0x0002               R/W1C   swap pending, slot write refused, tag mismatch, active page   A0, B0
+0x0003               R       sticky underrun flag (bit 6) and first channel (bits 5:0)     B0, 0 in A0
+0x0004, 0x0005       R       channel open, channels 31 to 0 and 63 to 32                   A0, B0
+0x0100 to 0x0127     R/W     inactive calendar page, slot *s* at 0x0100 + *s*              A0, B0
+0x0200 to 0x0227     R       active calendar page                                          A0, B0
+0x1000 to 0x10FF     R       counter *k* of channel *c* at 0x1000 + 4 *c* + *k*            A0, B0
+===================  ======  ============================================================  ==========
+
+Registers are 32 bits at 16-bit word addresses, and counters are read as 64
+bits (Kirkham-TXMAC interface, Registers). The underrun register clears
+only at core reset, and any other address returns status 2. Each node
+forwards a beat one ``ring_clk`` cycle after it arrives, and the 6-bit hop
+count reaches at most 64 nodes. Only one access may be outstanding on a
+ring, and the controller waits for the response, or for 256 ``ring_clk``
+cycles, before the next request.
 
 Packet buffer
 -------------
 
 The packet buffer answers a request presented in cycle *n* in cycle
-*n* + 4, exactly, with one segment for the requested channel or an empty
-response. It paces each channel itself under the bucket contract of the
-Kirkham-TXMAC interface, Pacing contract. The MAC does not shape. The
-calendar has 40 slots, so rates are booked in steps of 10 Gb/s. The burst
-*B* that the contract allows depends on the closest two slots of the
-channel. It is 56 for slots at least 9 cycles apart, in both revisions,
-and falls to 48 in A0 and 40 in B0 for slots 1 or 2 cycles apart, such as
-those of a 400G channel. In A0 a channel that also sees bad segments,
-wrong tags or underruns is protected only at *B* of 48 or less. A segment
-that overflows aborts its frame. Before a calendar change removes a
-channel, the packet buffer must end that channel's traffic at a frame
-boundary, and the channel must keep its slots until its channel-open bit
-reads 0.
+*n* + 4, exactly, with one segment for the channel or an empty response.
+The MAC does not shape traffic. Under the bucket of each channel
+(Kirkham-TXMAC interface, Pacing contract), the line bytes returned over
+any run of its slots (data, plus 8 for an SOP and 16 for an EOP segment)
+are at most 64 a slot plus a burst *B*, which depends on the channel's
+closest two slots and on the fetch-skip threshold (56 bytes in A0, 48 in
+B0). Rates are booked in steps of 10 Gb/s over the 40 slots.
 
-Scan
-----
+=========================  ===================  ===========  ===========
+closest two slots          evenly spread rates  *B*, A0      *B*, B0
+=========================  ===================  ===========  ===========
+9 cycles or more apart     up to 40G            56           56
+5 to 8 cycles apart        50G to 80G           56           48
+3 or 4 cycles apart        90G to 130G          55           47
+1 or 2 cycles apart        140G to 400G         48           40
+=========================  ===================  ===========  ===========
 
-There are 32 chains from ``scan_in[i]`` to ``scan_out[i]``. In the RTL
-``scan_out`` is tied to 0, and the netlist handed off has the chains
-stitched. A chain holds at most about 600 flops and never mixes ``clk`` and
-``ring_clk`` flops. Shift runs with ``scan_en`` at 1 and both clocks at
-100 MHz, and the clock gates are open while ``scan_en`` is 1. ``scan_en``
-must be 0 in functional mode.
+In A0 a channel that also sees bad segments, wrong tags or underruns is
+protected only at *B* of 48 or less, and a segment that overflows aborts
+its frame. Before a calendar change removes a channel, its traffic must end
+at a frame boundary and it must keep its slots until its open bit reads 0.
 
 Power
 -----
 
-The block expects micro-bumps over it on a 50 um pitch for each rail, fed
-on M9. Its analysis places VDD bumps from (25, 25) um of the die origin
-and VSS bumps from (50, 50) um, and it models each bump as a 16 um pad.
-The static drop inside the block is at most 3% of the supply on each
-rail, with 2 mW for each of its 13 macros. That is the block's own share.
-The drop of the chip's grid and bumps adds to it and must be budgeted at
-the chip level. The chip's bump map replaces the assumed one when it is
-known (Kirkham-TXMAC specification, Power grid).
+The block is fed on its M9 straps, and its analysis assumes micro-bumps on
+a 50 um pitch for each rail, each an ideal 16 um pad (Kirkham-TXMAC
+specification, Power grid). The figures are at TT (0.70 V) on the
+workload, with 2 mW for each of the 13 macros. They are estimates, because
+the register file macro has a typical-only model. The chip's drop up to the
+M9 straps adds to the block's own, and where the chip holds each rail to 3%
+from bump to cell, the last two rows are what its grid may drop here.
+
+==================================  ====================  =====
+figure                              value                 run
+==================================  ====================  =====
+power on the workload               69.7 mW               S8
+power in the macros                 27.8 mW               S8
+power in the clock network          9.5 mW                S8
+static drop inside the block, VDD   1.44% (10.1 mV)       S8
+static drop inside the block, VSS   1.27% (8.9 mV)        S8
+left of 3% for the chip, VDD        1.56% (10.9 mV)       S8
+left of 3% for the chip, VSS        1.73% (12.1 mV)       S8
+==================================  ====================  =====
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed A0 block into
-``build/views``, and ``make views-b0`` those of B0 into
-``build/views_b0``. Each view and corner is made in an OpenROAD session of
-its own by ``flow/views.tcl``.
+``make views`` writes the views of A0 into ``build/views``, running the
+flow to its end first where the routed database is missing.
+``make views-b0`` writes those of B0 into ``build/views_b0`` from the
+database of ``make b0``. A single view is rebuilt by naming its file, as
+in ``make build/views/txmac_slow.lib``.
 
-===========  ========================================  =============================================
-view         file                                      made by
-===========  ========================================  =============================================
-layout       ``txmac.gds``                             the flow's ``6_final.gds``, copied
-abstract     ``txmac.lef``                             ``write_abstract_lef -bloat_occupied_layers``
-netlist      ``txmac.v``, ``txmac_pg.v``               ``write_verilog``, without and with supplies
-parasitics   ``txmac_slow.spef``, ``txmac_fast.spef``  OpenRCX with the platform's rules
-timing       ``txmac_slow.lib``, ``txmac_fast.lib``    ``write_timing_model`` on the corner's SPEF
-constraints  ``txmac_func.sdc``, ``txmac_shift.sdc``,  each mode's SDC as committed, and the
-             ``txmac_flow.sdc``                        flow's ``6_final.sdc`` as the flow timed it
-===========  ========================================  =============================================
+===========  ========================================  =======  ================================================
+view         files                                     corners  made by
+===========  ========================================  =======  ================================================
+layout       ``txmac.gds``                             none     the flow's ``6_final.gds``, copied
+abstract     ``txmac.lef``                             none     ``write_abstract_lef -bloat_occupied_layers``
+netlist      ``txmac.v``, ``txmac_pg.v``               none     ``write_verilog``, without and with supplies
+parasitics   ``txmac_slow.spef``, ``txmac_fast.spef``  SS, FF   OpenRCX with the platform's rules
+timing       ``txmac_slow.lib``, ``txmac_fast.lib``    SS, FF   ``write_timing_model`` on the SPEF, ``func``
+constraints  ``txmac_func.sdc``, ``txmac_shift.sdc``   by mode  each mode's SDC as committed
+constraints  ``txmac_flow.sdc``                        none     the flow's ``6_final.sdc``, as the flow timed it
+===========  ========================================  =======  ================================================
+
+``flow/views.tcl`` makes each view and corner in an OpenROAD session of its
+own, because with both corners loaded the fast model would get the slow
+corner's clock-to-output. SS is 0.63 V and 100 C and FF 0.77 V and 0 C, and
+both SPEF files hold the same RC, since ASAP7 has one set of extraction
+rules. A timing session reads the committed ``func`` SDC with the clock
+tree built and ``scan_en`` held at 0. While it reads the SDC, the script
+replaces ``set_driving_cell`` with a filter that passes only the non-clock
+inputs, because ``write_timing_model`` would add a clock driver's delay to
+every arc. ``clk`` and ``ring_clk`` therefore get no driving cell and the
+other 598 inputs keep BUFx2, which reading the SDC this way on R4 and
+writing it back confirmed. No SDC without the clock drivers is written out,
+and the models cover ``func`` only. Whether they include the SDC's derates
+has not been checked.
 
 ``txmac.v`` leaves out taps, fillers and decaps, and ``txmac_pg.v`` keeps
-every cell for LVS. The models time the functional mode with the clock tree
-built and ``scan_en`` at 0. The clock ports have no driving cell there,
-because ``write_timing_model`` would add its delay to every arc, while the
-data inputs keep the SDC's BUFx2 driver. The slow model is at SS (0.63 V,
-100 C) and the fast one at FF (0.77 V, 0 C). ASAP7 has one set of
-extraction rules, so both SPEF files hold the same RC. The models leave out
-the SDC's derates, and the register file macros have a typical view only
-and an empty cell in the GDS. Until both revisions sign off, the views come
-from the best routed database, and the README says which checks are still
-open.
+every cell for LVS. The register file macros are empty cells in the GDS,
+because the kit has only their abstract. The two mode SDCs source the
+sign-off command's ``at_mean_arrival`` helper. ``txmac_flow.sdc`` is
+written flat, with ``scan_en`` free, zero hold budgets on the scan ports
+and BUFx2 on the clocks too. The views in this checkout come from R4, and
+those of B0 have not been made.

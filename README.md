@@ -82,7 +82,7 @@ and drop checks have not.
 | `tests/cases/` | inputs that the project's own checks are seen to fail on |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | OpenROAD-flow-scripts configuration and the floorplan, macro, pin, grid, scan and spare-cell hooks |
-| `scripts/` | project checks: flow settings and SLVT share, spares, insertion and skew, IR trial and feed points, layout picture |
+| `scripts/` | project checks: flow settings and SLVT share, spares, insertion, skew and clock pin slew, hold buffers by class, cells by unit, IR trial and feed points, layout picture |
 | `eco/b0/` | the metal-only B0 change: RTL and bench patches, spare-cell gate lists, the ECO script, the B0 netlist and the base-layer XOR |
 | `signoff/` | sign-off configuration; `txmac.limits.toml` is the locked specification |
 | `doc/` | specification, interface, integration notes, design review, verification plan |
@@ -101,8 +101,8 @@ never committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run` of lock, design, bench, mutants and coverage; the four-state reset check; the flow through placement with the flow, SLVT and spare checks; `signoff run --early` on the placed database; the scan flush |
-| `make signoff` | the whole sign-off from a clean checkout: every stage to GDS with the post-route repair, the views, `signoff run` on A0, the own checks on the final database (`make final-checks`), the B0 change and `signoff run` on B0 |
+| `make ci` | the test command: `signoff run` of lock, design, bench, mutants and coverage and the four-state reset check, beside the flow through placement; then side by side the flow, SLVT and spare checks, `signoff run --early` on the placed database, and the scan flush. Global placement runs without its timing- and routability-driven passes here. Threads: `CI_FLOW_THREADS` (8) and `CI_CHECK_THREADS` (6) |
+| `make signoff` | the whole sign-off from a clean checkout: every stage to GDS with the post-route repair, the views, `signoff run --record` on A0, the own checks on the final database (`make final-checks`), the clock report after the tree, the hold buffer count, the B0 change and `signoff run --record` on B0 |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | one flow stage each, from the saved database of the stage before; `eco` is the post-route repair |
 | `make final-checks` | flow settings, SLVT share, insertion and skew, spares, scan flush and four-state check on the final database |
 | `make views`, `make views-b0` | hand-off views of A0 and B0 (GDS, LEF, netlists, SPEF and Liberty at SS and FF, SDCs) |
@@ -110,7 +110,8 @@ never committed.
 | `make unit` | the unit benches in `tests/unit/` |
 | `make b0-count` | the B0 spare-cell count against the synthesized netlist |
 | `make scan-check`, `make xprop` | the scan flush and the four-state reset check alone |
-| `make clock-check` | insertion delay and skew of `clk` at both corners on the clock-tree database |
+| `make clock-check` | insertion delay, skew and the worst clock pin slew of `clk` at SS, TT and FF on the clock-tree database |
+| `make hold-count` | hold buffers by class after the tree and at global route |
 | `make ir-sources` | the bump feed points of `signoff/txmac_power.toml` from the floorplan's grid |
 | `make picture`, `make picture-routed` | `doc/img/placed.png` and `doc/img/routed.png` |
 
