@@ -143,9 +143,78 @@ clock gates                                 14             1,063
 ==========================================  =============  =============
 
 The latency balance then padded each clone on its own, so C11 saved 64
-cells in all (6,947 hold, balance and gate cells against 7,011). It is not in the flow: the clones' effect on equivalence,
-the clock checks and routing has not been run, and the balance would need
-to pad the ungated registers rather than each clone.
+cells in all (6,947 hold, balance and gate cells against 7,011).
+
+The tree builder files each clone's clock pin as a macro sink and builds
+the clones a tree of their own beside one for the ungated registers. Its
+own balance adds delay only where a sink's Liberty gives an insertion
+delay, which the kit's clock gates lack. Before padding, clones under one
+leaf buffer differed by 0.8 ps on average and clones under different ones
+by up to 40 ps, so padding each clone was wasted. Four more trials from P7
+built on C11:
+
+* C13 clusters the clones like registers (20 within 25 um) and pads each
+  branch of a region tree on its own.
+* C14 balances to the latency that 97% of the leaves reach, not to the
+  latest leaf.
+* C15 pads in front of the cell that drives each leaf, so that clones under
+  one buffer share their padding, and gives each gate's enable a buffer for
+  every 12 clones within 30 um. Without those, the enable of
+  ``u_merge.context_write_enable`` reached 133 clones and set the worst
+  setup path in C13 (438 ps of net delay, +8.1 ps).
+* C16 pads once a 12 ps step fits, and gives clones of more than 10
+  registers an ICGx5, which brought the worst TT clock pin slew back from
+  47 ps to 38 ps.
+
+==========================  ======  ======  ======  ======  ======  ======
+after the tree, P7          C9      C11     C13     C14     C15     C16
+==========================  ======  ======  ======  ======  ======  ======
+macro inputs                653     819     287     144     146     136
+scan shift                  961     512     424     453     423     459
+between gated trees         2,499   355     338     382     347     455
+input ports                 1,933   2,174   2,298   2,228   2,181   2,114
+hold buffers                6,046   3,860   3,349   3,207   3,097   3,164
+balance buffers             951     2,024   1,188   1,037   789     489
+clock gates                 14      1,063   1,063   1,063   1,063   1,063
+enable buffers              0       0       0       0       159     159
+insertion, SS (ps)          324.4           321.9   316.6   315.9   314.5
+skew, SS (ps)               54.2            56.7    53.4    52.6    51.2
+insertion, FF (ps)          221.2           217.8   214.9   214.9   214.7
+skew, FF (ps)               32.0            42.0    41.1    41.1    40.9
+clock pin slew, TT (ps)     38.1            47.1    46.8    46.8    38.1
+setup (ps)                  +13.3   +9.1    +8.1    +7.9    +14.9   +11.6
+==========================  ======  ======  ======  ======  ======  ======
+
+C14 and C16 went on through global route (G9 and G10), against G7, which
+is C9 through global route with the flow's settings:
+
+==========================  ======  ======  ======
+at global route             G7      G9      G10
+==========================  ======  ======  ======
+macro inputs                1,082   218     211
+scan shift                  1,241   600     593
+between gated trees         3,291   504     648
+input ports                 1,942   2,239   2,123
+hold buffers                7,556   3,561   3,575
+setup (ps)                  +14.4   +16.0   +17.1
+hold (ps)                   +8.0    +8.5    +8.3
+instances                   71,057  67,659  67,270
+overflow                    0       0       0
+==========================  ======  ======  ======
+
+The leaf gates halve the hold buffers and take about 3,800 instances off
+the design. ``signoff run`` with ``--only equiv,structure,crossings`` on a
+copy of the configuration that names G10's database passed all three
+(L8), with the clones' scan enables compared at ``scan_en`` = 0 only::
+
+    PASS  structure    6 of 6 items passed, 47 s
+    PASS  equiv        6 of 6 items passed, 69 s
+    PASS  crossings    7 of 7 items passed, 90 s
+
+They are not in the flow of the rebuild below, which was already running,
+and nothing past global route has been run with them. The clones' scan
+enable raises that net's fanout, which ``electrical`` has not judged, and
+FF skew is 9 ps higher than C9's. They are the next change to the flow.
 
 Hold repair in the repair stage of R4 (E2) had stopped twice with RSZ-3009
 at ``u_merge.r1_data_q[14]``. Its driver also feeds ``spare_c1r1_sdfhx1_2/SI``,

@@ -78,6 +78,16 @@ C11    P7, C9 with the clock      clock tree    +9.1      0         +4.1        
        gates at the leaves                                                                     1,063 clock gates
 G6     C9, 37e4ce0                global route                                                 stopped, RSZ-3006 (a do-not-touch spare flop)
 G7     C9, ddd1da8                global route  +14.4     0         +8.0      0                1,510 hold buffers; 644,276 um routed
+C13    P7, C11 with clones        clock tree    +8.1      0         +4.7                       3,349 hold buffers, 1,188 balance buffers
+       clustered, branch balance
+C14    P7, C13 to the 97% leaf    clock tree    +7.9      0         +5.0                       3,207 hold buffers, 1,037 balance buffers
+C15    P7, C14 padded at leaf     clock tree    +14.9     0         +5.0                       3,097 hold buffers, 789 balance buffers,
+       drivers, enable buffers                                                                 159 enable buffers
+C16    P7, C15 with 12 ps steps,  clock tree    +11.6     0         +4.8                       3,164 hold buffers, 489 balance buffers;
+       ICGx5 on large clones                                                                   clock pin slew 38.1 ps at TT
+G9     C14                        global route  +16.0     0         +8.5      0                3,561 hold buffers; 67,659 instances
+G10    C16                        global route  +17.1     0         +8.3      0                3,575 hold buffers; 67,270 instances
+L8     G10 database               logic checks                                                 equiv, structure, crossings pass
 M1     f839192 testbench          mutants,                                                     28 of 30, 20 of 20; 98.9% lines, 98.4%
                                   coverage                                                     branches
 CI1    6401637 and the parallel   CI                                                           passed in 34 min 20 s
