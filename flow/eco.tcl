@@ -184,6 +184,60 @@ foreach net $over {
 utl::info FLW 954 [format "clock leaves over %.0f ps at the slow corner: %d buffers sized up, %d of %d leaf nets still over" \
   $clock_slew_limit [dict size $clock_resized] [llength $over] [llength $leaf_nets]]
 
+# A leaf that stays over the limit once its buffer is sized up reaches its
+# far sinks by a long detour, and the wire sets their slew (in R5 a leaf of
+# clknet_leaf_11_u_stats.low_clk read 93 ps at five sinks 20 um away and
+# 33 ps at the others). Those sinks get a buffer of their own amid them,
+# fed from the leaf buffer's input, and their nets are routed again.
+proc pin_slew { iterm scene } {
+  set vertex [lindex [[sta::find_pin [$iterm getName]] vertices] 0]
+  set worst 0.0
+  foreach edge {rise fall} {
+    set worst [expr { max($worst, [$vertex slew_scenes_string $edge [list $scene] max 0 3]) }]
+  }
+  return $worst
+}
+
+set split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set split_leaves 0
+foreach net $over {
+  set driver [[$net getFirstOutput] getInst]
+  set source [[$driver findITerm A] getNet]
+  set far {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [pin_slew $iterm $slow_scene] > $clock_slew_limit } {
+      lappend far $iterm
+    }
+  }
+  if { $source eq "NULL" || [llength $far] == 0 } {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $far {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  set name [$driver getName]_split
+  set buffer [odb::dbInst_create $block $split_master $name]
+  $buffer setLocation [expr { round($sum_x / [llength $far]) }] [expr { round($sum_y / [llength $far]) }]
+  $buffer setPlacementStatus PLACED
+  $buffer setSourceType TIMING
+  set split_net [odb::dbNet_create $block ${name}_net]
+  $split_net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $split_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  utl::info FLW 960 [format "clock net %s: %d sinks over %.0f ps moved to %s" \
+    [$net getName] [llength $far] $clock_slew_limit $name]
+  incr split_leaves
+}
+utl::info FLW 960 "clock leaves split: $split_leaves"
+
 # On a routed database the resizer buffers along the global routes, which
 # the router rebuilds from the guides with pins missing, and the setup
 # repair then stops with RSZ-0074. Setup is repaired without new buffers.
