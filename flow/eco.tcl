@@ -346,11 +346,12 @@ if { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] } {
 set route_args [concat -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt $route_args]
 
 # The router can stop with DRT-1231 on a pin of a net that kept its wires.
-# Those nets lose their wires too, and the route starts again.
+# Those nets lose their wires too, and the route starts again. It names one
+# pin a round, and R5's repair stage met one in each of its first two rounds.
 set round 1
 while { [catch { tee -variable route_log [list log_cmd detailed_route {*}$route_args] } message] } {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if { ![string match *DRT-1231* $message] || [llength $pins] == 0 || $round >= 4 } {
+  if { ![string match *DRT-1231* $message] || [llength $pins] == 0 || $round >= 12 } {
     utl::error FLW 957 "detailed route failed in round $round: $message"
   }
   foreach {line pin} $pins {
