@@ -12,9 +12,11 @@ daisy-chained register ring on its own 100 MHz clock.
 
 The design is not signed off. The routed design R4 passes every check of
 the whole sign-off run but one (run S8, SIGNOFF OPEN): two clock pins read
-62.1 ps of slew at TT against 60 ps, which `signoff/pending` lists with
-its cause. Setup, hold and slew are met at every corner after the
-post-route repair stage, and the final netlist is proved equal to the RTL.
+62.1 ps of slew at TT against 60 ps. Setup, hold and slew are met at
+every corner after the post-route repair stage, and the final netlist is
+proved equal to the RTL. The flow has changed since R4 (see Status), and
+`signoff/pending` is empty, so any check that a new whole run misses
+fails it.
 
 ![routed layout](doc/img/routed.png)
 
@@ -55,15 +57,21 @@ ran the project's own checks on the same database.
 
 ## Status
 
-The RTL is frozen at commit 92e3421, its last change. The `rtl` check had
-called for one register for each pair that synthesis merges, but runs L3
-to L7 showed that synthesis settings alone answer it: state machines keep
-their encoding and three forwarding selects are kept apart (b24c4d4). From
-now on an RTL change needs a reason from a report, a review or a failing
-test.
+The RTL was frozen at commit 92e3421. The `rtl` check had called for one
+register for each pair that synthesis merges, but runs L3 to L7 showed
+that synthesis settings alone answer it: state machines keep their
+encoding and three forwarding selects are kept apart (b24c4d4). The one
+RTL change since puts the seven tie cells of the register block's
+reserved read leg behind a wrapper, like the design's other library cells
+(bc937b9). An RTL change needs a reason from a report, a review or a
+failing test.
 
-The open item is the clock slew at two pins, whose sinks lie far from
-their leaf buffer. B0 was made on R4 (run B2): 25 spare cells rewired, no
+Since R4 the clock leaves are bounded where the tree is built, global
+route estimates the merge unit's long nets with the capacitance that
+extraction gives them, spare flops are movable from global route on, and
+the repair stage splits a clock leaf whose far sinks stay slow. The run
+record "Closure from a clean rebuild" (`runs/closure_rebuild.rst`) gives
+the causes and the trials. B0 was made on R4 (run B2): 25 spare cells rewired, no
 cell added, moved or resized, a clean route, and every layer below M1
 identical to A0's. Of B0's sign-off, only the checks that judge a
 metal-only change have run (S9: equiv, frozen, structure, placement,
