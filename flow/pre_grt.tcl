@@ -11,11 +11,19 @@ set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 2.16E-01
 set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 1.76E-01
 
 # With that table the estimate still scatters by about 14 ps an endpoint
-# against the routed design, and routing took 44 data pins over the slew
-# limit in R2. The repairs at global route keep margins for that.
-set ::env(SETUP_SLACK_MARGIN) 15
+# against the routed design, and since repair leaves many endpoints just
+# over its margin, the worst one lost 23 ps in R5 (+15.3 ps here, -7.9 ps
+# routed). Routing also took 44 data pins over the slew limit in R2. The
+# repairs at global route keep margins for that.
+set ::env(SETUP_SLACK_MARGIN) 25
 set ::env(SLEW_MARGIN) 15
 set ::env(CAP_MARGIN) 10
+
+# The same table makes data paths slower in the hold estimate than after
+# routing. R5 read +6.8 ps of hold here and -13.4 ps once routed, and the
+# repair stage's 740 hold buffers then left its route with 586 violations.
+# Hold repair here keeps that much more margin.
+set ::env(HOLD_SLACK_MARGIN) 25
 
 # Spare flops are placed FIRM and left free for the tree builder. In G4
 # setup repair here sized one up, which legalization could not then move
