@@ -233,3 +233,58 @@ corners carry the macro's setup and hold checks (50 ps) and its read
 clock-to-output (218 ps). Without the macro's file in ``FAST_LIB_FILES``
 the session stops with STA-1112, so the corner lists stay as they are.
 These figures rest on the macro's typical-only model and are estimates.
+
+Rebuild R5
+----------
+
+R5 is ``make signoff`` from a fresh clone of f839192 with an empty build
+folder and an empty HOME, started at 21:37. A first start at 37e4ce0 was
+stopped in placement once G6 had shown the RSZ-3006 stop, so that the fix
+for it (ddd1da8) went in. The flow pins its thread counts: 8 for every
+stage, 12 for the detailed route and 14 for the repair stage.
+
+=================  ==========  ===========  ==========================================================
+stage              time        peak memory  result
+=================  ==========  ===========  ==========================================================
+synthesis          3 min 25 s  0.6 GB       56,324 cells
+floorplan          2 min 0 s   0.9 GB
+placement (P8)     24 min 38 s 1.4 GB       61,975 instances
+clock tree (C12)   9 min 19 s  1.8 GB       setup +41.5 ps, hold -2.5 ps, 6,734 hold buffers
+global route (G8)  25 min 44 s 2.6 GB       setup +15.3 ps, hold +6.8 ps, 2,166 hold buffers, no overflow,
+                                            648,573 um, 72,866 instances
+detailed route     1 h 42 min  28.4 GB      clean, 538,646 um of wire, 736,633 vias
+repair stage (E3)  about 69 min 28.1 GB     745 cells added; 586 routing violations left
+=================  ==========  ===========  ==========================================================
+
+The capacitance table and the margins took the routed design's setup
+from R4's -21.1 ps to -7.9 ps before the repair stage, and the repair
+stage ended at +6.8 ps. The table made hold worse. Global route read
++6.8 ps of hold and the routed design -13.4 ps at SS and -9.9 ps at FF,
+where R4 read +7.9 ps and 0.0 ps, because data paths with the table's
+capacitance are slower in the estimate than once routed::
+
+    [INFO FLW-0952] before ECO, slow corner: worst setup slack -7.9 ps, worst hold slack -13.4 ps
+    [INFO FLW-0952] before ECO, fast corner: worst setup slack 275.9 ps, worst hold slack -9.9 ps
+    [INFO RSZ-0046] Found 700 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 740 hold buffers.
+    [WARNING FLW-0958] detailed route left 586 violations, see 5_4_eco_drc.rpt
+    [INFO FLW-0952] after ECO, slow corner: worst setup slack 6.8 ps, worst hold slack 11.6 ps
+    [INFO FLW-0952] after ECO, fast corner: worst setup slack 275.8 ps, worst hold slack 3.8 ps
+
+The detailed route of the repair stage stopped twice with DRT-1231 on a
+scan enable pin next to new cells, and its retry routed those nets again.
+It then stayed at 586 violations (297 shorts, 183 end-of-line keep-outs,
+60 spacing) from its 5th to its 64th iteration. 72 of them involve
+``pb_rsp_data`` nets at the west edge, where hold buffers of the input
+port class went in among 512 pins on a 0.225 um pitch, and most of the
+rest lie in the merge unit's centre. Hold buffers added after routing do
+not fit there. Global route now repairs hold with 25 ps of margin and
+setup with 25 ps (f5aaffa), so that these buffers go in before the
+detailed route. That change has not been run past global route.
+
+One clock leaf, ``clknet_leaf_11_u_stats.low_clk``, reads 92.9 ps at SS
+at five sinks about 20 um from its buffer and 33 ps at the other fifteen,
+so the route reaches those five by a detour. Sizing its buffer up to
+BUFx24 left 87.8 ps. The repair stage now moves such sinks to a buffer of
+their own (c912f11). On R5's routed database it splits that leaf and
+moves its five sinks, but no routed run has used it yet.
