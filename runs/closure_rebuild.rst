@@ -288,3 +288,54 @@ so the route reaches those five by a detour. Sizing its buffer up to
 BUFx24 left 87.8 ps. The repair stage now moves such sinks to a buffer of
 their own (c912f11). On R5's routed database it splits that leaf and
 moves its five sinks, but no routed run has used it yet.
+
+Sign-off of R5
+--------------
+
+S10 is the ``signoff run signoff/txmac.toml --record`` that ``make
+signoff`` ran on R5's final database. It failed on the clock pin slew
+alone, at the leaf above, and 26 checks passed::
+
+    FAIL  clocks       14 of 16 items passed, 1506 s
+            fail slew/func/TT: 85.441 ps (at most 60), u_stats.low_value_q[138]$_DFF_P_/CLK; 5 of 10801 pins over
+    PASS  slack        36 of 36 items passed, 286 s
+    PASS  routing      6 of 6 items passed, 1437 s
+    PASS  drc          3 of 3 items passed, 1191 s
+            note: the deck ran on 55 of the die's 273 windows; --seed draws others
+    SIGNOFF FAIL txmac (not signed off): 26 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` was not applicable, because the clone had no locked reference
+beside it. The 586 markers of the repair stage's route are not among the
+rules that ``routing`` judges, and the DRC deck found none that it judges
+on the windows that it ran. That was read from the verdicts only, and the
+markers' places were not compared with the deck's windows.
+
+==============================  ====================  ====================
+figure                          R4 (S8, E2)           R5 (S10, E3)
+==============================  ====================  ====================
+setup, SS                       +0.13 ps              +6.8 ps
+hold, worst corner              +2.9 ps (FF)          +3.8 ps (FF)
+setup before the repair stage   -21.1 ps              -7.9 ps
+hold before the repair stage    0.0 ps (FF)           -13.4 ps (SS)
+clock pin slew, TT              62.1 ps, 2 pins       85.4 ps, 5 pins
+hold buffers after the tree     7,070                 6,734
+hold buffers at global route    8,571                 8,900
+hold buffers after repair       8,636                 9,640
+placed cells at sign-off        67,941                68,834
+wire length                     530,252 um            540,012 um
+power at TT                     69.7 mW               72.4 mW (estimate)
+drop, VDD / VSS                 1.44 / 1.27%          1.46 / 1.27% (estimate)
+insertion, skew at SS           333.0, 47.6 ps        325.5, 52.6 ps
+insertion, skew at TT                                 259.5, 42.8 ps
+insertion, skew at FF           225.0, 36.6 ps        224.5, 39.7 ps
+detailed route                  2 h 2 min, 8 threads  1 h 43 min, 12 threads
+repair stage                    38 min                about 69 min
+==============================  ====================  ====================
+
+The project's own checks on R5 (``make final-checks``) pass: flow
+settings with 48.23% utilization at the floorplan and an SLVT share of
+6.1% of 68,834 cells, insertion and skew at SS, TT and FF, spare cells at
+2.23% of 73,611 instances with every point within 19.13 um, the scan flush
+through all 32 chains of the final netlist, and the four-state check. On
+the tree's placement estimate the worst clock pin slew read 38.7 ps at TT
+(C12), so the detour leaf shows only once routed.

@@ -90,6 +90,15 @@ G10    C16                        global route  +17.1     0         +8.3      0 
 L8     G10 database               logic checks                                                 equiv, structure, crossings pass
 M1     f839192 testbench          mutants,                                                     28 of 30, 20 of 20; 98.9% lines, 98.4%
                                   coverage                                                     branches
+P8     f839192, clean clone       placement                                                    61,975 instances; 56,324 cells synthesized
+C12    P8                         clock tree    +41.5     0         -2.5                       6,734 hold buffers
+G8     C12                        global route  +15.3     0         +6.8      0                2,166 hold buffers; 72,866 instances
+R5     G8                         detail route                                          0      1 h 43 min at 12 threads, 28.4 GB;
+                                                                                               538,646 um of wire
+E3     R5                         repair stage  +6.8                +3.8                586    745 cells added (740 hold); hold -13.4 ps
+                                                                                               before it
+S10    E3 final database          sign-off      +6.8      0         +3.8                0      26 checks pass; clock slew 85.4 ps at 5 pins;
+                                                                                               SIGNOFF FAIL
 CI1    6401637 and the parallel   CI                                                           passed in 34 min 20 s
        parts
 CI2    f839192                    CI                                                           passed in 14 min 19 s on a clean clone

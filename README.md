@@ -10,50 +10,51 @@ written back. Each cycle at most one 64-byte word with per-byte control goes
 to the PCS. Four more macros hold 64-bit statistics counters, read over a
 daisy-chained register ring on its own 100 MHz clock.
 
-The design is not signed off. The routed design R4 passes every check of
-the whole sign-off run but one (run S8, SIGNOFF OPEN): two clock pins read
-62.1 ps of slew at TT against 60 ps. Setup, hold and slew are met at
-every corner after the post-route repair stage, and the final netlist is
-proved equal to the RTL. The flow has changed since R4 (see Status), and
-`signoff/pending` is empty, so any check that a new whole run misses
-fails it.
+The design is not signed off. R5, the whole flow run again from a clean
+clone by `make signoff`, passes every check of its sign-off run but one
+(run S10, SIGNOFF FAIL): five clock pins of one leaf read 85.4 ps of slew
+at TT against 60 ps, because the route reaches them by a detour. That miss
+now stands in `signoff/pending` with its cause. Setup, hold, data slew,
+routing, DRC on the windows that the deck ran, LVS, drop and power pass,
+and the final netlist is proved equal to the RTL.
 
 ![routed layout](doc/img/routed.png)
 
 ## Targets and results
 
-Figures name the run that gave them (see `runs/runs.rst`). R4 is the
-routed design of commit 890cdd7: placement P7, clock tree C8, global route
-G5, a clean detailed route, and the post-route repair stage E2. S8 is
-`signoff run signoff/txmac.toml --record` on it, and `make final-checks`
-ran the project's own checks on the same database.
+Figures name the run that gave them (see `runs/runs.rst`). R5 is the
+routed design of commit f839192, built by `make signoff` from a fresh
+clone with an empty build folder: placement P8, clock tree C12, global
+route G8, a clean detailed route, and the post-route repair stage E3. S10
+is the `signoff run signoff/txmac.toml --record` of that command, and
+`make final-checks` ran the project's own checks on the same database.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.8888 ns, slack >= 0 | met: +0.13 ps | S8 |
-| hold at SS, TT and FF | slack >= 0 | met: +2.9 ps worst (`shift` at FF), +3.2 ps in `func` | S8 |
-| ring clock | 100 MHz, asynchronous | timed; crossings listed and checked (7 of 7) | S8 |
-| modes | `func`, `shift` at 100 MHz | both timed at SS, TT and FF; `sdc`, `constrained`, `exceptions` pass | S8 |
-| port budgets | 355, 445, 400 ps; ring 5 ns | met at every corner; port registers within 17.9 ps of the mean arrival | S8 |
-| clock insertion, skew | <= 350 ps, <= 80 ps | 333.0 ps and 47.6 ps at SS, 225.0 ps and 36.6 ps at FF, macros counted | R4 |
-| clock slew | 60 ps (sign-off) | not met: 62.1 ps at 2 pins at TT | S8 |
-| data slew, capacitance | Liberty limits | met | S8 |
-| SLVT share | <= 32% of cells | 5.9% | R4 |
-| outline, utilization | 1.6:1, 48% at floorplan | 1.600, 48.12% (core 196.128 x 122.580 um); 52.0% routed | R4, S8 |
-| pin sides, clock pin | west, east, south; clk at the south-west | held by `scripts/check_flow_settings.tcl` on the final database | R4 |
-| routing layers | signals M1 to M7 | signals on M2 to M7 only; router and LVS clean; the DRC deck clean on the 55 of 273 windows that it ran | S8 |
-| static IR drop | <= 3% per rail | VDD 1.44%, VSS 1.27%, with 2 mW per macro (estimate, typical-only macro model) | S8 |
-| power | | 69.7 mW at TT on the workload, 27.8 mW of it in the macros (estimate) | S8 |
-| spare cells | >= 2% of instances, within 30 um | 2.29% of 71,733, farthest point 19.13 um | R4 |
-| latency | <= 11 cycles | 7 | S8 |
-| throughput | >= 400 Gb/s | 403.91 Gb/s | S8 |
-| size | about 51,000 placed cells | 67,941 placed cells routed (61,588 at placement; 55,938 synthesized) | S8, P7 |
-| coverage | 90% of lines and branches | 98.9% lines, 98.4% branches | S8 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | S8 |
-| gate-level bench | every run on both netlists | 20 of 20 | S8 |
-| equivalence | final = synthesized = RTL | `equiv` and `rtl` pass; 32 of 34,724 points of `rtl` rest on random runs (the CRC remainder) | S8 |
-| scan chains | flushed end to end | 32 chains on the final netlist | R4 |
-| reset | no unknown control output after reset | none in a four-state simulation | R4 |
+| core clock, setup at SS with OCV | 0.8888 ns, slack >= 0 | met: +6.8 ps | S10 |
+| hold at SS, TT and FF | slack >= 0 | met: +3.8 ps at FF, +9.1 ps at TT, +12.9 ps at SS, in both modes | S10 |
+| ring clock | 100 MHz, asynchronous | timed; crossings listed and checked (7 of 7) | S10 |
+| modes | `func`, `shift` at 100 MHz | both timed at SS, TT and FF; `sdc`, `constrained`, `exceptions` pass | S10 |
+| port budgets | 355, 445, 400 ps; ring 5 ns | met at every corner; port registers within 16.4 ps of the mean arrival | S10 |
+| clock insertion, skew | <= 350 ps, <= 80 ps | 325.5 ps and 52.6 ps at SS, 259.5 ps and 42.8 ps at TT, 224.5 ps and 39.7 ps at FF, macros counted | R5 |
+| clock slew | 60 ps (sign-off) | not met: 85.4 ps at 5 pins of one leaf at TT | S10 |
+| data slew, capacitance | Liberty limits | met | S10 |
+| SLVT share | <= 32% of cells | 6.1% | R5 |
+| outline, utilization | 1.6:1, 48% at floorplan | 1.600, 48.23% (die 25,766 um2, core 24,041 um2) | R5, S10 |
+| pin sides, clock pin | west, east, south; clk at the south-west | held by `scripts/check_flow_settings.tcl` on the final database | R5 |
+| routing layers | signals M1 to M7 | signals on M2 to M7 only; `routing` and LVS pass; the DRC deck clean on the 55 of 273 windows that it ran. The repair stage's own route reported 586 markers (E3) | S10, E3 |
+| static IR drop | <= 3% per rail | VDD 1.46%, VSS 1.27%, with 2 mW per macro (estimate, typical-only macro model) | S10 |
+| power | | 72.4 mW at TT on the workload, 27.8 mW of it in the macros (estimate) | S10 |
+| spare cells | >= 2% of instances, within 30 um | 2.23% of 73,611, farthest point 19.13 um | R5 |
+| latency | <= 11 cycles | 7 | S10 |
+| throughput | >= 400 Gb/s | 403.91 Gb/s | S10 |
+| size | about 68,000 placed cells (corrected from 51,000) | 68,834 placed cells routed (61,975 instances at placement; 56,324 synthesized) | R5, P8 |
+| coverage | 90% of lines and branches | 98.9% lines, 98.4% branches | S10 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; the two survivors settled by testbench checks | S10, M1 |
+| gate-level bench | every run on both netlists | 20 of 20 | S10 |
+| equivalence | final = synthesized = RTL | `equiv` and `rtl` pass; 32 of 10,768 registers of `rtl` rest on random runs (the CRC remainder) | S10 |
+| scan chains | flushed end to end | 32 chains, 10,801 flops on the final netlist | R5 |
+| reset | no unknown control output after reset | none in a four-state simulation | R5 |
 
 ## Status
 
@@ -68,10 +69,21 @@ failing test.
 
 Since R4 the clock leaves are bounded where the tree is built, global
 route estimates the merge unit's long nets with the capacitance that
-extraction gives them, spare flops are movable from global route on, and
-the repair stage splits a clock leaf whose far sinks stay slow. The run
-record "Closure from a clean rebuild" (`runs/closure_rebuild.rst`) gives
-the causes and the trials. B0 was made on R4 (run B2): 25 spare cells rewired, no
+extraction gives them, and spare flops are movable from global route on.
+R5 ran with these from a clean clone (`runs/closure_rebuild.rst`). Its
+clock check still fails at one leaf whose far sinks the route reaches by
+a detour, the capacitance table left hold 20 ps worse after routing than
+at global route, and the 740 hold buffers that the repair stage then
+added left its route with 586 markers, although `routing`, `drc` and `lvs`
+pass. The flow has three changes that no routed run has used yet: the
+repair stage splits such a leaf (c912f11), global route repairs setup and
+hold with 25 ps of margin (f5aaffa), and the repair stage routes up to 12
+rounds against DRT-1231 (f8e218a). Clock gates cloned at the leaves halved
+the hold buffers at global route in trials (C16, G10) and are the next
+change. S10's `lock` check was not applicable, because the clone had no
+locked reference beside it.
+
+B0 was made on R4 (run B2): 25 spare cells rewired, no
 cell added, moved or resized, a clean route, and every layer below M1
 identical to A0's. Of B0's sign-off, only the checks that judge a
 metal-only change have run (S9: equiv, frozen, structure, placement,
