@@ -332,6 +332,24 @@ detailed route                  2 h 2 min, 8 threads  1 h 43 min, 12 threads
 repair stage                    38 min                about 69 min
 ==============================  ====================  ====================
 
+``make hold-count`` in the same command classed R5's hold buffers:
+
+==========================================  =============  =============
+class                                       C12 (tree)     G8 (global)
+==========================================  =============  =============
+macro inputs                                692            935
+scan shift                                  974            1,337
+functional, between gated trees             3,315          4,799
+input ports ``pb_rsp_*`` to ``r0_clk``      1,735          1,811
+input ports ``ring_in_*``                   18             18
+total                                       6,734          8,900
+==========================================  =============  =============
+
+Against R4's C8 the tree stage placed 336 fewer, but global route added
+2,166 against G5's 1,501, so the total rose from 8,571 to 8,900. The cause
+of that rise was not traced. The between-trees class stays the largest,
+which the leaf gate trials address.
+
 The project's own checks on R5 (``make final-checks``) pass: flow
 settings with 48.23% utilization at the floorplan and an SLVT share of
 6.1% of 68,834 cells, insertion and skew at SS, TT and FF, spare cells at
