@@ -945,8 +945,9 @@ the merge unit's long nets in R4 on M2 and M4 to M7, 10 to 23% over the
 platform's table, because the channels under the macro row couple those
 nets more than the table allows for. With the table alone, routing cost
 R4 31 ps of setup against its global route (run record "Closure from a
-clean rebuild"). Setup repair there keeps 15 ps of margin for the 14 ps by
-which the estimate still scatters, and repair overfixes slew by 15% and
+clean rebuild"). Setup repair there keeps 25 ps of margin, because the
+estimate still scatters by about 14 ps an endpoint and the worst endpoint
+of R5 lost 23 ps, and repair overfixes slew by 15% and
 capacitance by 10%, because routing once put 44 pins over the slew limit.
 Hold repair keeps 10 ps throughout. Spare flops are movable from global
 route on, so that repair can buffer the nets that reach them. After detailed routing, ``flow/eco.tcl`` repairs slew,

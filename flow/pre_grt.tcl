@@ -19,12 +19,6 @@ set ::env(SETUP_SLACK_MARGIN) 25
 set ::env(SLEW_MARGIN) 15
 set ::env(CAP_MARGIN) 10
 
-# The same table makes data paths slower in the hold estimate than after
-# routing. R5 read +6.8 ps of hold here and -13.4 ps once routed, and the
-# repair stage's 740 hold buffers then left its route with 586 violations.
-# Hold repair here keeps that much more margin.
-set ::env(HOLD_SLACK_MARGIN) 25
-
 # Spare flops are placed FIRM and left free for the tree builder. In G4
 # setup repair here sized one up, which legalization could not then move
 # off a tap cell (DPL-0033). Marked do-not-touch instead, they stopped the

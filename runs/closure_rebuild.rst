@@ -258,10 +258,9 @@ repair stage (E3)  about 69 min 28.1 GB     745 cells added; 586 routing violati
 
 The capacitance table and the margins took the routed design's setup
 from R4's -21.1 ps to -7.9 ps before the repair stage, and the repair
-stage ended at +6.8 ps. The table made hold worse. Global route read
-+6.8 ps of hold and the routed design -13.4 ps at SS and -9.9 ps at FF,
-where R4 read +7.9 ps and 0.0 ps, because data paths with the table's
-capacitance are slower in the estimate than once routed::
+stage ended at +6.8 ps. Hold fell much further than in R4. Global route
+read +13.1 ps at SS and +6.8 ps at FF, and the routed design -13.4 ps and
+-9.9 ps, where R4 had kept +7.9 ps and 0.0 ps::
 
     [INFO FLW-0952] before ECO, slow corner: worst setup slack -7.9 ps, worst hold slack -13.4 ps
     [INFO FLW-0952] before ECO, fast corner: worst setup slack 275.9 ps, worst hold slack -9.9 ps
@@ -278,9 +277,16 @@ It then stayed at 586 violations (297 shorts, 183 end-of-line keep-outs,
 ``pb_rsp_data`` nets at the west edge, where hold buffers of the input
 port class went in among 512 pins on a 0.225 um pitch, and most of the
 rest lie in the merge unit's centre. Hold buffers added after routing do
-not fit there. Global route now repairs hold with 25 ps of margin and
-setup with 25 ps (f5aaffa), so that these buffers go in before the
-detailed route. That change has not been run past global route.
+not fit there.
+
+The capacitance table explains little of the hold loss. G8 timed again
+with the platform's table reads +7.6 ps at SS and +5.3 ps at FF, against
++13.1 ps and +6.8 ps with the fitted one, so routing still costs 15 to
+21 ps of hold against the stock estimate. Its cause was not traced. A
+hold margin of 25 ps at global route was tried on C9 (G11) and was
+dropped, because its repair was still adding hold buffers past 6,000, four
+times G7's 1,510. Global route keeps a setup margin of 25 ps (f5aaffa),
+which cost G11 6 buffers and 148 resized cells.
 
 One clock leaf, ``clknet_leaf_11_u_stats.low_clk``, reads 92.9 ps at SS
 at five sinks about 20 um from its buffer and 33 ps at the other fifteen,

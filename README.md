@@ -72,13 +72,13 @@ route estimates the merge unit's long nets with the capacitance that
 extraction gives them, and spare flops are movable from global route on.
 R5 ran with these from a clean clone (`runs/closure_rebuild.rst`). Its
 clock check still fails at one leaf whose far sinks the route reaches by
-a detour, the capacitance table left hold 20 ps worse after routing than
-at global route, and the 740 hold buffers that the repair stage then
-added left its route with 586 markers, although `routing`, `drc` and `lvs`
-pass. The flow has three changes that no routed run has used yet: the
-repair stage splits such a leaf (c912f11), global route repairs setup and
-hold with 25 ps of margin (f5aaffa), and the repair stage routes up to 12
-rounds against DRT-1231 (f8e218a). Clock gates cloned at the leaves halved
+a detour. Hold fell 15 to 27 ps from global route to the routed design,
+for a cause not yet traced, and the 740 hold buffers that the repair
+stage then added left its route with 586 markers, although `routing`,
+`drc` and `lvs` pass. The flow has three changes that no routed run has
+used yet: the repair stage splits such a leaf (c912f11), global route
+repairs setup with 25 ps of margin (f5aaffa), and the repair stage routes
+up to 12 rounds against DRT-1231 (f8e218a). Clock gates cloned at the leaves halved
 the hold buffers at global route in trials (C16, G10) and are the next
 change. S10's `lock` check was not applicable, because the clone had no
 locked reference beside it.
