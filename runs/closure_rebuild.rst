@@ -284,8 +284,8 @@ with the platform's table reads +7.6 ps at SS and +5.3 ps at FF, against
 +13.1 ps and +6.8 ps with the fitted one, so routing still costs 15 to
 21 ps of hold against the stock estimate. Its cause was not traced. A
 hold margin of 25 ps at global route was tried on C9 (G11) and was
-dropped, because its repair was still adding hold buffers past 6,000, four
-times G7's 1,510. Global route keeps a setup margin of 25 ps (f5aaffa),
+dropped, because its repair had added 6,474 hold buffers, four times G7's
+1,510, and was still going when it was stopped. Global route keeps a setup margin of 25 ps (f5aaffa),
 which cost G11 6 buffers and 148 resized cells.
 
 One clock leaf, ``clknet_leaf_11_u_stats.low_clk``, reads 92.9 ps at SS

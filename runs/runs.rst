@@ -88,6 +88,8 @@ C16    P7, C15 with 12 ps steps,  clock tree    +11.6     0         +4.8        
 G9     C14                        global route  +16.0     0         +8.5      0                3,561 hold buffers; 67,659 instances
 G10    C16                        global route  +17.1     0         +8.3      0                3,575 hold buffers; 67,270 instances
 L8     G10 database               logic checks                                                 equiv, structure, crossings pass
+G11    C9, f5aaffa (hold margin   global route                                                 stopped in hold repair at 6,474 hold
+       25 ps)                                                                                  buffers; the margin was dropped
 M1     f839192 testbench          mutants,                                                     28 of 30, 20 of 20; 98.9% lines, 98.4%
                                   coverage                                                     branches
 P8     f839192, clean clone       placement                                                    61,975 instances; 56,324 cells synthesized
