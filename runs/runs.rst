@@ -104,6 +104,7 @@ S10    E3 final database          sign-off      +6.8      0         +3.8        
 CI1    6401637 and the parallel   CI                                                           passed in 34 min 20 s
        parts
 CI2    f839192                    CI                                                           passed in 14 min 19 s on a clean clone
+CI3    527487a                    CI                                                           passed in 20 min 20 s beside B0's route
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
