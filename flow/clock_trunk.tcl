@@ -150,6 +150,14 @@ proc centroid { iterms } {
   return [list [expr { round($sum_x / $count) }] [expr { round($sum_y / $count) }]]
 }
 
+# Leaf clock gates. With TXMAC_LEAF_GATES each clock gate is cloned for
+# every group of its registers, and the clones hang on the region trees
+# like registers, so that gated registers share their tree down to a leaf
+# buffer. With a tree of its own for each gate, the 5% derates below the
+# trunk fell between gated trees and cost about 2,500 hold buffers.
+set leaf_gates [env_var_equals TXMAC_LEAF_GATES 1]
+set cloned_gates {}
+
 set roots {}
 set regions [dict create]
 set core [$block getCoreArea]
@@ -165,6 +173,10 @@ foreach iterm $moved_pins {
         lappend loads $load
       }
     }
+    if { $leaf_gates } {
+      lappend cloned_gates [list [$iterm getInst] $gated $loads]
+      continue
+    }
     lassign [centroid $loads] x y
     set gate [$iterm getInst]
     $gate swapMaster $gate_master
@@ -177,6 +189,132 @@ foreach iterm $moved_pins {
   set column [expr { min($region_columns - 1, ($x - [$core xMin]) * $region_columns / [$core dx]) }]
   set row [expr { min($region_rows - 1, ($y - [$core yMin]) * $region_rows / [$core dy]) }]
   dict lappend regions ${column}_$row $iterm
+}
+
+# groups of at most size items within a diameter, each item an object and
+# its x and y, by halving the longer side of their box
+proc clusters { items size diameter } {
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set count [llength $items]
+  if { $count <= $size && $width + $height <= $diameter } {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr { $width >= $height ? 1 : 2 }] $items]
+  set parts [expr { max(2, ($count + $size - 1) / $size) }]
+  set cut [expr { max(1, $count * ($parts / 2) / $parts) }]
+  return [concat [clusters [lrange $sorted 0 [expr { $cut - 1 }]] $size $diameter] \
+    [clusters [lrange $sorted $cut end] $size $diameter]]
+}
+
+# One clone for each group of at most 16 registers within 20 um. The gate
+# itself takes the first group. Clones of more than 10 registers are
+# ICGx5, which kept the worst clock pin slew at TT at 38 ps against 47 ps
+# with ICGx2 throughout.
+set clone_small [$db findMaster ICGx2_ASAP7_75t_SL]
+set clone_large [$db findMaster ICGx5_ASAP7_75t_SL]
+set enable_master [$db findMaster BUFx4f_ASAP7_75t_SL]
+set enable_trunk_master [$db findMaster BUFx6f_ASAP7_75t_SL]
+set clone_nets {}
+set large_count 0
+set enable_count 0
+foreach entry $cloned_gates {
+  lassign $entry gate gated loads
+  set enable [[$gate findITerm ENA] getNet]
+  set scan_enable [[$gate findITerm SE] getNet]
+  set items {}
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    lappend items [list $load $x $y]
+  }
+  set clones {}
+  foreach group [clusters $items 16 [expr { 20 * $dbu }]] {
+    set members [lmap item $group { lindex $item 0 }]
+    set master [expr { [llength $members] > 10 ? $clone_large : $clone_small }]
+    if { [llength $members] > 10 } {
+      incr large_count
+    }
+    lassign [centroid $members] x y
+    if { [llength $clones] == 0 } {
+      set clone $gate
+      set net $gated
+      $clone swapMaster $master
+    } else {
+      set name [$gate getName]_leaf_[expr { [llength $clones] + 1 }]
+      set clone [odb::dbInst_create $block $master $name]
+      $clone setSourceType TIMING
+      set net [odb::dbNet_create $block [$gated getName]_leaf_[expr { [llength $clones] + 1 }]]
+      $net setSigType CLOCK
+      [$clone findITerm CLK] connect $clock_net
+      [$clone findITerm ENA] connect $enable
+
+      # The scan enable is taken from the scan enable net of one of the
+      # clone's own flops. The gate's own net drove the scan enable
+      # buffers of a whole stage and reached 1.8 ns of slew.
+      set clone_scan_enable $scan_enable
+      foreach member $members {
+        set flop_scan_enable [[$member getInst] findITerm SE]
+        if { $flop_scan_enable ne "NULL" && [$flop_scan_enable getNet] ne "NULL" } {
+          set clone_scan_enable [$flop_scan_enable getNet]
+          break
+        }
+      }
+      [$clone findITerm SE] connect $clone_scan_enable
+      [$clone findITerm GCLK] connect $net
+      foreach member $members {
+        $member disconnect
+        $member connect $net
+      }
+    }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    lappend clones [list [$clone findITerm ENA] $x $y]
+    lappend clone_nets [$net getName]
+
+    set clock_input [$clone findITerm CLK]
+    set column [expr { min($region_columns - 1, ($x - [$core xMin]) * $region_columns / [$core dx]) }]
+    set row [expr { min($region_rows - 1, ($y - [$core yMin]) * $region_rows / [$core dy]) }]
+    dict lappend regions ${column}_$row $clock_input
+  }
+
+  # The enable gets a buffer for every 12 clones within 30 um, and further
+  # levels until it drives at most 12 buffers. Unbuffered, the enable of
+  # u_merge.context_write_enable reached 133 clones and set the worst setup
+  # path.
+  if { [llength $clones] == 1 } {
+    continue
+  }
+  set items $clones
+  for { set level 1 } { $level == 1 || [llength $items] > 12 } { incr level } {
+    set next {}
+    set index 0
+    foreach group [clusters $items 12 [expr { $level * 30 * $dbu }]] {
+      set pins [lmap item $group { lindex $item 0 }]
+      lassign [centroid $pins] x y
+      set name [$gate getName]_enable_${level}_[incr index]
+      set buffer [odb::dbInst_create $block [expr { $level == 1 ? $enable_master : $enable_trunk_master }] $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      $buffer setSourceType TIMING
+      set net [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm A] connect $enable
+      [$buffer findITerm Y] connect $net
+      foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+      }
+      lappend next [list [$buffer findITerm A] $x $y]
+      incr enable_count
+    }
+    set items $next
+  }
+}
+if { $leaf_gates } {
+  set gated_nets {}
+  utl::info FLW 984 [format "leaf clock gates: %d gates cloned into %d, %d of them %s, %d enable buffers" \
+    [llength $cloned_gates] [llength $clone_nets] $large_count [$clone_large getName] $enable_count]
 }
 
 set free_nets {}
@@ -247,6 +385,12 @@ foreach clock [all_clocks] {
 
 set ::clock_tree_nets $tree_nets
 
+# The clone nets get no tree of their own, each clone drives its
+# registers directly.
+if { [llength $clone_nets] > 0 } {
+  set_cts_config -skip_nets $clone_nets
+}
+
 # CTS_ARGS replaces every stock option of the clock stage, and the stage
 # reads it after this script. Leaf clusters of 30 sinks within 40 um gave
 # leaves up to 85 um wide, whose far sinks missed the clock pin slew limit
@@ -259,4 +403,10 @@ set ::env(CTS_ARGS) [list -clk_nets $tree_nets \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 25 \
   -repair_clock_nets]
+
+# The tree builder files clock gates with the macros and builds them a tree
+# beside the registers' one, so the clones are clustered like registers.
+if { $leaf_gates } {
+  lappend ::env(CTS_ARGS) -macro_clustering_size 20 -macro_clustering_max_diameter 25
+}
 utl::info FLW 982 "clock tree nets: $tree_nets"

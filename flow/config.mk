@@ -91,6 +91,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TXMAC_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
+# Clock gates cloned for each group of their registers and clocked from
+# the region trees (1), or one gated tree for each gate (0). Leaf gates
+# halved the hold buffers at global route but have not been through a
+# detailed route yet, so the default stays 0.
+export TXMAC_LEAF_GATES ?= 0
+
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(TXMAC_FLOW)/pre_grt.tcl
 

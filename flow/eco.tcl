@@ -198,11 +198,14 @@ proc pin_slew { iterm scene } {
   return $worst
 }
 
+# A leaf clock gate is split by a copy of itself on the same clock and
+# enables, since a buffer from its clock input would drop the gating.
 set split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set split_leaves 0
 foreach net $over {
   set driver [[$net getFirstOutput] getInst]
-  set source [[$driver findITerm A] getNet]
+  set gate [string match ICG* [[$driver getMaster] getName]]
+  set source [[$driver findITerm [expr { $gate ? "CLK" : "A" }]] getNet]
   set far {}
   foreach iterm [$net getITerms] {
     if { [$iterm isInputSignal] && [pin_slew $iterm $slow_scene] > $clock_slew_limit } {
@@ -220,14 +223,22 @@ foreach net $over {
     set sum_y [expr { $sum_y + $y }]
   }
   set name [$driver getName]_split
-  set buffer [odb::dbInst_create $block $split_master $name]
+  set buffer [odb::dbInst_create $block [expr { $gate ? [$driver getMaster] : $split_master }] $name]
   $buffer setLocation [expr { round($sum_x / [llength $far]) }] [expr { round($sum_y / [llength $far]) }]
   $buffer setPlacementStatus PLACED
   $buffer setSourceType TIMING
   set split_net [odb::dbNet_create $block ${name}_net]
   $split_net setSigType CLOCK
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $split_net
+  if { $gate } {
+    foreach pin {ENA SE} {
+      [$buffer findITerm $pin] connect [[$driver findITerm $pin] getNet]
+    }
+    [$buffer findITerm CLK] connect $source
+    [$buffer findITerm GCLK] connect $split_net
+  } else {
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $split_net
+  }
   foreach iterm $far {
     $iterm disconnect
     $iterm connect $split_net

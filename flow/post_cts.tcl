@@ -304,15 +304,23 @@ foreach iterm $::macro_clock_pins {
 # builder's roots, each with its leaf buffers. Each cell is padded at the
 # input that the clock arrives on, which for a clock gate is CLK and not
 # its enable.
+# With leaf gates a region tree holds the clones' tree and the registers'
+# tree, which are padded as separate trees, and a leaf in a tree is padded
+# in front of the cell that drives it where that cell drives only leaves.
+# Padding each clone on its own took about 1,300 delay buffers against
+# about 500.
+set leaf_gates [env_var_equals TXMAC_LEAF_GATES 1]
 set leaves [dict create]
 set leaf_inputs [dict create]
+set leaf_parents [dict create]
 set roots [dict create]
-set pending [list [list [$block findNet $::clock_root_net] "" ""]]
+set pending [list [list [$block findNet $::clock_root_net] "" "" ""]]
 while { [llength $pending] > 0 } {
-  lassign [lindex $pending 0] net root input
+  lassign [lindex $pending 0] net root input parent_input
   set pending [lrange $pending 1 end]
   set driver [$net getFirstOutput]
-  if { [lsearch -exact $::clock_tree_nets [$net getName]] >= 0 } {
+  set tree_net [expr { [lsearch -exact $::clock_tree_nets [$net getName]] >= 0 }]
+  if { $tree_net } {
     set root $input
   }
   foreach iterm [$net getITerms] {
@@ -322,6 +330,10 @@ while { [llength $pending] > 0 } {
     if { [dict exists $sink_pins $iterm] } {
       dict lappend leaves [$driver getInst] [dict get $sink_pins $iterm]
       dict set leaf_inputs [$driver getInst] $input
+      if { $leaf_gates && $root ne "" && $parent_input ne "" &&
+           [lsearch -exact $::clock_tree_nets [[$input getNet] getName]] < 0 } {
+        dict set leaf_parents [$driver getInst] $parent_input
+      }
       if { $root ne "" } {
         dict lappend roots $root [$driver getInst]
       }
@@ -329,8 +341,27 @@ while { [llength $pending] > 0 } {
     }
     set output [[$iterm getInst] getFirstOutput]
     if { $output ne "NULL" && [$output getNet] ne "NULL" } {
-      lappend pending [list [$output getNet] $root $iterm]
+      lappend pending [list [$output getNet] [expr { $tree_net && $leaf_gates ? $iterm : $root }] \
+        $iterm $input]
     }
+  }
+}
+
+# A cell that also drives buffers is padded only through its leaves, since
+# padding it as well put a leaf 90 ps past the target. The tree builder's
+# dummy loads drive nothing and do not count.
+set shared_inputs $leaf_inputs
+dict for {leaf parent_input} $leaf_parents {
+  set only_leaves 1
+  foreach iterm [[[dict get $leaf_inputs $leaf] getNet] getITerms] {
+    set output [[$iterm getInst] getFirstOutput]
+    if { [$iterm isInputSignal] && ![dict exists $leaves [$iterm getInst]] &&
+         $output ne "NULL" && [$output getNet] ne "NULL" } {
+      set only_leaves 0
+    }
+  }
+  if { $only_leaves } {
+    dict set shared_inputs $leaf $parent_input
   }
 }
 
@@ -342,6 +373,14 @@ dict for {leaf pins} $leaves {
 set target [tcl::mathfunc::max {*}[dict values $leaf_latency]]
 utl::info FLW 974 [format "clock balance: %d leaves under %d roots, leaf means %.1f to %.1f ps" \
   [dict size $leaves] [dict size $roots] [tcl::mathfunc::min {*}[dict values $leaf_latency]] $target]
+
+# With leaf gates the balance aims at the latency that 97% of the leaves
+# reach, so that a few late leaves do not draw every other leaf after them.
+if { $leaf_gates } {
+  set sorted [lsort -real [dict values $leaf_latency]]
+  set target [lindex $sorted [expr { int(ceil(0.97 * [llength $sorted])) - 1 }]]
+  utl::info FLW 979 [format "clock balance target %.1f ps, reached by 97%% of the leaves" $target]
+}
 
 set latest_leaves [lrange [lsort -stride 2 -index 1 -real -decreasing $leaf_latency] 0 9]
 foreach {leaf latency} $latest_leaves {
@@ -405,30 +444,48 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
   }
 }
 
-# then each leaf, with the step that its own delay buffers showed
-set steps [dict create]
-set last [dict create]
-for { set pass 0 } { $pass < 3 } { incr pass } {
-  set leaf_latency [measure_leaves $leaves]
-  set inserted 0
-  dict for {leaf latency} $leaf_latency {
-    if { [dict exists $last $leaf] } {
-      lassign [dict get $last $leaf] before count
-      if { $count > 0 && $latency > $before } {
-        dict set steps $leaf [expr { ($latency - $before) / $count }]
-      }
-    }
-    set step [expr { [dict exists $steps $leaf] ? max($min_step, [dict get $steps $leaf]) : $delay_step }]
-    set count [expr { int(floor(([dict get $leaf_target $leaf] - $latency) / $step)) }]
-    dict set last $leaf [list $latency $count]
-    if { $count > 0 && [dict get $leaf_inputs $leaf] ne "" } {
-      insert_delay [dict get $leaf_inputs $leaf] $count
-      incr inserted $count
+# then each leaf, with the step that its own delay buffers showed, and
+# leaves that share their padding by the latest of them
+# With leaf gates the shared padding comes first and then each leaf's own,
+# because the latest leaf under a buffer holds the others back, and early
+# clones had taken the stats macros' lead at the fast corner.
+set rounds [list $shared_inputs]
+if { $leaf_gates } {
+  lappend rounds $leaf_inputs
+}
+foreach inputs $rounds {
+  set pad_leaves [dict create]
+  dict for {leaf input} $inputs {
+    if { $input ne "" } {
+      dict lappend pad_leaves $input $leaf
     }
   }
-  utl::info FLW 975 "clock balance pass $pass: $inserted delay buffers"
-  if { $inserted == 0 } {
-    break
+  set steps [dict create]
+  set last [dict create]
+  for { set pass 0 } { $pass < 3 } { incr pass } {
+    set leaf_latency [measure_leaves $leaves]
+    set inserted 0
+    dict for {input members} $pad_leaves {
+      set latency [tcl::mathfunc::max {*}[lmap leaf $members { dict get $leaf_latency $leaf }]]
+      set member_target [tcl::mathfunc::min {*}[lmap leaf $members { dict get $leaf_target $leaf }]]
+      if { [dict exists $last $input] } {
+        lassign [dict get $last $input] before count
+        if { $count > 0 && $latency > $before } {
+          dict set steps $input [expr { ($latency - $before) / $count }]
+        }
+      }
+      set step [expr { [dict exists $steps $input] ? max($min_step, [dict get $steps $input]) : $delay_step }]
+      set count [expr { int(floor(($member_target - $latency) / $step)) }]
+      dict set last $input [list $latency $count]
+      if { $count > 0 } {
+        insert_delay $input $count
+        incr inserted $count
+      }
+    }
+    utl::info FLW 975 "clock balance pass $pass: $inserted delay buffers"
+    if { $inserted == 0 } {
+      break
+    }
   }
 }
 set leaf_latency [measure_leaves $leaves]

@@ -37,3 +37,24 @@ module ICGx2_ASAP7_75t_SL (
   assign GCLK = CLK & enable_latch;
 
 endmodule
+
+// the large SLVT gate that the clock stage gives leaf gates of more than
+// 10 registers
+module ICGx5_ASAP7_75t_SL (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
