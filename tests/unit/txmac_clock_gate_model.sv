@@ -18,7 +18,7 @@ module ICGx1_ASAP7_75t_L (
 
 endmodule
 
-// the SLVT gate that the clock stage puts in place of the one above
+// the SLVT gates that the clock stage puts in place of the one above
 module ICGx2_ASAP7_75t_SL (
   input  logic CLK,
   input  logic ENA,
@@ -26,20 +26,10 @@ module ICGx2_ASAP7_75t_SL (
   output logic GCLK
 );
 
-  logic enable_latch;
-
-  always_latch begin
-    if (!CLK) begin
-      enable_latch = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latch;
+  ICGx1_ASAP7_75t_L u_gate (.CLK, .ENA, .SE, .GCLK);
 
 endmodule
 
-// the large SLVT gate that the clock stage gives leaf gates of more than
-// 10 registers
 module ICGx5_ASAP7_75t_SL (
   input  logic CLK,
   input  logic ENA,
@@ -47,14 +37,6 @@ module ICGx5_ASAP7_75t_SL (
   output logic GCLK
 );
 
-  logic enable_latch;
-
-  always_latch begin
-    if (!CLK) begin
-      enable_latch = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latch;
+  ICGx1_ASAP7_75t_L u_gate (.CLK, .ENA, .SE, .GCLK);
 
 endmodule
