@@ -19,7 +19,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(1)'
 ORFS = $(call orfs,$(LAYOUT_DONT_USE))
 
-.PHONY: hold-count synth floorplan place cts grt route eco final signoff final-checks views-b0 picture-routed flow-ci place-ci flow-checks ci function-ci early-ci spares-check unit b0-count scan-check xprop picture clock-check ir-sources
+.PHONY: views-b0-commit hold-count synth floorplan place cts grt route eco final signoff final-checks views-b0 picture-routed flow-ci place-ci flow-checks ci function-ci early-ci spares-check unit b0-count scan-check xprop picture clock-check ir-sources
 
 # Each stage starts again from the saved database of the stage before, and
 # builds that one first only when it is missing.
@@ -250,3 +250,8 @@ include eco/b0/b0.mk
 views-b0:
 	$(MAKE) views VIEWS_DIR=$(CURDIR)/build/views_b0 VIEWS_ODB=$(B0_RESULTS)/6_final.odb \
 		VIEWS_GDS=$(B0_RESULTS)/6_final.gds VIEWS_FLOW_SDC=$(B0_RESULTS)/6_final.sdc
+
+views-b0-commit:
+	$(MAKE) views-commit VIEWS_DIR=$(CURDIR)/build/views_b0 VIEWS_ODB=$(B0_RESULTS)/6_final.odb \
+		VIEWS_GDS=$(B0_RESULTS)/6_final.gds VIEWS_FLOW_SDC=$(B0_RESULTS)/6_final.sdc \
+		COMMITTED_VIEWS=$(CURDIR)/flow/views/b0

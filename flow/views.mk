@@ -43,3 +43,12 @@ $(VIEWS_DIR)/txmac_flow.sdc: $(VIEWS_FLOW_SDC)
 # the routed database, with its GDS and SDC
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.sdc &:
 	$(MAKE) final
+
+# The abstract and the timing models of each revision are committed, and
+# sign-off holds them equal to what this file rebuilds.
+COMMITTED_VIEWS ?= $(CURDIR)/flow/views/a0
+
+.PHONY: views-commit
+views-commit: $(addprefix $(VIEWS_DIR)/txmac, .lef _slow.lib _fast.lib)
+	mkdir -p $(COMMITTED_VIEWS)
+	cp $^ $(COMMITTED_VIEWS)/

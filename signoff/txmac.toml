@@ -14,6 +14,16 @@ name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 lib = "build/macro/fakeregfile_64x64.lib"
 
+# committed abstract and timing models (flow/views), against the ones that
+# make views rebuilds
+[[rebuilt]]
+committed = "flow/views/a0/txmac.lef"
+built = "build/views/txmac.lef"
+
+[[rebuilt]]
+committed = "flow/views/a0/txmac_*.lib"
+built = "build/views/txmac_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/txmac_func.sdc"]
