@@ -537,47 +537,47 @@ Cell count
 ----------
 
 The design holds about 68,000 placed cells, which replaces the first plan
-of about 51,000. The routed design R4 holds 67,941 standard cells and the
-13 macros at sign-off (run S8). The plan counted the logic alone, and at
-40 slots the logic is already 51,902 cells. The other 16,039 placed cells
+of about 51,000. The routed design R6 holds 69,885 standard cells and the
+13 macros at sign-off (run S12). The plan counted the logic alone, and at
+40 slots the logic is already 52,251 cells. The other 17,634 placed cells
 are hold buffers, repair and port buffers, the clock tree, the spare
-cells, tie cells and one buffer left from synthesis, and the hold buffers
-are more than half of them. The flow removes the other 4,026 buffers of
-synthesis.
+cells, tie cells and three buffers left from synthesis, and the hold
+buffers are more than half of them. The flow removes the other 4,061
+buffers of synthesis.
 
-The merge unit with its CRC holds 40,478 of the 51,902 logic cells (78%),
+The merge unit with its CRC holds 40,833 of the 52,251 logic cells (78%),
 far more than the two fifths that the first plan expected, and none of it
 depends on the calendar depth. The calendar is 3,434 cells at 40 slots and
 grows by about 110 cells a slot, so no depth in the accepted range brings
 the design to 51,000 cells.
 
-=======================================================  ===============  ============
-cells                                                    synthesis of R4  R4 final, S8
-=======================================================  ===============  ============
-context forwarding, residue and history registers        16,578           16,578
-512-bit data pipeline                                    15,513           15,513
-CRC and FCS                                              7,296            7,296
-merge control (state, count and deficit loop, events)    1,091            1,092
-statistics unit                                          5,490            5,490
+=======================================================  ===============  =============
+cells                                                    synthesis of R6  R6 final, S12
+=======================================================  ===============  =============
+context forwarding, residue and history registers        16,663           16,658
+512-bit data pipeline                                    15,698           15,703
+CRC and FCS                                              7,341            7,341
+merge control (state, count and deficit loop, events)    1,131            1,132
+statistics unit                                          5,497            5,497
 calendar engine                                          3,434            3,433
 context store (init sweep)                               617              617
-register block, ring node, synchronizers                 1,869            1,869
+register block, ring node, synchronizers                 1,856            1,856
 clock gates                                              14               14
-**logic**                                                **51,902**       **51,902**
+**logic**                                                **52,251**       **52,251**
 tie cells                                                9                845
-buffers of synthesis                                     4,027            1
+buffers of synthesis                                     4,064            3
 clock trunk                                                               3
 clock roots and macro clock buffers                                       24
-clock tree buffers (``clkbuf_*``)                                         481
-clock dummy loads (``clkload*``)                                          130
-clock balance buffers (``clk_delay_*``)                                   856
-hold buffers (``hold*``)                                                  8,636
-repair buffers (``place*``, ``wire*``, ``load_slew*``)                    2,164
+clock tree buffers (``clkbuf_*``)                                         693
+clock dummy loads (``clkload*``)                                          183
+clock balance buffers (``clk_delay_*``)                                   1,051
+hold buffers (``hold*``)                                                  9,699
+repair buffers (``place*``, ``rebuffer*`` and others)                     2,234
 port buffers (``input*``, ``output*``, scan ports)                        1,254
 spare cells                                                               1,645
-**standard cells**                                       **55,938**       **67,941**
+**standard cells**                                       **56,324**       **69,885**
 macros                                                   13               13
-=======================================================  ===============  ============
+=======================================================  ===============  =============
 
 The first three rows of the merge unit are named by their registers. The
 context row holds the residue registers of R1 to R4, the field registers
@@ -594,18 +594,18 @@ number, so each is counted with the unit of the nearest register that it
 feeds, counted in gates with buffers passed through, and with the unit of
 most of its loads where several are equally near. Eight gates kept for
 the metal-only revision feed no register and go with the unit that names
-their output net. The two columns differ by one gate, the inverter that
-drives ``pb_req_valid`` and also feeds the merge unit. In synthesis it
-drives the pin and counts with the calendar, and in the routed netlist a
-port buffer stands between them and the tie goes to merge control.
+their output net. The two columns differ by six gates that this rule
+places with another unit once the flow has buffered their loads: five
+move from the context row to the data row and one from the calendar to
+merge control. Which gates they are was not traced.
 
 Of the routed design's tie cells, 838 drive tied macro pins, one cell for
 each pin (the 832 write mask bits and the six unused context bits), and 7
-are the reserved read-data legs of the register block. 265 cells have a different size than in synthesis,
-the scan swap not counted, which changes no count. The database of R4
-also holds 1,175 tap cells and 2,604 row end cells, which are not in the
-netlist and not in the placed count (71,733 instances with them), and
-40,197 filler and 52,579 decap cells, which are counted nowhere.
+are the reserved read-data legs of the register block. 298 cells have a
+different size than in synthesis, the scan swap not counted, which changes
+no count. The database of R6 also holds 1,175 tap cells and 2,604 row end
+cells, which are not in the netlist and not in the placed count, and
+40,718 filler and 52,002 decap cells, which are counted nowhere.
 
 ``scripts/size_breakdown.py`` makes both columns and stops on a cell that
 no rule places::
@@ -970,8 +970,8 @@ bytes a slot                      64 against 44.4 line bytes booked           19
                                   (10 Gb/s x 40 x 0.8888 ns / 8)
 latency, R0 to output register    7 cycles                                    4 cycles under 11
 latency, request to word          12 cycles (13.3 ns)
-placed cells                      51,902 logic (synthesis of R4) and 16,039   34,059 under 102,000
-                                  added by the flow = 67,941 (S8)
+placed cells                      52,251 logic (synthesis of R6) and 17,634   32,115 under 102,000
+                                  added by the flow = 69,885 (S12)
 context                           573 bits                                    3 of 576 free
 frame length field                14 bits, 9,600 bytes                        16,383
 ================================  ==========================================  =====================

@@ -30,7 +30,7 @@ STEPS = [
     ("clock dummy loads (clkload)", r"clkload\d+$"),
     ("clock balance buffers (clk_delay)", r"clk_delay_\d+$"),
     ("hold buffers", r"hold\d+$"),
-    ("repair buffers (place, wire, load_slew)", r"(place|wire|load_slew)\d+$"),
+    ("repair buffers (place, wire, load_slew, rebuffer)", r"(place|wire|load_slew|rebuffer)\d+$"),
     ("port buffers", r"(input|output)\d+$|scan_(in|out)_\d+_buffer$"),
     ("spare cells", r"spare_c\d+r\d+_\w+$"),
 ]
