@@ -5,22 +5,21 @@ Kirkham-TXMAC integration notes
 segments from the packet buffer on its west edge and sends 64-byte words to
 the PCS on its east edge. Its two revisions, A0 and B0, share footprint,
 pins, clock tree and base layers. The ports and registers are specified in
-the Kirkham-TXMAC interface. Each figure names its run (see Runs). R4 is
-the routed A0 design and S8 its sign-off run, which ended open, so the
-block is not signed off.
+the Kirkham-TXMAC interface. Each figure names its run (see Runs). R6 is
+the routed A0 design and S12 its sign-off run, which passed.
 
 Outline and pins
 ----------------
 
 The die is 203.040 by 126.900 um, with the core inset by 3.456 um on the
-west and east and by 2.160 um on the south and north (R4). Positions are
+west and east and by 2.160 um on the south and north (R6). Positions are
 pin centres from the die's south-west corner, along the edge. Each signal
 pin is 0.024 um wide and 0.084 um deep at the die edge, on a track of its
 layer, so the pitch column gives a mean step. Buses start with bit 0 at the
 south or west end.
 
 =====  ===================================================  =====  =====  =================  ==========
-edge   ports, from the south or west end                    count  layer  span, R4 (um)      pitch (um)
+edge   ports, from the south or west end                    count  layer  span, R6 (um)      pitch (um)
 =====  ===================================================  =====  =====  =================  ==========
 west   ``pb_req_valid``, ``pb_req_channel``                 7      M4     3.276 to 4.620     0.224
 west   ``pb_rsp_valid``, ``pb_rsp_channel``,                17     M4     4.860 to 8.460     0.225
@@ -38,16 +37,16 @@ north  none
 =====  ===================================================  =====  =====  =================  ==========
 
 A PCS lane (a control bit and its byte) takes 1.872 um of the east edge,
-and a scan chain's two pins take 1.394 um of the south edge (R4). Signals
+and a scan chain's two pins take 1.394 um of the south edge (R6). Signals
 use M1 to M7, and the abstract obstructs M1 to M9 over the whole outline,
 so the chip routes no signal over the block.
 
 ``VDD`` and ``VSS`` are pins on M9 straps 1.6 um wide that run the full
 height of the die, 8 um apart for each rail and alternating every 4 um.
 The 25 ``VSS`` straps are centred from x = 4.456 to 196.456 and the 24
-``VDD`` straps from x = 8.456 to 192.456 (R4). The M8 straps of the mesh
+``VDD`` straps from x = 8.456 to 192.456 (R6). The M8 straps of the mesh
 run east to west on the same pitch and show as pins at the west and east
-edges, ``VSS`` centred from y = 3.16 and ``VDD`` from y = 7.16 (R4).
+edges, ``VSS`` centred from y = 3.16 and ``VDD`` from y = 7.16 (R6).
 
 Clocking
 --------
@@ -57,28 +56,28 @@ corner, where the switch's clock spine runs. The macros are clocked 35 ps
 ahead of the registers (Kirkham-TXMAC specification, Clock plan). The
 limits are 350 ps of insertion delay and 80 ps of skew at every corner.
 
-======  =============  ===============  =============  ===================
-corner  latest (R4)    earliest (R4)    skew (R4)      mean arrival (S8)
-======  =============  ===============  =============  ===================
-SS      333.0 ps       285.4 ps         47.6 ps        313.0 ps
-TT      not measured   not measured     not measured   247.0 ps
-FF      225.0 ps       188.4 ps         36.6 ps        211.8 ps
-======  =============  ===============  =============  ===================
+======  =============  ===============  =============  ====================
+corner  latest (R6)    earliest (R6)    skew (R6)      mean arrival (S12)
+======  =============  ===============  =============  ====================
+SS      323.7 ps       271.4 ps         52.3 ps        306.3 ps
+TT      256.0 ps       216.3 ps         39.7 ps        242.1 ps
+FF      221.9 ps       184.5 ps         37.4 ps        207.9 ps
+======  =============  ===============  =============  ====================
 
 A sink's arrival is the mean of its early and late arrival of the rising
 edge from the ``clk`` pin, so the 5% derates cancel. The sinks are every
-register and macro clock pin that ``clk`` reaches (10,685 in R4). The
+register and macro clock pin that ``clk`` reaches (10,685 in R6). The
 insertion delay is the latest arrival and the skew the latest less the
-earliest. ``make final-checks`` measured R4's final database and SPEF at
-SS and FF only, and sign-off's mean over the same sinks agrees there.
+earliest. ``make final-checks`` measured R6's final database and SPEF at
+SS, TT and FF.
 
 The chip balances its clock to the mean arrival, because every port budget
-counts from it, and the port registers lie within 17.9 ps of it at every
-corner (S8). The Liberty models carry the tree as clock tree path arcs.
+counts from it, and the port registers lie within 16.6 ps of it at every
+corner (S12). The Liberty models carry the tree as clock tree path arcs.
 
 ``ring_clk`` runs at 100 MHz, asynchronous to ``clk``, into a small tree at
-the ring node. Its mean arrival is 77.5 ps at SS, 58.9 ps at TT and 48.8 ps
-at FF (S8), and its insertion and skew are not measured. In scan shift both
+the ring node. Its mean arrival is 78.5 ps at SS, 59.1 ps at TT and 48.6 ps
+at FF (S12), and its insertion and skew are not measured. In scan shift both
 clocks run at 100 MHz. Neither clock is divided or generated inside.
 
 Port budgets
@@ -89,7 +88,7 @@ registers. In the SDC that reference is ``at_mean_arrival``, the ideal
 edge before the clock tree and a reference pin at the mean arrival after
 it. Every input, the clocks included, is driven by ``BUFx2_ASAP7_75t_L``
 and every output is loaded with 4 fF in both modes. The minimum delay of
-every port is 0. S8 met every budget below at SS, TT and FF.
+every port is 0. S12 met every budget below at SS, TT and FF.
 
 ======================================  ============  =====================  ====================
 ports                                   clock         ``func``               ``shift``
@@ -203,13 +202,13 @@ from bump to cell, the last two rows are what its grid may drop here.
 ==================================  ====================  =====
 figure                              value                 run
 ==================================  ====================  =====
-power on the workload               69.7 mW               S8
-power in the macros                 27.8 mW               S8
-power in the clock network          9.5 mW                S8
-static drop inside the block, VDD   1.44% (10.1 mV)       S8
-static drop inside the block, VSS   1.27% (8.9 mV)        S8
-left of 3% for the chip, VDD        1.56% (10.9 mV)       S8
-left of 3% for the chip, VSS        1.73% (12.1 mV)       S8
+power on the workload               72.4 mW               S12
+power in the macros                 27.8 mW               S12
+power in the clock network          11.5 mW               S12
+static drop inside the block, VDD   1.45% (10.2 mV)       S12
+static drop inside the block, VSS   1.27% (8.9 mV)        S12
+left of 3% for the chip, VDD        1.55% (10.8 mV)       S12
+left of 3% for the chip, VSS        1.73% (12.1 mV)       S12
 ==================================  ====================  =====
 
 Hand-off views
@@ -252,5 +251,10 @@ every cell for LVS. The register file macros are empty cells in the GDS,
 because the kit has only their abstract. The two mode SDCs source the
 sign-off command's ``at_mean_arrival`` helper. ``txmac_flow.sdc`` is
 written flat, with ``scan_en`` free, zero hold budgets on the scan ports
-and BUFx2 on the clocks too. The views in this checkout come from R4, and
-those of B0 have not been made.
+and BUFx2 on the clocks too.
+
+``make views-commit`` copies A0's abstract and its two timing models into
+``flow/views/a0``, where they are committed, and the ``rebuilt`` check of
+each sign-off run holds them equal to what ``make views`` writes. Those
+in this checkout come from R6 and passed that check in S12. B0's have not
+been made on R6.

@@ -947,9 +947,13 @@ nets more than the table allows for. With the table alone, routing cost
 R4 31 ps of setup against its global route (run record "Closure from a
 clean rebuild"). Setup repair there keeps 25 ps of margin, because the
 estimate still scatters by about 14 ps an endpoint and the worst endpoint
-of R5 lost 23 ps, and repair overfixes slew by 15% and
+of R5 lost 23 ps. With that margin R6 lost 5 ps. Repair overfixes slew by 15% and
 capacitance by 10%, because routing once put 44 pins over the slew limit.
-Hold repair keeps 10 ps throughout. Spare flops are movable from global
+Hold repair keeps 10 ps throughout. Routing then moves the hold slack of
+the endpoints near that margin by a standard deviation of about 4 ps, so
+the worst of them fall below zero and the repair stage after routing adds
+about 800 hold buffers (R6), fewer than a wider margin at global route
+would (run record "Closure from a clean rebuild", Hold lost in routing). Spare flops are movable from global
 route on, so that repair can buffer the nets that reach them. After detailed routing, ``flow/eco.tcl`` repairs slew,
 capacitance, clock leaf slew, setup and hold once more on extracted
 parasitics. It adds hold buffers and resizes cells, but adds no setup

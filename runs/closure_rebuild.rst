@@ -6,7 +6,9 @@ the repair stage had won back after routing cost the merge unit about
 31 ps, and with 8,636 hold buffers in 67,941 placed cells. Each class was
 traced to its cause on R4's own databases, the fixes were judged after the
 clock tree or at global route on R4's placement P7, and the whole flow was
-then run again from a fresh clone with an empty build folder (R5).
+then run again from a fresh clone with an empty build folder (R5). R5
+failed on one clock leaf, whose fix R6 then carried through the same
+command to a clean sign-off.
 
 Clock pin slew
 --------------
@@ -216,6 +218,57 @@ and nothing past global route has been run with them. The clones' scan
 enable raises that net's fanout, which ``electrical`` has not judged, and
 FF skew is 9 ps higher than C9's. They are the next change to the flow.
 
+The trial scripts of C11 to C16 were not kept, so the leaf gates were
+written again as a flow option, ``TXMAC_LEAF_GATES`` (5ee41f8), and run on
+R6's placement P9 (C17 and G12). Each clone takes at most 16 registers
+within 20 um, ICGx5 above 10, and its scan enable from the scan enable net
+of one of its own flops, since buffering it from the gate's own net
+reached 1.8 ns of slew at the tree stage. The balance aims at the 97%
+leaf and pads in front of a driver that feeds only leaves. Against R6's
+own stages (C18 and G13):
+
+=========================  ================  ================  ===========  ===========
+figure                     C18 (R6)          C17               G13 (R6)     G12
+=========================  ================  ================  ===========  ===========
+hold buffers               6,734             4,299             8,900        4,652
+macro inputs               692               964               935          1,026
+scan shift                 974               473               1,337        570
+between gated trees        3,315             572               4,799        703
+input ports                1,753             2,290             1,829        2,353
+balance buffers            1,051             503
+clock gates                14                915
+enable buffers             0                 293
+insertion, skew SS (ps)    335.7, 47.8       323.0, 50.0
+insertion, skew TT (ps)    262.6, 32.1       250.3, 35.0
+insertion, skew FF (ps)    229.3, 32.6       215.0, 30.5
+slew SS, TT, FF (ps)       43.3, 38.7, 37.4  49.7, 38.5, 37.2
+setup, hold (ps)           +41.5, -2.5       +36.2, +4.1       +26.6, +6.8  +26.0, +9.9
+instances                  70,639            68,274            72,871       68,722
+overflow                                                       0            0
+=========================  ================  ================  ===========  ===========
+
+The between-trees class falls from 4,799 to 703 at global route, as in
+G10. Two classes rose. At FF the statistics macros' clock trails their
+write registers (launch 190.4 ps, macro pin 197.2 ps) despite their 35 ps
+lead at SS, because the macros are padded with BUFx2 cells, which speed up
+less at FF than the gated registers' BUFx12 and ICGx5 stages. Keeping the
+macros on the region trees took the total to 3,807 but left 101.3 ps of
+skew at SS and four macro leaves at 80 to 94 ps of slew, and was dropped.
+The rise of the input port class was not traced. The enables' buffers
+left 156 slew misses after the tree (33 in C18), up to 950 ps at the
+second level under ``u_r6``, which repair at global route mended with 95
+buffers. The largest scan enable net grew from 54 to 97 loads, which
+``electrical`` has not judged, because it needs routed wires and ran only
+on G12's global route (L9: extraction found no routed net). On G12
+``signoff run`` with ``--only equiv,structure,crossings`` passed all three
+(L9), with the clones' scan enables compared at ``scan_en`` = 0 only.
+
+With ``TXMAC_LEAF_GATES`` at 0 the tree stage on P9 wrote a database equal
+to C18's (C19, the same sha1 ``c85b625f``), so the option leaves the
+signed-off flow as it was. Its default stays 0 until a routed run uses
+it. The repair stage's leaf split copies a clock gate where a leaf's
+driver is one, which was run only in a scratch session on G12.
+
 Hold repair in the repair stage of R4 (E2) had stopped twice with RSZ-3009
 at ``u_merge.r1_data_q[14]``. Its driver also feeds ``spare_c1r1_sdfhx1_2/SI``,
 a do-not-touch spare flop whose scan hop read 7.4 ps of hold against the
@@ -243,18 +296,18 @@ stopped in placement once G6 had shown the RSZ-3006 stop, so that the fix
 for it (ddd1da8) went in. The flow pins its thread counts: 8 for every
 stage, 12 for the detailed route and 14 for the repair stage.
 
-=================  ==========  ===========  ==========================================================
-stage              time        peak memory  result
-=================  ==========  ===========  ==========================================================
-synthesis          3 min 25 s  0.6 GB       56,324 cells
-floorplan          2 min 0 s   0.9 GB
-placement (P8)     24 min 38 s 1.4 GB       61,975 instances
-clock tree (C12)   9 min 19 s  1.8 GB       setup +41.5 ps, hold -2.5 ps, 6,734 hold buffers
-global route (G8)  25 min 44 s 2.6 GB       setup +15.3 ps, hold +6.8 ps, 2,166 hold buffers, no overflow,
-                                            648,573 um, 72,866 instances
-detailed route     1 h 42 min  28.4 GB      clean, 538,646 um of wire, 736,633 vias
-repair stage (E3)  about 69 min 28.1 GB     745 cells added; 586 routing violations left
-=================  ==========  ===========  ==========================================================
+=================  ============  ===========  ==============================================================
+stage              time          peak memory  result
+=================  ============  ===========  ==============================================================
+synthesis          3 min 25 s    0.6 GB       56,324 cells
+floorplan          2 min 0 s     0.9 GB
+placement (P8)     24 min 38 s   1.4 GB       61,975 instances
+clock tree (C12)   9 min 19 s    1.8 GB       setup +41.5 ps, hold -2.5 ps, 6,734 hold buffers
+global route (G8)  25 min 44 s   2.6 GB       setup +15.3 ps, hold +6.8 ps, 2,166 hold buffers, no overflow,
+                                              648,573 um, 72,866 instances
+detailed route     1 h 42 min    28.4 GB      clean, 538,646 um of wire, 736,633 vias
+repair stage (E3)  about 69 min  28.1 GB      745 cells added; 586 routing violations left
+=================  ============  ===========  ==============================================================
 
 The capacitance table and the margins took the routed design's setup
 from R4's -21.1 ps to -7.9 ps before the repair stage, and the repair
@@ -282,7 +335,8 @@ not fit there.
 The capacitance table explains little of the hold loss. G8 timed again
 with the platform's table reads +7.6 ps at SS and +5.3 ps at FF, against
 +13.1 ps and +6.8 ps with the fitted one, so routing still costs 15 to
-21 ps of hold against the stock estimate. Its cause was not traced. A
+21 ps of hold against the stock estimate. Its cause was traced later on
+R6 (run T1, below). A
 hold margin of 25 ps at global route was tried on C9 (G11) and was
 dropped, because its repair had added 6,474 hold buffers, four times G7's
 1,510, and was still going when it was stopped. Global route keeps a setup margin of 25 ps (f5aaffa),
@@ -363,3 +417,145 @@ settings with 48.23% utilization at the floorplan and an SLVT share of
 through all 32 chains of the final netlist, and the four-state check. On
 the tree's placement estimate the worst clock pin slew read 38.7 ps at TT
 (C12), so the detour leaf shows only once routed.
+
+Rebuild R6
+----------
+
+R6 is ``make signoff`` from a fresh clone of b44e6fa with an empty build
+folder and an empty HOME, started at 03:11, with the locked reference
+beside the clone. Its flow differs from R5's by three changes that no
+routed run had used: global route repairs setup with a 25 ps margin
+(f5aaffa), the repair stage splits a clock leaf that stays over the slew
+limit (c912f11), and its route retries up to 12 rounds against DRT-1231
+(f8e218a). Placement and the tree are R5's to the bit (C18 repeats C12).
+
+==================  ===========  ===========  =================================================================
+stage               time         peak memory  result
+==================  ===========  ===========  =================================================================
+synthesis           3 min        0.4 GB       56,324 cells
+floorplan           2 min        0.9 GB
+placement (P9)      26 min       1.4 GB       61,975 instances
+clock tree (C18)    8 min 27 s   1.8 GB       setup +41.5 ps, hold -2.5 ps, 6,734 hold buffers
+global route (G13)  26 min 54 s  2.6 GB       setup +26.6 ps, 2,166 hold buffers, no overflow, 72,871 instances
+detailed route      1 h 39 min   27.5 GB      clean, 538,635 um of wire, 737,216 vias, 12 threads
+repair stage (E4)   55 min       28.9 GB      806 cells added (799 hold buffers), 2 leaves split, clean route
+final report        6 min        2.7 GB
+==================  ===========  ===========  =================================================================
+
+The setup margin held: global route read +26.6 ps and the routed design
++21.6 ps before the repair stage, a loss of 5 ps against R5's 23 ps. The
+same leaf as in R5 routed by a detour, and the repair stage split it and
+one of the same unit's gated leaves::
+
+    [INFO FLW-0952] before ECO, slow corner: worst setup slack 21.6 ps, worst hold slack -13.4 ps
+    [INFO FLW-0952] before ECO, fast corner: worst setup slack 277.6 ps, worst hold slack -10.2 ps
+    [WARNING FLW-0954] clock net clknet_leaf_11_u_stats.low_clk stays at 85.4 ps at its sinks, driven by clkbuf_leaf_11_u_stats.low_clk (BUFx24_ASAP7_75t_SL)
+    [INFO FLW-0960] clock net clknet_leaf_11_u_stats.low_clk: 5 sinks over 55 ps moved to clkbuf_leaf_11_u_stats.low_clk_split
+    [INFO FLW-0960] clock net clknet_leaf_11_u_stats.u_write_gate.gated_clk: 2 sinks over 55 ps moved to clkbuf_leaf_11_u_stats.u_write_gate.gated_clk_split
+    [INFO RSZ-0032] Inserted 799 hold buffers.
+    [WARNING FLW-0957] round 1: u_merge.r2_residue_q\[97\]$_DFF_P_/SE has no access point, net net7936 is routed again
+    [INFO FLW-0958] detailed route clean after 2 round(s)
+    [INFO FLW-0952] after ECO, slow corner: worst setup slack 22.0 ps, worst hold slack 11.8 ps
+    [INFO FLW-0952] after ECO, fast corner: worst setup slack 277.1 ps, worst hold slack 4.8 ps
+
+The repair stage's route was clean this time, where E3 had stopped at 586
+markers. The DRT-1231 retry ran once and served.
+
+Hold lost in routing
+--------------------
+
+R5 lost 15 to 21 ps of hold between global route and routing, and R6
+lost the same (G13 +16.2 ps at SS and +6.8 ps at FF, the routed design
+-13.4 ps and -10.2 ps before the repair stage). In run T1 the 20,316
+worst hold paths of each were timed one corner a session, G13 with the
+flow's global route estimate and the routed database with the repair
+stage's own extraction, and matched by endpoint (20,072 at SS, 20,077 at
+FF). Both clock edges and the data arrive 30 to 50 ps earlier once
+routed, and they move together: over all matched endpoints the hold slack
+moves by a median of -1.9 ps at SS and -0.7 ps at FF.
+
+The loss lies in the tail. At FF 3,188 endpoints were within 15 ps at
+global route, most of them left at the repair's 10 ps margin, and routing
+moved them by +0.6 ps on average with a standard deviation of 4.2 ps; the
+worst 1% lost 10.4 ps or more. With that many endpoints at the margin,
+the estimate's scatter alone takes the worst of them to -10.7 ps, so the
+loss is not a bias that a better table would remove. At SS the six
+endpoints below 0 ps are scan hops in the statistics, calendar and
+register units, whose data paths became 18 to 59 ps faster once routed
+while their capture clock moved 33 to 53 ps earlier::
+
+    dslack  ddata  dlaunch  dcapture  endpoint (SS, routed slack)
+    -27.7   -32.2  -44.9    -51.0     u_stats.low_value_q[58]/SI     -11.5
+    -32.3   -18.5  -44.9    -32.8     u_calendar.page0_q[279]/SI      -9.4
+    -51.5   -59.3  -44.9    -53.4     u_stats.low_value_q[85]/SI      -3.7
+
+A wider margin at global route would pay for the whole tail (G11 had
+added 6,474 buffers at 25 ps and was still going), while the repair stage
+after routing fixes only the endpoints that really fail (740 buffers in
+E3, 799 in E4), so the flow keeps that split. The sessions of T1 were
+throwaway sessions and are not in the repository.
+
+Sign-off of R6
+--------------
+
+S11 is the ``signoff run signoff/txmac.toml --record`` that ``make
+signoff`` ran on R6's final database. Every item passed, ``lock``
+included, but ``clocks`` failed on the pending row that R5's miss had
+left, since nothing failed under it any more::
+
+    FAIL  clocks       16 of 17 items passed, 1133 s
+            fail pending/slew/*/TT: nothing fails under the pending row txmac:clocks:slew/*/TT: remove the row
+    SIGNOFF FAIL txmac (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The row was removed (d3d1549), A0's views from R6 were committed under
+``[[rebuilt]]`` (cf39262), and S12 ran the whole ``signoff run
+signoff/txmac.toml --record`` again on R6's build from a clone of
+d3d1549, with the locked reference beside it::
+
+    PASS  rebuilt      3 of 3 items passed, 2 s
+    PASS  slack        36 of 36 items passed, 276 s
+    PASS  clocks       16 of 16 items passed, 1533 s
+    PASS  drc          3 of 3 items passed, 1768 s
+            note: the deck ran on 55 of the die's 273 windows; --seed draws others
+    PASS  routing      6 of 6 items passed, 1770 s
+    SIGNOFF PASS txmac: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+It took 32 minutes at 12 jobs beside B0's repair stage. Its figures equal
+S11's, and ``runs/signoff.csv`` holds them. The worst clock pin reads
+40.4 ps at TT (``spare_c1r0_sdfhx1_2/CLK``), setup +22.0 ps at SS, and
+hold +12.5 ps at SS, +10.0 ps at TT and +5.9 ps at FF, in both modes.
+
+``make final-checks`` in R6's command passed: flow settings with 48.23%
+utilization at the floorplan and an SLVT share of 6.2% of 68,900 cells,
+insertion and skew at every corner, spare cells at 2.23% of 73,677
+instances with every point within 19.13 um, the scan flush through all 32
+chains of the final netlist, and the four-state check.
+
+==============================  ====================  ====================  ====================
+figure                          R4 (S8, E2)           R5 (S10, E3)          R6 (S12, E4)
+==============================  ====================  ====================  ====================
+setup, SS                       +0.13 ps              +6.8 ps               +22.0 ps
+hold, SS / TT / FF              +2.9 ps (FF)          +12.9 / +9.1 / +3.8   +12.5 / +10.0 / +5.9
+setup before the repair stage   -21.1 ps              -7.9 ps               +21.6 ps
+hold before the repair stage    0.0 ps (FF)           -13.4 ps (SS)         -13.4 ps (SS)
+clock pin slew, worst           62.1 ps TT, 2 pins    85.4 ps TT, 5 pins    40.4 ps TT, none over
+hold buffers after the tree     7,070                 6,734                 6,734
+hold buffers at global route    8,571                 8,900                 8,900
+hold buffers after repair       8,636                 9,640                 9,699
+placed cells at sign-off        67,941                68,834                69,885
+wire length                     530,252 um            540,012 um            540,187 um
+power at TT                     69.7 mW               72.4 mW (estimate)    72.4 mW (estimate)
+drop, VDD                       1.44%                 1.46% (estimate)      1.45% (estimate)
+insertion, skew at SS           333.0, 47.6 ps        325.5, 52.6 ps        323.7, 52.3 ps
+insertion, skew at TT                                 259.5, 42.8 ps        256.0, 39.7 ps
+insertion, skew at FF           225.0, 36.6 ps        224.5, 39.7 ps        221.9, 37.4 ps
+detailed route                  2 h 2 min, 8 threads  1 h 43 min, 12        1 h 39 min, 12
+repair stage                    38 min                about 69 min          55 min
+routing markers after repair                          586                   0
+==============================  ====================  ====================  ====================
+
+The insertion and skew are ``make final-checks`` on the final database and
+its SPEF, and the slew of R6 is S12's. The hold buffers of R6 at the tree
+and at global route equal R5's, because the stages up to the tree are
+identical and global route's setup margin added no hold buffer. The
+leaf gates (C17, G12) have not been through a routed run.

@@ -42,7 +42,7 @@ S3     R2 final database          sign-off      -10.5     -23.4     -54.9       
 S4     S3 after port renames      sign-off      -10.5     -23.4     -41.3               0      power 148.8 mW; drop 3.08% / 4.13%
 S5     S4, macros at 2 mW         power, drop                                                  70.1 mW; drop 1.45% / 1.37% (estimate)
 S6     R2 after renames, f9e9c1e  sign-off      -10.5     -23.4     -41.3               0      24 checks pass; SIGNOFF OPEN
-H1     R2, make views             hand-off views                                               GDS, LEF, 2 netlists, SPEF and Liberty at SS and FF, 3 SDCs
+H1     R2, make views             views                                                        GDS, LEF, 2 netlists, SPEF and Liberty at SS and FF, 3 SDCs
 B1     R2, make b0                B0 ECO                                                       stopped in detailed route, DRT-1231
 L3     d5b0ee3 synthesis          logic check                                                  rtl: 3,311 differ; 89 and 24 registers unpaired
 L4     ``-nofsm``, every flop     logic check                                                  rtl passes; 56,299 cells
@@ -105,6 +105,24 @@ CI1    6401637 and the parallel   CI                                            
        parts
 CI2    f839192                    CI                                                           passed in 14 min 19 s on a clean clone
 CI3    527487a                    CI                                                           passed in 20 min 20 s beside B0's route
+P9     b44e6fa, clean clone (R6)  placement                                                    61,975 instances, as P8
+C18    P9                         clock tree    +41.5     0         -2.5                       6,734 hold buffers
+G13    C18                        global route  +26.6     0         +6.8      0                2,166 hold buffers; 72,871 instances
+R6     G13                        detail route                                          0      1 h 39 min at 12 threads, 27.5 GB;
+                                                                                               538,635 um of wire
+E4     R6                         repair stage  +22.0               +4.8                0      806 cells added (799 hold), 2 leaves
+                                                                                               split; clean after 2 rounds
+S11    E4 final database          sign-off      +22.0     0         +5.9                0      27 checks pass; clocks fails only on
+                                                                                               its stale pending row; SIGNOFF FAIL
+S12    E4 final database at       sign-off      +22.0     0         +5.9                0      29 checks pass, rebuilt and lock among
+       d3d1549                                                                                 them; SIGNOFF PASS
+T1     G13 and R6 before E4       hold paths                                                   routing moves hold by -1.9 ps (SS) and
+                                                                                               -0.7 ps (FF) median, 4.2 ps sd at FF
+C17    P9, leaf gates (5ee41f8)   clock tree    +36.2     0         +4.1                       4,299 hold buffers; 68,274 instances
+G12    C17                        global route  +26.0     0         +9.9      0                4,652 hold buffers; 68,722 instances
+L9     G12 database               logic checks                                                 equiv, structure, crossings pass;
+                                                                                               electrical cannot run before routing
+C19    P9, leaf gates off         clock tree    +41.5     0         -2.5                       database equal to C18's (sha1)
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
@@ -119,7 +137,7 @@ Records of the runs that decided something:
 * `B0 change on the routed A0 <b0.rst>`_ (B1, B2, S9)
 * `Netlist pairing with the RTL <rtl_pairing.rst>`_ (L3 to L7)
 * `Closure of the routed design <closure.rst>`_ (G3 to S7)
-* `Closure from a clean rebuild <closure_rebuild.rst>`_ (C9 to G7, and the rebuild)
+* `Closure from a clean rebuild <closure_rebuild.rst>`_ (C9 to G7, the rebuilds R5 and R6, T1, C17 to C19)
 
 I1 is ``scripts/check_ir.tcl`` on a placement of the flow's hooks in
 ``build/flow_fp/real``, with every cell at an activity of 0.5, 2 mW per

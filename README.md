@@ -10,51 +10,52 @@ written back. Each cycle at most one 64-byte word with per-byte control goes
 to the PCS. Four more macros hold 64-bit statistics counters, read over a
 daisy-chained register ring on its own 100 MHz clock.
 
-The design is not signed off. R5, the whole flow run again from a clean
-clone by `make signoff`, passes every check of its sign-off run but one
-(run S10, SIGNOFF FAIL): five clock pins of one leaf read 85.4 ps of slew
-at TT against 60 ps, because the route reaches them by a detour. That miss
-now stands in `signoff/pending` with its cause. Setup, hold, data slew,
-routing, DRC on the windows that the deck ran, LVS, drop and power pass,
-and the final netlist is proved equal to the RTL.
+A0 is signed off. R6, the whole flow run again from a clean clone by
+`make signoff`, gave SIGNOFF PASS in its sign-off run S12 at commit
+d3d1549, with every check of `signoff/txmac.toml` run on both modes and
+every corner, and the project's own checks on the same database pass.
+B0 has not yet been signed off on R6.
 
 ![routed layout](doc/img/routed.png)
 
 ## Targets and results
 
-Figures name the run that gave them (see `runs/runs.rst`). R5 is the
-routed design of commit f839192, built by `make signoff` from a fresh
-clone with an empty build folder: placement P8, clock tree C12, global
-route G8, a clean detailed route, and the post-route repair stage E3. S10
-is the `signoff run signoff/txmac.toml --record` of that command, and
+Figures name the run that gave them (see `runs/runs.rst`). R6 is the
+routed design of commit b44e6fa, built by `make signoff` from a fresh
+clone with an empty build folder: placement P9, clock tree C18, global
+route G13, a clean detailed route, and the post-route repair stage E4.
+S11 is the `signoff run signoff/txmac.toml --record` of that command,
+which failed only on a pending row that nothing failed under any more.
+S12 is the same run on the same build at d3d1549, where that row is
+removed and the committed views are named under `[[rebuilt]]`.
 `make final-checks` ran the project's own checks on the same database.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.8888 ns, slack >= 0 | met: +6.8 ps | S10 |
-| hold at SS, TT and FF | slack >= 0 | met: +3.8 ps at FF, +9.1 ps at TT, +12.9 ps at SS, in both modes | S10 |
-| ring clock | 100 MHz, asynchronous | timed; crossings listed and checked (7 of 7) | S10 |
-| modes | `func`, `shift` at 100 MHz | both timed at SS, TT and FF; `sdc`, `constrained`, `exceptions` pass | S10 |
-| port budgets | 355, 445, 400 ps; ring 5 ns | met at every corner; port registers within 16.4 ps of the mean arrival | S10 |
-| clock insertion, skew | <= 350 ps, <= 80 ps | 325.5 ps and 52.6 ps at SS, 259.5 ps and 42.8 ps at TT, 224.5 ps and 39.7 ps at FF, macros counted | R5 |
-| clock slew | 60 ps (sign-off) | not met: 85.4 ps at 5 pins of one leaf at TT | S10 |
-| data slew, capacitance | Liberty limits | met | S10 |
-| SLVT share | <= 32% of cells | 6.1% | R5 |
-| outline, utilization | 1.6:1, 48% at floorplan | 1.600, 48.23% (die 25,766 um2, core 24,041 um2) | R5, S10 |
-| pin sides, clock pin | west, east, south; clk at the south-west | held by `scripts/check_flow_settings.tcl` on the final database | R5 |
-| routing layers | signals M1 to M7 | signals on M2 to M7 only; `routing` and LVS pass; the DRC deck clean on the 55 of 273 windows that it ran. The repair stage's own route reported 586 markers (E3) | S10, E3 |
-| static IR drop | <= 3% per rail | VDD 1.46%, VSS 1.27%, with 2 mW per macro (estimate, typical-only macro model) | S10 |
-| power | | 72.4 mW at TT on the workload, 27.8 mW of it in the macros (estimate) | S10 |
-| spare cells | >= 2% of instances, within 30 um | 2.23% of 73,611, farthest point 19.13 um | R5 |
-| latency | <= 11 cycles | 7 | S10 |
-| throughput | >= 400 Gb/s | 403.91 Gb/s | S10 |
-| size | about 68,000 placed cells (corrected from 51,000) | 68,834 placed cells routed (61,975 instances at placement; 56,324 synthesized) | R5, P8 |
-| coverage | 90% of lines and branches | 98.9% lines, 98.4% branches | S10 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; the two survivors settled by testbench checks | S10, M1 |
-| gate-level bench | every run on both netlists | 20 of 20 | S10 |
-| equivalence | final = synthesized = RTL | `equiv` and `rtl` pass; 32 of 10,768 registers of `rtl` rest on random runs (the CRC remainder) | S10 |
-| scan chains | flushed end to end | 32 chains, 10,801 flops on the final netlist | R5 |
-| reset | no unknown control output after reset | none in a four-state simulation | R5 |
+| core clock, setup at SS with OCV | 0.8888 ns, slack >= 0 | met: +22.0 ps | S12 |
+| hold at SS, TT and FF | slack >= 0 | met: +5.9 ps at FF, +10.0 ps at TT, +12.5 ps at SS, in both modes | S12 |
+| ring clock | 100 MHz, asynchronous | timed; crossings listed and checked (7 of 7) | S12 |
+| modes | `func`, `shift` at 100 MHz | both timed at SS, TT and FF; `sdc`, `constrained`, `exceptions` pass | S12 |
+| port budgets | 355, 445, 400 ps; ring 5 ns | met at every corner; port registers within 16.6 ps of the mean arrival | S12 |
+| clock insertion, skew | <= 350 ps, <= 80 ps | 323.7 ps and 52.3 ps at SS, 256.0 ps and 39.7 ps at TT, 221.9 ps and 37.4 ps at FF, macros counted | R6 |
+| clock slew | 60 ps (sign-off) | met: 40.4 ps at TT, no pin over | S12 |
+| data slew, capacitance | Liberty limits | met | S12 |
+| SLVT share | <= 32% of cells | 6.2% | R6 |
+| outline, utilization | 1.6:1, 48% at floorplan | 1.600, 48.23% (die 25,766 um2, core 24,041 um2) | R6, S12 |
+| pin sides, clock pin | west, east, south; clk at the south-west | held by `scripts/check_flow_settings.tcl` on the final database | R6 |
+| routing layers | signals M1 to M7 | signals on M2 to M7 only; `routing` and LVS pass; the DRC deck clean on the 55 of 273 windows that it ran; the repair stage's route clean | S12, E4 |
+| static IR drop | <= 3% per rail | VDD 1.45%, VSS 1.27%, with 2 mW per macro (estimate, typical-only macro model) | S12 |
+| power | | 72.4 mW at TT on the workload, 27.8 mW of it in the macros (estimate) | S12 |
+| spare cells | >= 2% of instances, within 30 um | 2.23% of 73,677, farthest point 19.13 um | R6 |
+| latency | <= 11 cycles | 7 | S12 |
+| throughput | >= 400 Gb/s | 403.91 Gb/s | S12 |
+| size | about 68,000 placed cells (corrected from 51,000) | 69,885 placed cells routed (61,975 instances at placement; 56,324 synthesized) | S12, P9 |
+| coverage | 90% of lines and branches | 98.9% lines, 98.4% branches | S12 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; the two survivors settled by testbench checks | S12, M1 |
+| gate-level bench | every run on both netlists | 20 of 20 | S12 |
+| equivalence | final = synthesized = RTL | `equiv` and `rtl` pass; 32 of 10,768 registers of `rtl` rest on random runs (the CRC remainder) | S12 |
+| scan chains | flushed end to end | 32 chains, 10,801 flops on the final netlist | R6 |
+| reset | no unknown control output after reset | none in a four-state simulation | R6 |
 
 ## Status
 
@@ -69,23 +70,26 @@ failing test.
 
 Since R4 the clock leaves are bounded where the tree is built, global
 route estimates the merge unit's long nets with the capacitance that
-extraction gives them, and spare flops are movable from global route on.
-R5 ran with these from a clean clone (`runs/closure_rebuild.rst`). Its
-clock check still fails at one leaf whose far sinks the route reaches by
-a detour. Hold fell 15 to 27 ps from global route to the routed design,
-for a cause not yet traced, and the 740 hold buffers that the repair
-stage then added left its route with 586 markers, although `routing`,
-`drc` and `lvs` pass. The flow has three changes that no routed run has
-used yet: the repair stage splits such a leaf (c912f11), global route
-repairs setup with 25 ps of margin (f5aaffa), and the repair stage routes
-up to 12 rounds against DRT-1231 (f8e218a). Clock gates cloned at the leaves halved
-the hold buffers at global route in trials (C16, G10) and are the next
-change. S10's `lock` check was not applicable, because the clone had no
-locked reference beside it.
+extraction gives them and repairs setup with a 25 ps margin, spare flops
+are movable from global route on, and the repair stage splits a clock
+leaf that the route reaches by a detour. R6 ran with all of these from a
+clean clone (`runs/closure_rebuild.rst`). Routing cost it 5 ps of setup
+against global route, the repair stage added 799 hold buffers and routed
+them clean, and every clock pin reads at most 40.4 ps of slew at TT.
+The worst hold slack still falls between global route and the routed
+design (from +16.2 to -13.4 ps at SS and from +6.8 to -10.2 ps at FF),
+which run T1 traced to the estimate's scatter over the many endpoints
+that repair leaves at its margin.
+
+Clock gates cloned at the leaves (`TXMAC_LEAF_GATES`, off by default)
+halved the hold buffers at global route on R6's placement (G12: 4,652
+against 8,900) and took 4,150 instances off, but have not been through a
+detailed route. The DRC deck runs on 55 of the die's 273 windows in each
+sign-off run.
 
 B0 was made on R4 (run B2): 25 spare cells rewired, no
 cell added, moved or resized, a clean route, and every layer below M1
-identical to A0's. Of B0's sign-off, only the checks that judge a
+identical to A0's. It has not yet been made on R6. Of B0's sign-off, only the checks that judge a
 metal-only change have run (S9: equiv, frozen, structure, placement,
 slack, electrical and LVS pass); its bench, DRC, routing, clock, power
 and drop checks have not.
