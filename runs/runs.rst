@@ -105,6 +105,7 @@ CI1    6401637 and the parallel   CI                                            
        parts
 CI2    f839192                    CI                                                           passed in 14 min 19 s on a clean clone
 CI3    527487a                    CI                                                           passed in 20 min 20 s beside B0's route
+CI4    35e1bfe                    CI                                                           passed in 15 min 12 s beside B0's route
 P9     b44e6fa, clean clone (R6)  placement                                                    61,975 instances, as P8
 C18    P9                         clock tree    +41.5     0         -2.5                       6,734 hold buffers
 G13    C18                        global route  +26.6     0         +6.8      0                2,166 hold buffers; 72,871 instances
