@@ -46,6 +46,16 @@ name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 lib = "build/macro/fakeregfile_64x64.lib"
 
+# committed abstract and timing models of B0 (flow/views), against the ones
+# that make views-b0 rebuilds
+[[rebuilt]]
+committed = "flow/views/b0/txmac.lef"
+built = "build/views_b0/txmac.lef"
+
+[[rebuilt]]
+committed = "flow/views/b0/txmac_*.lib"
+built = "build/views_b0/txmac_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/txmac_func.sdc"]
