@@ -246,12 +246,13 @@ final-checks: | $(FLOW_RESULTS)/6_final.odb
 include flow/views.mk
 include eco/b0/b0.mk
 
-# the same views of B0
+# the same views of B0, whose flow SDC is A0's, since the final report of
+# the B0 variant writes no 6_final.sdc
 views-b0:
 	$(MAKE) views VIEWS_DIR=$(CURDIR)/build/views_b0 VIEWS_ODB=$(B0_RESULTS)/6_final.odb \
-		VIEWS_GDS=$(B0_RESULTS)/6_final.gds VIEWS_FLOW_SDC=$(B0_RESULTS)/6_final.sdc
+		VIEWS_GDS=$(B0_RESULTS)/6_final.gds VIEWS_FLOW_SDC=$(B0_RESULTS)/6_1_fill.sdc
 
 views-b0-commit:
 	$(MAKE) views-commit VIEWS_DIR=$(CURDIR)/build/views_b0 VIEWS_ODB=$(B0_RESULTS)/6_final.odb \
-		VIEWS_GDS=$(B0_RESULTS)/6_final.gds VIEWS_FLOW_SDC=$(B0_RESULTS)/6_final.sdc \
+		VIEWS_GDS=$(B0_RESULTS)/6_final.gds VIEWS_FLOW_SDC=$(B0_RESULTS)/6_1_fill.sdc \
 		COMMITTED_VIEWS=$(CURDIR)/flow/views/b0
