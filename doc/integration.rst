@@ -6,7 +6,9 @@ segments from the packet buffer on its west edge and sends 64-byte words to
 the PCS on its east edge. Its two revisions, A0 and B0, share footprint,
 pins, clock tree and base layers. The ports and registers are specified in
 the Kirkham-TXMAC interface. Each figure names its run (see Runs). R6 is
-the routed A0 design and S12 its sign-off run, which passed.
+the routed A0 design and S12 its sign-off run, which passed. B0 is the
+metal-only change B3 on R6, and S13 its sign-off run, which passed too.
+Figures given for R6 hold for B0 unless B0's own are given.
 
 Outline and pins
 ----------------
@@ -256,5 +258,5 @@ and BUFx2 on the clocks too.
 ``make views-commit`` copies A0's abstract and its two timing models into
 ``flow/views/a0``, where they are committed, and the ``rebuilt`` check of
 each sign-off run holds them equal to what ``make views`` writes. Those
-in this checkout come from R6 and passed that check in S12. B0's have not
-been made on R6.
+in this checkout come from R6 and passed that check in S12. B0's, from
+the B0 change on R6, are in ``flow/views/b0`` and passed it in S14.

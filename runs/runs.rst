@@ -106,6 +106,11 @@ CI1    6401637 and the parallel   CI                                            
 CI2    f839192                    CI                                                           passed in 14 min 19 s on a clean clone
 CI3    527487a                    CI                                                           passed in 20 min 20 s beside B0's route
 CI4    35e1bfe                    CI                                                           passed in 15 min 12 s beside B0's route
+B3     R6, make b0                B0 ECO                                                0      25 spare cells rewired; base layers
+                                                                                               identical to A0's
+S13    B3 final database          sign-off      +21.9     0         +5.8                0      29 checks pass; SIGNOFF PASS (B0)
+S14    B3 views, a32acc9          rebuilt                                                      rebuilt and lock pass (B0)
+F2     B3 final netlist           scan flush                                                   32 chains, 10,801 flops, no mismatch
 P9     b44e6fa, clean clone (R6)  placement                                                    61,975 instances, as P8
 C18    P9                         clock tree    +41.5     0         -2.5                       6,734 hold buffers
 G13    C18                        global route  +26.6     0         +6.8      0                2,166 hold buffers; 72,871 instances
@@ -135,7 +140,7 @@ Records of the runs that decided something:
 * `Clock trunk and balanced branches <clock_tree_trunk.rst>`_ (C2)
 * `Clock tree at 40 slots <clock_tree_40.rst>`_ (C3 to C6)
 * `First routed design <route.rst>`_ (G2, R2, S3 to S6)
-* `B0 change on the routed A0 <b0.rst>`_ (B1, B2, S9)
+* `B0 change on the routed A0 <b0.rst>`_ (B1, B2, S9, B3, S13, S14)
 * `Netlist pairing with the RTL <rtl_pairing.rst>`_ (L3 to L7)
 * `Closure of the routed design <closure.rst>`_ (G3 to S7)
 * `Closure from a clean rebuild <closure_rebuild.rst>`_ (C9 to G7, the rebuilds R5 and R6, T1, C17 to C19)

@@ -10,11 +10,13 @@ written back. Each cycle at most one 64-byte word with per-byte control goes
 to the PCS. Four more macros hold 64-bit statistics counters, read over a
 daisy-chained register ring on its own 100 MHz clock.
 
-A0 is signed off. R6, the whole flow run again from a clean clone by
-`make signoff`, gave SIGNOFF PASS in its sign-off run S12 at commit
-d3d1549, with every check of `signoff/txmac.toml` run on both modes and
-every corner, and the project's own checks on the same database pass.
-B0 has not yet been signed off on R6.
+A0 and B0 are signed off. R6, the whole flow run again from a clean
+clone of b44e6fa by `make signoff`, gave SIGNOFF PASS for A0 in run S12
+at commit d3d1549, with every check of `signoff/txmac.toml` run on both
+modes and every corner, and the project's own checks on the same database
+pass. The same command made B0 on R6 by rewiring 25 spare cells in metal
+(B3), and its sign-off run S13 gave SIGNOFF PASS, with every layer below
+M1 identical to A0's. Release 1.0 has not been made.
 
 ![routed layout](doc/img/routed.png)
 
@@ -30,32 +32,32 @@ S12 is the same run on the same build at d3d1549, where that row is
 removed and the committed views are named under `[[rebuilt]]`.
 `make final-checks` ran the project's own checks on the same database.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock, setup at SS with OCV | 0.8888 ns, slack >= 0 | met: +22.0 ps | S12 |
-| hold at SS, TT and FF | slack >= 0 | met: +5.9 ps at FF, +10.0 ps at TT, +12.5 ps at SS, in both modes | S12 |
-| ring clock | 100 MHz, asynchronous | timed; crossings listed and checked (7 of 7) | S12 |
-| modes | `func`, `shift` at 100 MHz | both timed at SS, TT and FF; `sdc`, `constrained`, `exceptions` pass | S12 |
-| port budgets | 355, 445, 400 ps; ring 5 ns | met at every corner; port registers within 16.6 ps of the mean arrival | S12 |
-| clock insertion, skew | <= 350 ps, <= 80 ps | 323.7 ps and 52.3 ps at SS, 256.0 ps and 39.7 ps at TT, 221.9 ps and 37.4 ps at FF, macros counted | R6 |
-| clock slew | 60 ps (sign-off) | met: 40.4 ps at TT, no pin over | S12 |
-| data slew, capacitance | Liberty limits | met | S12 |
-| SLVT share | <= 32% of cells | 6.2% | R6 |
-| outline, utilization | 1.6:1, 48% at floorplan | 1.600, 48.23% (die 25,766 um2, core 24,041 um2) | R6, S12 |
-| pin sides, clock pin | west, east, south; clk at the south-west | held by `scripts/check_flow_settings.tcl` on the final database | R6 |
-| routing layers | signals M1 to M7 | signals on M2 to M7 only; `routing` and LVS pass; the DRC deck clean on the 55 of 273 windows that it ran; the repair stage's route clean | S12, E4 |
-| static IR drop | <= 3% per rail | VDD 1.45%, VSS 1.27%, with 2 mW per macro (estimate, typical-only macro model) | S12 |
-| power | | 72.4 mW at TT on the workload, 27.8 mW of it in the macros (estimate) | S12 |
-| spare cells | >= 2% of instances, within 30 um | 2.23% of 73,677, farthest point 19.13 um | R6 |
-| latency | <= 11 cycles | 7 | S12 |
-| throughput | >= 400 Gb/s | 403.91 Gb/s | S12 |
-| size | about 68,000 placed cells (corrected from 51,000) | 69,885 placed cells routed (61,975 instances at placement; 56,324 synthesized) | S12, P9 |
-| coverage | 90% of lines and branches | 98.9% lines, 98.4% branches | S12 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; the two survivors settled by testbench checks | S12, M1 |
-| gate-level bench | every run on both netlists | 20 of 20 | S12 |
-| equivalence | final = synthesized = RTL | `equiv` and `rtl` pass; 32 of 10,768 registers of `rtl` rest on random runs (the CRC remainder) | S12 |
-| scan chains | flushed end to end | 32 chains, 10,801 flops on the final netlist | R6 |
-| reset | no unknown control output after reset | none in a four-state simulation | R6 |
+| target | limit | A0 | run | B0 | run |
+|---|---|---|---|---|---|
+| core clock, setup at SS with OCV | 0.8888 ns, slack >= 0 | met: +22.0 ps | S12 | +21.9 ps | S13 |
+| hold at SS, TT and FF | slack >= 0 | met: +5.9 ps at FF, +10.0 ps at TT, +12.5 ps at SS, in both modes | S12 | +5.8 ps at FF, +10.3 ps at TT, +12.6 ps at SS | S13 |
+| ring clock | 100 MHz, asynchronous | timed; crossings listed and checked (7 of 7) | S12 | timed; crossings pass | S13 |
+| modes | `func`, `shift` at 100 MHz | both timed at SS, TT and FF; `sdc`, `constrained`, `exceptions` pass | S12 | both timed; `sdc`, `constrained`, `exceptions` pass | S13 |
+| port budgets | 355, 445, 400 ps; ring 5 ns | met at every corner; port registers within 16.6 ps of the mean arrival | S12 | met; port registers within 16.7 ps | S13 |
+| clock insertion, skew | <= 350 ps, <= 80 ps | 323.7 ps and 52.3 ps at SS, 256.0 ps and 39.7 ps at TT, 221.9 ps and 37.4 ps at FF, macros counted | R6 | clock tree unchanged (`frozen`); skew 35.3 ps in sign-off | S13 |
+| clock slew | 60 ps (sign-off) | met: 40.4 ps at TT, no pin over | S12 | 40.4 ps at TT | S13 |
+| data slew, capacitance | Liberty limits | met | S12 | met | S13 |
+| SLVT share | <= 32% of cells | 6.2% | R6 | no cell changed | S13 |
+| outline, utilization | 1.6:1, 48% at floorplan | 1.600, 48.23% (die 25,766 um2, core 24,041 um2) | R6, S12 | unchanged (`frozen`) | S13 |
+| pin sides, clock pin | west, east, south; clk at the south-west | held by `scripts/check_flow_settings.tcl` on the final database | R6 | unchanged (`frozen`) | S13 |
+| routing layers | signals M1 to M7 | signals on M2 to M7 only; `routing` and LVS pass; the DRC deck clean on the 55 of 273 windows that it ran; the repair stage's route clean | S12, E4 | `routing`, LVS and the DRC windows pass; the ECO route clean | S13, B3 |
+| static IR drop | <= 3% per rail | VDD 1.45%, VSS 1.27%, with 2 mW per macro (estimate, typical-only macro model) | S12 | VDD 1.45%, VSS 1.27% (estimate) | S13 |
+| power | | 72.4 mW at TT on the workload, 27.8 mW of it in the macros (estimate) | S12 | 72.3 mW (estimate) | S13 |
+| spare cells | >= 2% of instances, within 30 um | 2.23% of 73,677, farthest point 19.13 um | R6 | 25 used: 1 for the threshold, 24 for the underrun register (at most 30 each) | B3 |
+| latency | <= 11 cycles | 7 | S12 | 7 | S13 |
+| throughput | >= 400 Gb/s | 403.91 Gb/s | S12 | 403.89 Gb/s | S13 |
+| size | about 68,000 placed cells (corrected from 51,000) | 69,885 placed cells routed (61,975 instances at placement; 56,324 synthesized) | S12, P9 | 69,885 placed cells, none added, moved or resized | S13 |
+| coverage | 90% of lines and branches | 98.9% lines, 98.4% branches | S12 | 98.9% lines, 98.4% branches | S13 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; the two survivors settled by testbench checks | S12, M1 | 27 of 30 (90%), 20 of 20 | S13 |
+| gate-level bench | every run on both netlists | 20 of 20 | S12 | 20 of 20 | S13 |
+| equivalence | final = synthesized = RTL | `equiv` and `rtl` pass; 32 of 10,768 registers of `rtl` rest on random runs (the CRC remainder) | S12 | `equiv` and `rtl` pass against B0's RTL | S13 |
+| scan chains | flushed end to end | 32 chains, 10,801 flops on the final netlist | R6 | 32 chains, 10,801 flops on B0's final netlist, the 7 rewired spare flops in chain 9 | F2 |
+| reset | no unknown control output after reset | none in a four-state simulation | R6 | not run on B0's RTL |  |
 
 ## Status
 
@@ -87,9 +89,14 @@ against 8,900) and took 4,150 instances off, but have not been through a
 detailed route. The DRC deck runs on 55 of the die's 273 windows in each
 sign-off run.
 
-B0 was made on R4 (run B2): 25 spare cells rewired, no
-cell added, moved or resized, a clean route, and every layer below M1
-identical to A0's. It has not yet been made on R6. Of B0's sign-off, only the checks that judge a
+B0 was made on R6 by the same command (run B3): 25 spare cells rewired,
+no cell added, moved or resized, a clean route, and every layer below M1
+identical to A0's. Its whole sign-off run S13 passed, and the scan flush
+of its final netlist passed (F2). The four-state check has not been run
+on B0's RTL, and S13 ran before B0's committed views were named under
+`[[rebuilt]]`, which S14 then checked alone. The release run from a fresh
+clone of a release commit, with `signoff run --release` on both
+configurations, has not been made. Of B0's sign-off, only the checks that judge a
 metal-only change have run (S9: equiv, frozen, structure, placement,
 slack, electrical and LVS pass); its bench, DRC, routing, clock, power
 and drop checks have not.
