@@ -106,6 +106,7 @@ CI1    6401637 and the parallel   CI                                            
 CI2    f839192                    CI                                                           passed in 14 min 19 s on a clean clone
 CI3    527487a                    CI                                                           passed in 20 min 20 s beside B0's route
 CI4    35e1bfe                    CI                                                           passed in 15 min 12 s beside B0's route
+CI5    9b66553                    CI                                                           passed in 13 min 55 s on a clean clone
 B3     R6, make b0                B0 ECO                                                0      25 spare cells rewired; base layers
                                                                                                identical to A0's
 S13    B3 final database          sign-off      +21.9     0         +5.8                0      29 checks pass; SIGNOFF PASS (B0)
