@@ -19,7 +19,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(1)'
 ORFS = $(call orfs,$(LAYOUT_DONT_USE))
 
-.PHONY: views-b0-commit hold-count synth floorplan place cts grt route eco final signoff final-checks views-b0 picture-routed flow-ci place-ci flow-checks ci function-ci early-ci spares-check unit b0-count scan-check xprop picture clock-check ir-sources
+.PHONY: release signoff-tail signoff-a0 signoff-b0 views-b0-commit hold-count synth floorplan place cts grt route eco final signoff final-checks views-b0 picture-routed flow-ci place-ci flow-checks ci function-ci early-ci spares-check unit b0-count scan-check xprop picture clock-check ir-sources
 
 # Each stage starts again from the saved database of the stage before, and
 # builds that one first only when it is missing.
@@ -209,11 +209,16 @@ picture: | $(FLOW_RESULTS)/3_place.odb
 picture-routed: | $(FLOW_RESULTS)/6_final.odb
 	klayout -zz -r scripts/layout_picture.py -rd def=$(FLOW_RESULTS)/6_final.def -rd out=doc/img/routed.png -rd wires=1
 
-SIGNOFF_JOBS ?= 12
+# cores for each of the two sign-off runs, A0's and B0's, which run side by
+# side at the end of the whole sign-off
+SIGNOFF_JOBS ?= 7
 
-# The whole sign-off: every stage from a clean checkout to GDS, the views,
-# the sign-off command on the final database, and the project's own checks
-# on it. The checks all run, and the target fails at the end if any failed.
+# --release applies the release bars to both sign-off runs
+SIGNOFF_FLAGS ?=
+
+# The whole sign-off: every stage from a clean checkout to GDS, then A0's
+# views, sign-off run and own checks beside B0's change, views and sign-off
+# run. The checks all run, and the target fails at the end if any failed.
 signoff: $(MACRO_LIB)
 	$(MAKE) synth
 	$(MAKE) floorplan
@@ -223,15 +228,51 @@ signoff: $(MACRO_LIB)
 	$(MAKE) route
 	$(MAKE) eco
 	$(MAKE) final
-	$(MAKE) views
+	$(MAKE) signoff-tail
+
+# the same, with the release bars on both sign-off runs
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+# After A0's final stage, two branches run side by side. B0's branch starts
+# with its routed change, which needs about 31 GB; A0's branch meanwhile
+# writes A0's views and runs the own checks, which need a few GB, and waits
+# for the change's routing to end before its sign-off run, since a sign-off
+# run beside that routing would not fit in 47 GB. B0's branch goes on with
+# the base-layer comparison, the four-state check of B0's RTL, B0's views
+# and its sign-off run. B0's output is in build/tail/b0.log, printed at the
+# end.
+TAIL = build/tail
+signoff-tail: $(MACRO_LIB)
+	rm -rf $(TAIL)
+	mkdir -p $(TAIL)
+	($(MAKE) --no-print-directory signoff-b0 > $(TAIL)/b0.log 2>&1; echo $$? > $(TAIL)/b0.status) & \
 	status=0; \
-	signoff run signoff/txmac.toml --out build/signoff/txmac -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) --no-print-directory signoff-a0 || status=1; \
+	wait; \
+	echo "==== B0's branch: $(TAIL)/b0.log"; cat $(TAIL)/b0.log; \
+	[ "$$(cat $(TAIL)/b0.status 2>/dev/null)" = 0 ] || { echo "signoff-tail: B0's branch failed"; status=1; }; \
+	[ $$status -eq 0 ] || echo "signoff-tail: A0's branch or B0's branch failed"; \
+	exit $$status
+
+signoff-a0:
+	status=0; \
+	$(MAKE) views || status=1; \
 	$(MAKE) final-checks || status=1; \
 	$(MAKE) clock-check || status=1; \
 	$(MAKE) hold-count || status=1; \
+	while [ ! -e $(TAIL)/b0_eco.done ] && [ ! -e $(TAIL)/b0.status ]; do sleep 30; done; \
+	signoff run signoff/txmac.toml --out build/signoff/txmac -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
+
+signoff-b0:
+	status=0; \
+	$(MAKE) b0-eco || status=1; \
+	touch $(TAIL)/b0_eco.done; \
 	$(MAKE) b0 || status=1; \
+	sh tests/xprop/xprop.sh --rtl $(B0_RTL) || status=1; \
 	$(MAKE) views-b0 || status=1; \
-	signoff run signoff/txmac_b0.toml --out build/signoff/txmac_b0 -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/txmac_b0.toml --out build/signoff/txmac_b0 -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 final-checks: | $(FLOW_RESULTS)/6_final.odb
