@@ -19,7 +19,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(1)'
 ORFS = $(call orfs,$(LAYOUT_DONT_USE))
 
-.PHONY: release signoff-tail signoff-a0 signoff-b0 views-b0-commit hold-count synth floorplan place cts grt route eco final signoff final-checks views-b0 picture-routed flow-ci place-ci flow-checks ci function-ci early-ci spares-check unit b0-count scan-check xprop picture clock-check ir-sources
+.PHONY: b0-bench-on-a0 release signoff-tail signoff-a0 signoff-b0 views-b0-commit hold-count synth floorplan place cts grt route eco final signoff final-checks views-b0 picture-routed flow-ci place-ci flow-checks ci function-ci early-ci spares-check unit b0-count scan-check xprop picture clock-check ir-sources
 
 # Each stage starts again from the saved database of the stage before, and
 # builds that one first only when it is missing.
@@ -185,6 +185,11 @@ unit:
 	sh tests/unit/txmac_context_run.sh
 	sh tests/unit/txmac_merge_run.sh
 	sh tests/unit/txmac_tail_place_bad.sh
+
+# B0's patched bench on A0's RTL, which must fail in a threshold run and in
+# an underrun register run
+b0-bench-on-a0:
+	sh eco/b0/bench_on_a0.sh $(NUM_CORES)
 
 b0-count: | $(FLOW_RESULTS)/1_2_yosys.v
 	tclsh eco/b0/count.tcl $(FLOW_RESULTS)/1_2_yosys.v

@@ -140,6 +140,7 @@ never committed.
 | `make views`, `make views-b0` | hand-off views of A0 and B0 (GDS, LEF, netlists, SPEF and Liberty at SS and FF, SDCs) |
 | `make b0` | the B0 RTL and bench patches, B0 netlist, the spare-cell ECO on A0's routed database, B0 GDS and the base-layer XOR |
 | `make unit` | the unit benches in `tests/unit/` |
+| `make b0-bench-on-a0` | B0's patched bench on A0's RTL in a scratch copy (`eco/b0/bench_on_a0.sh`): passes only if a threshold run and an underrun register run fail there |
 | `make b0-count` | the B0 spare-cell count against the synthesized netlist |
 | `make scan-check`, `make xprop` | the scan flush and the four-state reset check alone; `sh tests/xprop/xprop.sh --rtl DIR` runs the latter on another RTL folder, such as B0's `build/b0/rtl` |
 | `make clock-check` | insertion delay, skew and the worst clock pin slew of `clk` at SS, TT and FF on the clock-tree database |
