@@ -73,7 +73,9 @@ ps at TT, power 72.3 mW and the worst drop 1.45% (estimates on the
 typical-only macro model). The patched bench passed every run on B0's RTL
 and netlists, and the workload gave 403.89 Gb/s and 7 cycles of latency.
 That the patched bench fails on A0's RTL was shown in B1 and not run
-again here. A third mutant survives on B0 (a bit of the terminate
+again in this command; B4 (record "Release 1.0") ran it again on the
+current bench, where a threshold run and an underrun register run both
+fail on A0's RTL. A third mutant survives on B0 (a bit of the terminate
 byte's constant), and the mutant score stays above its bar (90%, and
 100% of the control mutants).
 

@@ -130,6 +130,13 @@ G12    C17                        global route  +26.0     0         +9.9      0 
 L9     G12 database               logic checks                                                 equiv, structure, crossings pass;
                                                                                                electrical cannot run before routing
 C19    P9, leaf gates off         clock tree    +41.5     0         -2.5                       database equal to C18's (sha1)
+S15    R6 build, e4e99ff,         sign-off      +22.0     0         +5.9                0      30 checks pass; SIGNOFF PASS with the
+       --release                                                                               release bars (A0)
+S16    B3 build, e4e99ff,         sign-off      +21.9     0         +5.8                0      31 checks pass; SIGNOFF PASS with the
+       --release                                                                               release bars (B0)
+X2     B3's patched RTL           four-state                                                   no unknown control output (B0)
+B4     A0's RTL, B0's bench       bench                                                        7 of 10 runs fail, threshold and
+                                                                                               underrun register both shown
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
@@ -145,6 +152,7 @@ Records of the runs that decided something:
 * `Netlist pairing with the RTL <rtl_pairing.rst>`_ (L3 to L7)
 * `Closure of the routed design <closure.rst>`_ (G3 to S7)
 * `Closure from a clean rebuild <closure_rebuild.rst>`_ (C9 to G7, the rebuilds R5 and R6, T1, C17 to C19)
+* `Release 1.0 <release.rst>`_ (S15, S16, X2, B4, the release run R7)
 
 I1 is ``scripts/check_ir.tcl`` on a placement of the flow's hooks in
 ``build/flow_fp/real``, with every cell at an activity of 0.5, 2 mW per

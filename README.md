@@ -57,7 +57,7 @@ removed and the committed views are named under `[[rebuilt]]`.
 | gate-level bench | every run on both netlists | 20 of 20 | S12 | 20 of 20 | S13 |
 | equivalence | final = synthesized = RTL | `equiv` and `rtl` pass; 32 of 10,768 registers of `rtl` rest on random runs (the CRC remainder) | S12 | `equiv` and `rtl` pass against B0's RTL | S13 |
 | scan chains | flushed end to end | 32 chains, 10,801 flops on the final netlist | R6 | 32 chains, 10,801 flops on B0's final netlist, the 7 rewired spare flops in chain 9 | F2 |
-| reset | no unknown control output after reset | none in a four-state simulation | R6 | not run on B0's RTL |  |
+| reset | no unknown control output after reset | none in a four-state simulation | R6 | none in a four-state simulation of B0's RTL | X2 |
 
 ## Status
 
