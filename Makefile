@@ -224,16 +224,41 @@ SIGNOFF_FLAGS ?=
 # The whole sign-off: every stage from a clean checkout to GDS, then A0's
 # views, sign-off run and own checks beside B0's change, views and sign-off
 # run. The checks all run, and the target fails at the end if any failed.
-signoff: $(MACRO_LIB)
-	$(MAKE) synth
-	$(MAKE) floorplan
-	$(MAKE) place
-	$(MAKE) cts
-	$(MAKE) grt
-	$(MAKE) route
-	$(MAKE) eco
-	$(MAKE) final
+signoff: $(MACRO_LIB) stage-key
+	$(call stage,synth,,1_synth.odb 1_synth.sdc 1_2_yosys.v)
+	$(call stage,floorplan,1_synth.odb 1_synth.sdc,2_floorplan.odb 2_floorplan.sdc)
+	$(call stage,place,2_floorplan.odb 2_floorplan.sdc,3_place.odb 3_place.sdc)
+	$(call stage,cts,3_place.odb 3_place.sdc,4_cts.odb 4_cts.sdc)
+	$(call stage,grt,4_cts.odb 4_cts.sdc,5_1_grt.odb 5_1_grt.sdc)
+	$(call stage,route,5_1_grt.odb 5_1_grt.sdc,5_2_route.odb 5_3_fillcell.odb)
+	$(call stage,eco,5_3_fillcell.odb 5_1_grt.sdc,5_route.odb 5_route.sdc)
+	$(call stage,final,5_route.odb 5_route.sdc,6_final.odb 6_final.gds 6_final.sdc 6_final.spef 6_final.v 6_final.def)
 	$(MAKE) signoff-tail
+
+# Stage stamps of the whole sign-off (scripts/stage.sh): a stage is kept
+# when the content of the databases that it reads, of the committed files
+# that the flow reads, the tools' versions and the settings below are what
+# they were when it last ended well, and runs again otherwise. A run that
+# was stopped therefore goes on from its last whole stage when it is
+# started again, and a checkout laid anew over a kept build folder keeps
+# what its content allows.
+STAMPS = $(FLOW_WORK)/stamps
+FLOW_INPUT_FILES = Makefile flow/config.mk $(sort $(filter-out flow/views.tcl,$(wildcard flow/*.tcl)) $(wildcard rtl/*.sv constraints/*.sdc))
+stage = STAGE_STAMPS=$(STAMPS) sh scripts/stage.sh $(1) "$(addprefix $(FLOW_RESULTS)/,$(2))" \
+	"$(addprefix $(FLOW_RESULTS)/,$(3))" $(MAKE) --no-print-directory $(1)
+
+.PHONY: stage-key
+stage-key:
+	mkdir -p $(STAMPS)
+	set -e; { \
+	  sha1sum $(FLOW_INPUT_FILES); \
+	  openroad -version; \
+	  yosys -V; \
+	  find $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts $(FLOW_HOME)/platforms/asap7 -maxdepth 1 -type f | sort | xargs sha1sum; \
+	  echo 'NUM_CORES=$(NUM_CORES) ROUTE_THREADS=$(ROUTE_THREADS) ECO_THREADS=$(ECO_THREADS) CAL_SLOTS=$(CAL_SLOTS) TXMAC_LEAF_GATES=$(TXMAC_LEAF_GATES)'; \
+	  echo 'SYNTH_DONT_USE=$(SYNTH_DONT_USE) LAYOUT_DONT_USE=$(LAYOUT_DONT_USE)'; \
+	} > $(STAMPS)/common.txt
+	sha1sum < $(STAMPS)/common.txt | cut -c1-40 > $(STAMPS)/common.key
 
 # the same, with the release bars on both sign-off runs
 release:
