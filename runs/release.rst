@@ -69,3 +69,44 @@ in three, where A0 reads 0 at address 0x0003::
 
 With ``--rtl`` naming B3's patched RTL, all ten runs pass and the script
 fails, as it should. Each run took about 4 min 20 s.
+
+The first release run, R7
+-------------------------
+
+R7 is ``make release`` from a fresh clone of 6784ffd with an empty build
+folder and an empty HOME, started at 10:21, with the locked reference
+beside the clone. That commit runs A0's views and own checks beside B0's
+change once A0's final stage has ended, and A0's sign-off run beside B0's
+once B0's routing has ended. It ran beside S15, S16, B4 and a CI run, and
+repeated R6 to the bit as far as it went:
+
+==================  ===========  ==========================================================
+stage               ended        result, against R6
+==================  ===========  ==========================================================
+placement           10:59:53     ``3_place.odb`` has R6's sha1 (7f2f9639...)
+clock tree          11:14:21     ``4_cts.odb`` has R6's sha1 (c85b625f...); 6,734 hold buffers
+global route        11:48:53     the same log and metrics as G13, paths aside; 2,166 hold buffers
+detailed route      13:34:38     538,635 um of wire and 737,216 vias, as R6; clean; 1 h 46 min
+repair stage        stopped      the same leaf sizing, the same 806 cells and the same
+                                 DRT-1231 retry as E4 when it was stopped at 13:51
+==================  ===========  ==========================================================
+
+The runs beside it cost R7 about 27 minutes by the end of global route
+(88 minutes from the start, against R6's 60); from the end of the
+floorplan to the end of placement alone took 32 minutes against R6's 20. With B0's routing at about 64 minutes
+and both sign-off runs after it, R7 would have ended after the time that
+this session had left for landing, so it was stopped in the repair stage
+and gave no verdict. Its global-route database differs from G13's in sha1
+only because the database holds its own paths.
+
+The release run, R8
+-------------------
+
+R8 is ``make release`` from a fresh clone of ae7bdda with an empty build
+folder and an empty HOME, started at 13:52 with the locked reference beside
+the clone. From ae7bdda on, ``make signoff`` keeps a flow stage whose
+input databases, committed flow files, tools and settings have the same
+content as when it last ended well (``scripts/stage.sh``), so R8 is
+started again with the same command in the same clone when it is stopped,
+and goes on from its last whole stage. It had not ended when this record
+was written.

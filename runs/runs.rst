@@ -137,6 +137,11 @@ S16    B3 build, e4e99ff,         sign-off      +21.9     0         +5.8        
 X2     B3's patched RTL           four-state                                                   no unknown control output (B0)
 B4     A0's RTL, B0's bench       bench                                                        7 of 10 runs fail, threshold and
                                                                                                underrun register both shown
+R7     6784ffd, clean clone,      detail route                                          0      R6 to the bit: same place and tree
+       make release                                                                            databases, 538,635 um; stopped in the
+                                                                                               repair stage, no verdict
+R8     ae7bdda, clean clone,      release                                                      running; resumes from its stage stamps
+       make release
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
@@ -152,7 +157,7 @@ Records of the runs that decided something:
 * `Netlist pairing with the RTL <rtl_pairing.rst>`_ (L3 to L7)
 * `Closure of the routed design <closure.rst>`_ (G3 to S7)
 * `Closure from a clean rebuild <closure_rebuild.rst>`_ (C9 to G7, the rebuilds R5 and R6, T1, C17 to C19)
-* `Release 1.0 <release.rst>`_ (S15, S16, X2, B4, the release run R7)
+* `Release 1.0 <release.rst>`_ (S15, S16, X2, B4, the release runs R7 and R8)
 
 I1 is ``scripts/check_ir.tcl`` on a placement of the flow's hooks in
 ``build/flow_fp/real``, with every cell at an activity of 0.5, 2 mW per

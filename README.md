@@ -16,7 +16,10 @@ at commit d3d1549, with every check of `signoff/txmac.toml` run on both
 modes and every corner, and the project's own checks on the same database
 pass. The same command made B0 on R6 by rewiring 25 spare cells in metal
 (B3), and its sign-off run S13 gave SIGNOFF PASS, with every layer below
-M1 identical to A0's. Release 1.0 has not been made.
+M1 identical to A0's. With the release bars (`signoff run --release`)
+on the same build, A0 and B0 pass as well (S15, S16). Release 1.0 has
+not been made: its run R8, `make release` from a fresh clone of ae7bdda,
+had not ended when this was written (see `runs/release.rst`).
 
 ![routed layout](doc/img/routed.png)
 
