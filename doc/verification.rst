@@ -300,12 +300,18 @@ These are not reached by the bench.
 * Revision B0 is run from a patched copy of the bench (``eco/b0/tb.patch``,
   applied by ``make b0-tb``), with the threshold at 48 and the underrun
   register at 0x0003 read after each underrun and each reset. It passes on
-  the B0 RTL (``signoff run signoff/txmac_b0.toml --only design,bench``, 14
-  of 14 items, 403.89 Gb/s) and fails on A0's. Gate-level runs, mutants and
-  coverage of B0 have not been run, and the delay between an underrun and
-  the register's update is not checked, because the interface states none.
-  With the tail place check added, the patched bench was built outside
-  sign-off on the B0 RTL, and its ten runs pass.
+  the B0 RTL and on B0's netlists in B0's whole sign-off runs (S13, and S16
+  with the release bars: bench 14 of 14 items, gatesim 20 of 20, 403.89
+  Gb/s). ``make b0-bench-on-a0`` runs it on A0's RTL, where 7 of the 10
+  runs fail (run B4): the threshold in ``skip_close``, ``overflow``,
+  ``workload`` and ``spacing``, and the underrun register in
+  ``core_reset``, ``ring`` and ``errors``. In B0's runs a third mutant
+  survives, a bit of the terminate byte's constant (``rtl/txmac_merge.sv``
+  line 739 of B0's RTL, in one lane of ``r3_append_byte``). Which lane it
+  is, and whether B0's lower threshold leaves that lane's lone /T/
+  unreachable, has not been worked out, and no test has been added for it.
+  The delay between an underrun and the register's update is not checked,
+  because the interface states none.
 * Scan shift. ``scan_en`` stays low, and ``scan_out`` is not judged.
 * A skip inside a frame within the contract on a channel with slots 5 to 8
   cycles apart, which the rules exclude at a threshold of 56 (see above).
