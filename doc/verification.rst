@@ -307,9 +307,13 @@ These are not reached by the bench.
   ``workload`` and ``spacing``, and the underrun register in
   ``core_reset``, ``ring`` and ``errors``. In B0's runs a third mutant
   survives, a bit of the terminate byte's constant (``rtl/txmac_merge.sv``
-  line 739 of B0's RTL, in one lane of ``r3_append_byte``). Which lane it
-  is, and whether B0's lower threshold leaves that lane's lone /T/
-  unreachable, has not been worked out, and no test has been added for it.
+  line 739 of B0's RTL). In S16's mutated netlist it sits in the
+  multiplexer selected by ``r2_closing_q`` and a tail lane of at most 102,
+  which is lane 106 of ``r3_append_byte``: a lone /T/ at byte 42 of the
+  residue that the next word sends, turned from 0xFD into 0xFF. Whether
+  B0's bench never closes a frame there, or B0's lower threshold makes that
+  place unreachable, has not been worked out, and no test has been added
+  for it.
   The delay between an underrun and the register's update is not checked,
   because the interface states none.
 * Scan shift. ``scan_en`` stays low, and ``scan_out`` is not judged.
