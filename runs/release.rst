@@ -91,13 +91,16 @@ repair stage        stopped      the same leaf sizing, the same 806 cells and th
                                  DRT-1231 retry as E4 when it was stopped at 13:51
 ==================  ===========  ==========================================================
 
-The runs beside it cost R7 about 27 minutes by the end of global route
-(88 minutes from the start, against R6's 60); from the end of the
-floorplan to the end of placement alone took 32 minutes against R6's 20. With B0's routing at about 64 minutes
+R7 was 27 minutes behind R6 by the end of global route (88 minutes from
+the start, against R6's 60), and global placement alone took 22.7 minutes
+against R6's 13.9. The runs beside it are not the whole cause: R8, alone
+through placement, took 22.1 minutes for global placement as well, so the
+machine ran slower than during R6. With B0's routing at about 64 minutes
 and both sign-off runs after it, R7 would have ended after the time that
 this session had left for landing, so it was stopped in the repair stage
-and gave no verdict. Its global-route database differs from G13's in sha1
-only because the database holds its own paths.
+and gave no verdict. Its global-route database differs from G13's in
+sha1, while the log and metrics are G13's but for the clone's paths; the
+two databases were not compared cell by cell.
 
 The release run, R8
 -------------------
@@ -108,5 +111,21 @@ the clone. From ae7bdda on, ``make signoff`` keeps a flow stage whose
 input databases, committed flow files, tools and settings have the same
 content as when it last ended well (``scripts/stage.sh``), so R8 is
 started again with the same command in the same clone when it is stopped,
-and goes on from its last whole stage. It had not ended when this record
-was written.
+and goes on from its last whole stage. It ran alone but for CI7, and
+repeated R6 again:
+
+==================  ===========  ==========================================================
+stage               ended        result, against R6
+==================  ===========  ==========================================================
+synthesis           13:56:30     stamp written
+floorplan           13:59:39     stamp written
+placement           14:30:25     ``3_place.odb`` has R6's sha1 (7f2f9639...); stamp written
+clock tree          14:41:20     ``4_cts.odb`` has R6's sha1 (c85b625f...); stamp written
+global route        15:16:51     the same metrics as G13; 2,166 hold buffers; stamp written
+==================  ===========  ==========================================================
+
+Detailed routing started at 15:16:51 and was running when this session
+landed, and the session's stop ends it. ``make release``, started again in
+the same clone (``/var/cache/txmac-r8/src``), keeps the stages above
+whose stamps hold and goes on from the first that has none. R8 has given
+no verdict yet, and release 1.0 has not been made.

@@ -140,8 +140,11 @@ B4     A0's RTL, B0's bench       bench                                         
 R7     6784ffd, clean clone,      detail route                                          0      R6 to the bit: same place and tree
        make release                                                                            databases, 538,635 um; stopped in the
                                                                                                repair stage, no verdict
-R8     ae7bdda, clean clone,      release                                                      running; resumes from its stage stamps
-       make release
+R8     ae7bdda, clean clone,      release                                                      place and tree databases R6's (sha1);
+       make release                                                                            stopped at the landing; resumes from
+                                                                                               its stage stamps
+CI6    abfb751                    CI                                                           passed in 17 min 47 s beside R7
+CI7    8ec62c8                    CI                                                           passed in 18 min 34 s beside R8
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
