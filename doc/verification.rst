@@ -305,15 +305,50 @@ These are not reached by the bench.
   Gb/s). ``make b0-bench-on-a0`` runs it on A0's RTL, where 7 of the 10
   runs fail (run B4): the threshold in ``skip_close``, ``overflow``,
   ``workload`` and ``spacing``, and the underrun register in
-  ``core_reset``, ``ring`` and ``errors``. In B0's runs a third mutant
-  survives, a bit of the terminate byte's constant (``rtl/txmac_merge.sv``
-  line 739 of B0's RTL). In S16's mutated netlist it sits in the
-  multiplexer selected by ``r2_closing_q`` and a tail lane of at most 102,
-  which is lane 106 of ``r3_append_byte``: a lone /T/ at byte 42 of the
-  residue that the next word sends, turned from 0xFD into 0xFF. Whether
-  B0's bench never closes a frame there, or B0's lower threshold makes that
-  place unreachable, has not been worked out, and no test has been added
-  for it.
+  ``core_reset``, ``ring`` and ``errors``.
+
+  In S13 and S16 a third mutant survived on B0: bit 1 of the terminate
+  byte's constant (``rtl/txmac_merge.sv``, line 739 of B0's RTL) inverted in
+  lane 106 of ``r3_append_byte``, which sends /T/ as 0xFF there. Lane 106
+  holds /T/ without an idle over it only where ``r2_closing_q`` is set and
+  the tail lane is exactly 102, that is, for a good tail that starts at
+  index 102 of *P*. Its /T/ is then byte 42 of the residue that the
+  channel's next word sends. ``tests/analysis/tail_lane.py`` searches every
+  response sequence within the contract by the rules of ``burst_bound.py``
+  and finds three closes that start a tail there:
+
+  ======================  ======================
+  residue before          segment
+  ======================  ======================
+  32, between frames      SOP and EOP, 62 bytes
+  40, inside a frame      EOP, 62 bytes
+  48, inside a frame      EOP, 54 bytes
+  ======================  ======================
+
+  At a threshold of 48 these are reachable on every channel except those
+  with slots 1 or 2 cycles apart (*B* = 40), with and without faults. A0's
+  bench reaches the place by chance in ``workload`` and ``spacing`` (six
+  closes, counted in a scratch copy of the bench), and both runs fail on
+  A0's RTL with the mutant. B0's old bench reached it in none of its ten
+  runs.
+
+  B0's ``skip_close`` therefore ends with the three closes, within the
+  contract. A channel in every tenth slot (*B* = 56) is sent frames of 112,
+  64, 62, 112, 64 and 126 bytes, so a 62-byte frame follows a residue of 32
+  and an EOP of 62 bytes a residue of 40. A channel in every fourth slot
+  (*B* = 47) is sent 111 bytes, an empty response, and 113, 64 and 118
+  bytes, so an EOP of 54 bytes follows a residue of 48 at a fill of 41. The
+  run fails unless exactly three good tails start at index 102, with no
+  abort and no breach. In run M3, on scratch copies with the mutant put
+  into lane 106 alone, ``skip_close`` of the new B0 bench fails on B0's RTL
+  (79 mismatches) while the other nine runs pass, the old B0 bench passes
+  all ten, and A0's bench fails ``workload`` and ``spacing`` on A0's RTL.
+  On B0's RTL unchanged the new bench passes all ten runs, and on A0's RTL
+  it fails the same seven runs as in B4. S17, ``signoff run
+  signoff/txmac_b0.toml --only bench`` on a copy of the project with the new
+  patch, passes 14 of 14 items (403.89 Gb/s). The sign-off mutants check of
+  B0 has not been run again with this case, and the release runs (R8) use
+  the bench without it.
   The delay between an underrun and the register's update is not checked,
   because the interface states none.
 * Scan shift. ``scan_en`` stays low, and ``scan_out`` is not judged.

@@ -145,6 +145,10 @@ R8     ae7bdda, clean clone,      release                                       
                                                                                                its stage stamps
 CI6    abfb751                    CI                                                           passed in 17 min 47 s beside R7
 CI7    8ec62c8                    CI                                                           passed in 18 min 34 s beside R8
+M3     RTL of A0 and B0 with      mutants                                                      B0's new skip_close fails, old bench
+       lane 106's /T/ inverted                                                                 passes all ten, A0 fails two runs
+S17    B0 bench with the          bench                                                        14 of 14 items pass, 403.89 Gb/s (B0)
+       three closes at 102
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:

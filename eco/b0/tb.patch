@@ -27,7 +27,7 @@
  
      // outcome of the last slot
      bit word_valid;
-@@ -186,6 +188,8 @@
+@@ -188,6 +190,8 @@
            abort_cover[r][d] = 0;
        tag_mismatch = 0;
        slot_refused = 0;
@@ -36,7 +36,7 @@
        word_valid = 0;
        word_data = 0;
        word_ctrl = 0;
-@@ -262,6 +266,8 @@
+@@ -264,6 +268,8 @@
          return 64'(cal_slots);
        if (address == ADDRESS_STATUS)
          return {60'd0, 1'(active), tag_mismatch, slot_refused, pending};
@@ -45,7 +45,7 @@
        if (address == ADDRESS_OPEN_LOW || address == ADDRESS_OPEN_HIGH) begin
          open = open_bits();
          return address == ADDRESS_OPEN_LOW ? {32'd0, open[31:0]} : {32'd0, open[63:32]};
-@@ -338,6 +344,10 @@
+@@ -342,6 +348,10 @@
  
      function void count(int channel, int kind);
        counter[channel][kind]++;
@@ -56,7 +56,7 @@
        if (kind == COUNT_GOOD)
          counter[channel][COUNT_OCTETS] += longint'(frame_length[channel] + 4);
      endfunction
-@@ -707,6 +717,32 @@
+@@ -713,6 +723,32 @@
          $display("model: an 88-byte frame does not close with its last word padded");
          errors++;
        end
@@ -91,7 +91,41 @@
      endfunction
 --- a/tb/txmac_tb.sv
 +++ b/tb/txmac_tb.sv
-@@ -1727,18 +1727,19 @@
+@@ -152,6 +152,7 @@
+   longint skips_inside [CHANNELS];
+   longint skips_dropping [CHANNELS];
+   longint skips_between [CHANNELS];
++  longint good_tail_starts [128];
+ 
+   // line stream parser, one per channel
+   bit parse_in_frame [CHANNELS];
+@@ -493,6 +494,8 @@
+       if (model.tail_added) begin
+         closing_slots++;
+         check_tail_place(slot_channel);
++        if (!model.tail_aborted)
++          good_tail_starts[model.tail_index]++;
+       end
+       if (model.flag_set) begin
+         model.schedule_skip_set(cycle, slot_channel);
+@@ -1405,6 +1408,8 @@
+       skips_dropping[c] = 0;
+       skips_between[c] = 0;
+     end
++    for (int i = 0; i < 128; i++)
++      good_tail_starts[i] = 0;
+     for (int i = 0; i < 8; i++)
+       response_due[i] = 0;
+     clear_core_expectations();
+@@ -1700,6 +1705,7 @@
+     longint underruns_before;
+     longint good_before;
+     longint breaks_before;
++    longint tails_before;
+ 
+     start_run();
+     plan_every(50, 8);
+@@ -1743,23 +1749,54 @@
        fail("too few frames within the contract");
      drain_all();
  
@@ -117,7 +151,42 @@
  
      drain_all();
      check_counters('{50, 51});
-@@ -1761,14 +1762,16 @@
+     check_outcomes(50);
+     check_outcomes(51);
++
++    // a good tail that starts at index 102 of P is the only one to put /T/ at byte 42
++    // of the residue, and random traffic within the contract at 48 seldom makes one.
++    // Every tenth slot (B = 56), a 62-byte frame follows a residue of 32 at slot 4 and
++    // an EOP of 62 a residue of 40 at slot 10. Every fourth slot (B = 47), an EOP of 54
++    // follows a residue of 48 at slot 8 with a fill of 41. Each close leaves a residue
++    // of 48 and a deficit of 6, so it sets the flag, and the next slot that is skipped
++    // or finds no segment sends the residue.
++    tails_before = good_tail_starts[102];
++    plan_every(52, 10);
++    offer_script(52, '{112, 64, 62, 112, 64, 126});
++    program_calendar();
++    core_cycles(300);
++    expect_outcome(52, 6, 0, 0, 0);
++    if (skips_between[52] != 2)
++      fail($sformatf("channel 52 skipped %0d slots between frames, not 2", skips_between[52]));
++
++    plan_every(53, 4);
++    offer_script(53, '{111, 0, 113, 64, 118});
++    program_calendar();
++    core_cycles(200);
++    expect_outcome(53, 4, 0, 0, 0);
++    $display("run skip_close: %0d good tails at index 102 of P", good_tail_starts[102] - tails_before);
++    if (good_tail_starts[102] - tails_before != 3)
++      fail("the scripts of channels 52 and 53 did not close three frames with a tail at index 102 of P");
++
++    drain_all();
++    check_counters('{52, 53});
++    check_outcomes(52);
++    check_outcomes(53);
+     finish_run();
+   endtask
+ 
+@@ -1777,14 +1814,16 @@
    task automatic run_overflow();
      start_run();
  
@@ -139,7 +208,7 @@
      if (flag_sets != 1 || skips_inside[7] != 1 || skips_of(7) != 1)
        fail($sformatf("the trace set %0d flags and skipped %0d slots, %0d inside a frame",
                       flag_sets, skips_of(7), skips_inside[7]));
-@@ -1826,9 +1829,9 @@
+@@ -1842,9 +1881,9 @@
  
      // register map
      expect_register(ADDRESS_SLOTS, model.cal_slots);
@@ -152,7 +221,7 @@
      write_register(ADDRESS_SLOTS, 32'h12);
      expect_register(ADDRESS_SLOTS, model.cal_slots);
      expect_register(ADDRESS_STATUS, 0);
-@@ -1950,13 +1953,15 @@
+@@ -1966,13 +2005,15 @@
      finish_run();
    endtask
  
@@ -169,7 +238,7 @@
    endtask
  
    task automatic run_core_reset();
-@@ -1970,6 +1975,7 @@
+@@ -1986,6 +2027,7 @@
      start_run();
      core_reset_traffic();
      core_cycles(1500);
@@ -177,7 +246,7 @@
  
      // core reset alone in mid-traffic; the ring keeps forwarding; an access in the
      // first ring cycle after the reset ends
-@@ -1986,10 +1992,12 @@
+@@ -2002,10 +2044,12 @@
      if (status != STATUS_NOT_READY)
        fail($sformatf("access right after core reset answered status %0d", status));
      wait_core_ready();
@@ -190,7 +259,7 @@
  
      // core reset held through a counter read
      fork
-@@ -2010,12 +2018,14 @@
+@@ -2026,12 +2070,14 @@
      #(period_ns * 0.3);
      release_core_reset();
      after_core_reset();
@@ -206,7 +275,7 @@
  
      // one-cycle core reset as a write completes: answered 1 or done before the reset,
      // and never done again after it
-@@ -2035,6 +2045,7 @@
+@@ -2051,6 +2097,7 @@
        $display("run core_reset: one-cycle reset %0.1f ns after the take, answer status %0d",
                 offsets[i], status);
        wait_core_ready();
@@ -214,7 +283,7 @@
        expect_register(ADDRESS_INACTIVE + 7, 0);
        expect_register(ADDRESS_STATUS, 0);
        core_cycles(2 * model.cal_slots);
-@@ -2044,6 +2055,7 @@
+@@ -2060,6 +2107,7 @@
      // one-cycle core reset in mid-frame: every context and counter is cleared
      core_reset_traffic();
      core_cycles(1000);
@@ -222,7 +291,7 @@
      waits = 0;
      while (model.state[10] != STATE_FRAME && waits < 2000) begin
        core_cycles(1);
-@@ -2051,6 +2063,7 @@
+@@ -2067,6 +2115,7 @@
      end
      pulse_core_reset(1);
      wait_core_ready();
@@ -230,7 +299,7 @@
      expect_register(ADDRESS_OPEN_LOW, 0);
      expect_register(ADDRESS_OPEN_HIGH, 0);
      for (int c = 0; c < CHANNELS; c++)
-@@ -2119,6 +2132,7 @@
+@@ -2135,6 +2184,7 @@
      program_calendar();
      offer(30, 202.0, OFFER_CONTRACT, 60, 1518);
      offer(31, 202.0, OFFER_CONTRACT, 60, 300);
@@ -238,7 +307,7 @@
      core_cycles(500);
  
      // packets for other nodes pass with the hop count of a request decremented
-@@ -2177,7 +2191,9 @@
+@@ -2193,7 +2243,9 @@
        fail($sformatf("%0d beats lost across a three-beat response", lost_beats));
  
      // ring reset after the first beat of a three-beat packet: the rest arrives during
@@ -249,7 +318,7 @@
      ring_quiet();
      @(posedge ring_clk);
      ring_rst_n <= 0;
-@@ -2189,7 +2205,10 @@
+@@ -2205,7 +2257,10 @@
      repeat (3) @(posedge ring_clk);
      ring_rst_n <= 1;
      after_ring_reset();
@@ -261,7 +330,7 @@
  
      // the rest of a packet cut by a reset is dropped after it, and the next packet passes
      ring_quiet();
-@@ -2226,6 +2245,7 @@
+@@ -2242,6 +2297,7 @@
      pulse_ring_reset(60);
      after_ring_reset();
      register_access(0, ADDRESS_OPEN_LOW, 0, 0, 1, answered, status, value);
@@ -269,7 +338,7 @@
      core_cycles(1000);
  
      drain_all();
-@@ -2233,6 +2253,34 @@
+@@ -2249,6 +2305,34 @@
      finish_run();
    endtask
  
@@ -304,7 +373,7 @@
    task automatic run_errors();
      int channels [$] = '{40, 41, 42, 43, 44};
      random_source random;
-@@ -2241,6 +2289,25 @@
+@@ -2257,6 +2341,25 @@
  
      start_run();
      random = new(seed_of("errors/reads"));
@@ -330,7 +399,7 @@
      plan_book(channels, '{model.cal_slots / 4, model.cal_slots / 4, model.cal_slots / 4,
                            model.cal_slots / 8, model.cal_slots / 8});
      program_calendar();
-@@ -2284,6 +2351,9 @@
+@@ -2300,6 +2403,9 @@
      if (value[2])
        fail("tag mismatch status bit not cleared");
  
