@@ -346,9 +346,11 @@ These are not reached by the bench.
   On B0's RTL unchanged the new bench passes all ten runs, and on A0's RTL
   it fails the same seven runs as in B4. S17, ``signoff run
   signoff/txmac_b0.toml --only bench`` on a copy of the project with the new
-  patch, passes 14 of 14 items (403.89 Gb/s). The sign-off mutants check of
-  B0 has not been run again with this case, and the release runs (R8) use
-  the bench without it.
+  patch, passes 14 of 14 items (403.89 Gb/s). S18, ``signoff run
+  signoff/txmac_b0.toml --only mutants`` on the same copy, catches 28 of 30
+  mutants and 20 of 20 of control, and its two survivors are the two that
+  survive on A0 (below). The release runs (R8) use the bench without this
+  case.
   The delay between an underrun and the register's update is not checked,
   because the interface states none.
 * Scan shift. ``scan_en`` stays low, and ``scan_out`` is not judged.

@@ -149,6 +149,8 @@ M3     RTL of A0 and B0 with      mutants                                       
        lane 106's /T/ inverted                                                                 passes all ten, A0 fails two runs
 S17    B0 bench with the          bench                                                        14 of 14 items pass, 403.89 Gb/s (B0)
        three closes at 102
+S18    the same bench             mutants                                                      28 of 30 and 20 of 20 caught; the two
+                                                                                               survivors are A0's (B0)
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:

@@ -56,7 +56,7 @@ removed and the committed views are named under `[[rebuilt]]`.
 | throughput | >= 400 Gb/s | 403.91 Gb/s | S12 | 403.89 Gb/s | S13 |
 | size | about 68,000 placed cells (corrected from 51,000) | 69,885 placed cells routed (61,975 instances at placement; 56,324 synthesized) | S12, P9 | 69,885 placed cells, none added, moved or resized | S13 |
 | coverage | 90% of lines and branches | 98.9% lines, 98.4% branches | S12 | 98.9% lines, 98.4% branches | S13 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; the two survivors settled by testbench checks | S12, M1 | 27 of 30 (90%), 20 of 20 | S13 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; the two survivors settled by testbench checks | S12, M1 | 27 of 30 (90%), 20 of 20; 28 of 30 with the case added to `skip_close` after the release commit | S13, S18 |
 | gate-level bench | every run on both netlists | 20 of 20 | S12 | 20 of 20 | S13 |
 | equivalence | final = synthesized = RTL | `equiv` and `rtl` pass; 32 of 10,768 registers of `rtl` rest on random runs (the CRC remainder) | S12 | `equiv` and `rtl` pass against B0's RTL | S13 |
 | scan chains | flushed end to end | 32 chains, 10,801 flops on the final netlist | R6 | 32 chains, 10,801 flops on B0's final netlist, the 7 rewired spare flops in chain 9 | F2 |
