@@ -94,15 +94,13 @@ sign-off run.
 
 B0 was made on R6 by the same command (run B3): 25 spare cells rewired,
 no cell added, moved or resized, a clean route, and every layer below M1
-identical to A0's. Its whole sign-off run S13 passed, and the scan flush
-of its final netlist passed (F2). The four-state check has not been run
-on B0's RTL, and S13 ran before B0's committed views were named under
-`[[rebuilt]]`, which S14 then checked alone. The release run from a fresh
-clone of a release commit, with `signoff run --release` on both
-configurations, has not been made. Of B0's sign-off, only the checks that judge a
-metal-only change have run (S9: equiv, frozen, structure, placement,
-slack, electrical and LVS pass); its bench, DRC, routing, clock, power
-and drop checks have not.
+identical to A0's. Its whole sign-off run S13 passed, the scan flush of
+its final netlist passed (F2), and the four-state check passes on its RTL
+(X2). S16 ran every check of B0 with its committed views under
+`[[rebuilt]]`. Its bench fails 7 of its 10 runs on A0's RTL (B4), so both changes
+show. After the release commit, `skip_close` of B0's bench gained three
+closes that start a tail at index 102 of the residue, which kill the one
+mutant that B0 had left beyond A0's two (M3, S18).
 
 ## Layout of the repository
 
@@ -112,7 +110,7 @@ and drop checks have not.
 | `models/` | behavioural model of the `fakeregfile_64x64` macro with its LEF's pins |
 | `tb/` | self-checking testbench and reference model |
 | `tests/unit/` | unit benches of the merge, context, calendar, statistics and ring units |
-| `tests/analysis/` | the residue bound search behind the pacing contract |
+| `tests/analysis/` | the residue bound search behind the pacing contract, and the search for tails that start at index 102 of the residue |
 | `tests/cases/` | inputs that the project's own checks are seen to fail on |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | OpenROAD-flow-scripts configuration and the floorplan, macro, pin, grid, scan and spare-cell hooks |
