@@ -218,8 +218,10 @@ picture-routed: | $(FLOW_RESULTS)/6_final.odb
 # side at the end of the whole sign-off
 SIGNOFF_JOBS ?= 7
 
-# --release applies the release bars to both sign-off runs
-SIGNOFF_FLAGS ?=
+# With RELEASE set, each configuration runs once more with the release bars
+# after its recorded run. The command refuses --record beside --release,
+# since a release compares its figures with the record.
+RELEASE ?=
 
 # The whole sign-off: every stage from a clean checkout to GDS, then A0's
 # views, sign-off run and own checks beside B0's change, views and sign-off
@@ -260,9 +262,9 @@ stage-key:
 	} > $(STAMPS)/common.txt
 	sha1sum < $(STAMPS)/common.txt | cut -c1-40 > $(STAMPS)/common.key
 
-# the same, with the release bars on both sign-off runs
+# the same, then the release bars on both configurations
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) signoff RELEASE=1
 
 # After A0's final stage, two branches run side by side. B0's branch starts
 # with its routed change, which needs about 31 GB; A0's branch meanwhile
@@ -292,7 +294,10 @@ signoff-a0:
 	$(MAKE) clock-check || status=1; \
 	$(MAKE) hold-count || status=1; \
 	while [ ! -e $(TAIL)/b0_eco.done ] && [ ! -e $(TAIL)/b0.status ]; do sleep 30; done; \
-	signoff run signoff/txmac.toml --out build/signoff/txmac -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/txmac.toml --out build/signoff/txmac -j $(SIGNOFF_JOBS) --record || status=1; \
+	if [ -n "$(RELEASE)" ]; then \
+		signoff run signoff/txmac.toml --out build/signoff/txmac_release -j $(SIGNOFF_JOBS) --release || status=1; \
+	fi; \
 	exit $$status
 
 signoff-b0:
@@ -302,7 +307,10 @@ signoff-b0:
 	$(MAKE) b0 || status=1; \
 	sh tests/xprop/xprop.sh --rtl $(B0_RTL) || status=1; \
 	$(MAKE) views-b0 || status=1; \
-	signoff run signoff/txmac_b0.toml --out build/signoff/txmac_b0 -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/txmac_b0.toml --out build/signoff/txmac_b0 -j $(SIGNOFF_JOBS) --record || status=1; \
+	if [ -n "$(RELEASE)" ]; then \
+		signoff run signoff/txmac_b0.toml --out build/signoff/txmac_b0_release -j $(SIGNOFF_JOBS) --release || status=1; \
+	fi; \
 	exit $$status
 
 final-checks: | $(FLOW_RESULTS)/6_final.odb

@@ -135,7 +135,7 @@ never committed.
 |---|---|
 | `make ci` | the test command: `signoff run` of lock, design, bench, mutants and coverage and the four-state reset check, beside the flow through placement; then side by side the flow, SLVT and spare checks, `signoff run --early` on the placed database, and the scan flush. Global placement runs without its timing- and routability-driven passes here. Threads: `CI_FLOW_THREADS` (8) and `CI_CHECK_THREADS` (6) |
 | `make signoff` | the whole sign-off from a clean checkout: every stage to GDS with the post-route repair, then two branches side by side. A0's: the views, the own checks on the final database (`make final-checks`), the clock report after the tree, the hold buffer count, and `signoff run --record` on A0 once B0's routing has ended. B0's: the B0 change (`make b0`), the four-state check of B0's RTL, B0's views and `signoff run --record` on B0. `SIGNOFF_JOBS` (7) cores for each sign-off run; B0's output is in `build/tail/b0.log` |
-| `make release` | `make signoff` with the release bars (`--release`) on both sign-off runs |
+| `make release` | `make signoff`, then `signoff run --release` on each configuration after its recorded run (`build/signoff/txmac_release`, `build/signoff/txmac_b0_release`), since the command refuses `--record` beside `--release` |
 | `make stage-key` | the key of the committed flow files, tools and settings under `build/flow/stamps`, which `make signoff` writes first. Each of its flow stages runs through `scripts/stage.sh`, which keeps a stage whose input databases and key have the same content as when it last ended well, so a stopped `make signoff` or `make release` goes on from its last whole stage |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | one flow stage each, from the saved database of the stage before; `eco` is the post-route repair |
 | `make final-checks` | flow settings, SLVT share, insertion and skew, spares, scan flush and four-state check on the final database |
