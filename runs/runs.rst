@@ -140,9 +140,10 @@ B4     A0's RTL, B0's bench       bench                                         
 R7     6784ffd, clean clone,      detail route                                          0      R6 to the bit: same place and tree
        make release                                                                            databases, 538,635 um; stopped in the
                                                                                                repair stage, no verdict
-R8     ae7bdda, clean clone,      release                                                      place and tree databases R6's (sha1);
-       make release                                                                            stopped at the landing; resumes from
-                                                                                               its stage stamps
+R8     ae7bdda, clean clone,      release                                               0      final netlist and DEF R6's, B0's B3's
+       make release                                                                            (byte for byte); own checks pass; both
+                                                                                               sign-off runs refused --record with
+                                                                                               --release (SIGNOFF ERROR)
 CI6    abfb751                    CI                                                           passed in 17 min 47 s beside R7
 CI7    8ec62c8                    CI                                                           passed in 18 min 34 s beside R8
 M3     RTL of A0 and B0 with      mutants                                                      B0's new skip_close fails, old bench
@@ -151,6 +152,11 @@ S17    B0 bench with the          bench                                         
        three closes at 102
 S18    the same bench             mutants                                                      28 of 30 and 20 of 20 caught; the two
                                                                                                survivors are A0's (B0)
+CI8    8547d9d                    CI                                                           passed in 20 min 12 s beside R8
+S19    R8 build, ae7bdda,         sign-off      +22.0     0         +5.9                0      30 checks pass; SIGNOFF PASS with the
+       --release                                                                               release bars (A0, release 1.0)
+S20    R8 build, ae7bdda,         sign-off      +21.9     0         +5.8                0      31 checks pass; SIGNOFF PASS with the
+       --release                                                                               release bars (B0, release 1.0)
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
@@ -166,7 +172,7 @@ Records of the runs that decided something:
 * `Netlist pairing with the RTL <rtl_pairing.rst>`_ (L3 to L7)
 * `Closure of the routed design <closure.rst>`_ (G3 to S7)
 * `Closure from a clean rebuild <closure_rebuild.rst>`_ (C9 to G7, the rebuilds R5 and R6, T1, C17 to C19)
-* `Release 1.0 <release.rst>`_ (S15, S16, X2, B4, the release runs R7 and R8)
+* `Release 1.0 <release.rst>`_ (S15, S16, X2, B4, the release runs R7 and R8, S19 to S22)
 
 I1 is ``scripts/check_ir.tcl`` on a placement of the flow's hooks in
 ``build/flow_fp/real``, with every cell at an activity of 0.5, 2 mW per

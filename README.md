@@ -17,9 +17,16 @@ modes and every corner, and the project's own checks on the same database
 pass. The same command made B0 on R6 by rewiring 25 spare cells in metal
 (B3), and its sign-off run S13 gave SIGNOFF PASS, with every layer below
 M1 identical to A0's. With the release bars (`signoff run --release`)
-on the same build, A0 and B0 pass as well (S15, S16). Release 1.0 has
-not been made: its run R8, `make release` from a fresh clone of ae7bdda,
-had not ended when this was written (see `runs/release.rst`).
+on the same build, A0 and B0 pass as well (S15, S16).
+
+Release 1.0 is commit ae7bdda. Its fresh clone, with an empty build
+folder (R8), rebuilt A0's and B0's final netlists and DEF equal to R6's
+and B3's byte for byte, the own checks passed, and with the release bars
+A0 and B0 gave SIGNOFF PASS (S19, S20) with the figures below. Its
+`make release` target stopped at the sign-off runs, because the command
+refuses `--record` beside `--release`. The release bars were therefore
+run by hand on the same build, and the target has been put right since
+(bf83b2b). See `runs/release.rst`.
 
 ![routed layout](doc/img/routed.png)
 
@@ -33,7 +40,8 @@ S11 is the `signoff run signoff/txmac.toml --record` of that command,
 which failed only on a pending row that nothing failed under any more.
 S12 is the same run on the same build at d3d1549, where that row is
 removed and the committed views are named under `[[rebuilt]]`.
-`make final-checks` ran the project's own checks on the same database.
+`make final-checks` ran the project's own checks on the same database. Release 1.0's runs S19 and S20, on R8's build of
+ae7bdda, give the same figures in every row that they measure.
 
 | target | limit | A0 | run | B0 | run |
 |---|---|---|---|---|---|
