@@ -187,7 +187,11 @@ mutants, control            28 of 30, 20/20  27 of 30, 20/20
 
 The recorded runs of ``make signoff``, ``signoff run CONFIG --record``
 into ``build/signoff/txmac`` and ``build/signoff/txmac_b0``, started at
-19:58:51 (A0, 3 jobs) and 20:16:44 (B0, 6 jobs). RECORD_RESULTS
+19:58:51 (A0, 3 jobs) and 20:16:44 (B0, 6 jobs). S22, B0's, gave SIGNOFF
+PASS with 30 checks passed and ``antenna``, ``levels``, ``faults`` and
+``record`` not applicable, in 44 min 33 s, and left ``runs/signoff.csv``
+unchanged. S21, A0's, had passed 27 checks, with ``frozen`` not
+applicable, and was running DRC, mutants and goals when this was written.
 
 Release 1.0 is therefore ae7bdda. Its products are R6's and B3's to the
 byte but for the GDS header's date, and both revisions pass with the

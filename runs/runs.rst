@@ -157,6 +157,10 @@ S19    R8 build, ae7bdda,         sign-off      +22.0     0         +5.9        
        --release                                                                               release bars (A0, release 1.0)
 S20    R8 build, ae7bdda,         sign-off      +21.9     0         +5.8                0      31 checks pass; SIGNOFF PASS with the
        --release                                                                               release bars (B0, release 1.0)
+S21    R8 build, ae7bdda,         sign-off                                                     27 checks pass; running at the
+       --record (A0)                                                                           landing
+S22    R8 build, ae7bdda,         sign-off      +21.9     0         +5.8                0      30 checks pass; SIGNOFF PASS (B0);
+       --record (B0)                                                                           runs/signoff.csv unchanged
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
