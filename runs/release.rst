@@ -190,8 +190,10 @@ into ``build/signoff/txmac`` and ``build/signoff/txmac_b0``, started at
 19:58:51 (A0, 3 jobs) and 20:16:44 (B0, 6 jobs). S22, B0's, gave SIGNOFF
 PASS with 30 checks passed and ``antenna``, ``levels``, ``faults`` and
 ``record`` not applicable, in 44 min 33 s, and left ``runs/signoff.csv``
-unchanged. S21, A0's, had passed 27 checks, with ``frozen`` not
-applicable, and was running DRC, mutants and goals when this was written.
+unchanged. S21, A0's, gave SIGNOFF PASS with 29 checks passed and
+``frozen``, ``antenna``, ``levels``, ``faults`` and ``record`` not
+applicable, in 77 min 24 s at 3 jobs, and left the file unchanged as
+well.
 
 Release 1.0 is therefore ae7bdda. Its products are R6's and B3's to the
 byte but for the GDS header's date, and both revisions pass with the

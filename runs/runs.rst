@@ -153,12 +153,13 @@ S17    B0 bench with the          bench                                         
 S18    the same bench             mutants                                                      28 of 30 and 20 of 20 caught; the two
                                                                                                survivors are A0's (B0)
 CI8    8547d9d                    CI                                                           passed in 20 min 12 s beside R8
+CI9    7f5bcd5                    CI                                                           passed in 16 min 42 s beside S21, S22
 S19    R8 build, ae7bdda,         sign-off      +22.0     0         +5.9                0      30 checks pass; SIGNOFF PASS with the
        --release                                                                               release bars (A0, release 1.0)
 S20    R8 build, ae7bdda,         sign-off      +21.9     0         +5.8                0      31 checks pass; SIGNOFF PASS with the
        --release                                                                               release bars (B0, release 1.0)
-S21    R8 build, ae7bdda,         sign-off                                                     27 checks pass; running at the
-       --record (A0)                                                                           landing
+S21    R8 build, ae7bdda,         sign-off      +22.0     0         +5.9                0      29 checks pass; SIGNOFF PASS (A0);
+       --record (A0)                                                                           runs/signoff.csv unchanged
 S22    R8 build, ae7bdda,         sign-off      +21.9     0         +5.8                0      30 checks pass; SIGNOFF PASS (B0);
        --record (B0)                                                                           runs/signoff.csv unchanged
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
