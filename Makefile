@@ -19,7 +19,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(1)'
 ORFS = $(call orfs,$(LAYOUT_DONT_USE))
 
-.PHONY: b0-bench-on-a0 release signoff-tail signoff-a0 signoff-b0 views-b0-commit hold-count synth floorplan place cts grt route eco final signoff final-checks views-b0 picture-routed flow-ci place-ci flow-checks ci function-ci early-ci spares-check unit b0-count scan-check xprop picture clock-check ir-sources
+.PHONY: power-estimate arrival-check b0-bench-on-a0 release signoff-tail signoff-a0 signoff-b0 views-b0-commit hold-count synth floorplan place cts grt route eco final signoff final-checks views-b0 picture-routed flow-ci place-ci flow-checks ci function-ci early-ci spares-check unit b0-count scan-check xprop picture clock-check ir-sources
 
 # Each stage starts again from the saved database of the stage before, and
 # builds that one first only when it is missing.
@@ -123,7 +123,7 @@ ci_part = echo "ci: $(1) started"; \
 ci:
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
-	@($(call ci_part,sources,-k function-ci xprop NUM_CORES=$(CI_CHECK_THREADS))) & \
+	@($(call ci_part,sources,-k function-ci xprop record-lock-test NUM_CORES=$(CI_CHECK_THREADS))) & \
 	$(call ci_part,place,place-ci NUM_CORES=$(CI_FLOW_THREADS)); \
 	if [ $$status -eq 0 ]; then \
 		($(call ci_part,flow-checks,flow-checks NUM_CORES=$(CI_CHECK_THREADS))) & \
@@ -166,6 +166,18 @@ early-ci: $(MACRO_LIB) | $(FLOW_RESULTS)/3_place.odb
 # insertion delay and skew of clk at the slow and the fast corner
 clock-check: | $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=check_clock
+
+# clock arrival at the port registers against the reference register of
+# the port budgets, and each macro's clock lead over its write registers,
+# at the slow, typical and fast corners after the tree
+arrival-check: | $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_arrival.tcl RUN_LOG_NAME_STEM=report_arrival
+
+# workload power estimate of the tree stage's database, with the activity
+# of a sign-off run (ACTIVITY), to choose which clock gates are cloned
+ACTIVITY ?= $(CURDIR)/build/signoff/txmac/activity/activity.tcl
+power-estimate: | $(FLOW_RESULTS)/4_cts.odb
+	ACTIVITY=$(ACTIVITY) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/power_estimate.tcl RUN_LOG_NAME_STEM=power_estimate
 
 # hold buffers by class after the tree and at global route
 hold-count: | $(FLOW_RESULTS)/5_1_grt.odb
@@ -257,7 +269,7 @@ stage-key:
 	  openroad -version; \
 	  yosys -V; \
 	  find $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts $(FLOW_HOME)/platforms/asap7 -maxdepth 1 -type f | sort | xargs sha1sum; \
-	  echo 'NUM_CORES=$(NUM_CORES) ROUTE_THREADS=$(ROUTE_THREADS) ECO_THREADS=$(ECO_THREADS) CAL_SLOTS=$(CAL_SLOTS) TXMAC_LEAF_GATES=$(TXMAC_LEAF_GATES)'; \
+	  echo 'NUM_CORES=$(NUM_CORES) ROUTE_THREADS=$(ROUTE_THREADS) ECO_THREADS=$(ECO_THREADS) CAL_SLOTS=$(CAL_SLOTS) TXMAC_LEAF_GATES=$(TXMAC_LEAF_GATES) TXMAC_LEAF_GATES_KEEP=$(TXMAC_LEAF_GATES_KEEP)'; \
 	  echo 'SYNTH_DONT_USE=$(SYNTH_DONT_USE) LAYOUT_DONT_USE=$(LAYOUT_DONT_USE)'; \
 	} > $(STAMPS)/common.txt
 	sha1sum < $(STAMPS)/common.txt | cut -c1-40 > $(STAMPS)/common.key
@@ -287,6 +299,27 @@ signoff-tail: $(MACRO_LIB)
 	[ $$status -eq 0 ] || echo "signoff-tail: A0's branch or B0's branch failed"; \
 	exit $$status
 
+# The recorded runs of A0 and B0 both rewrite runs/signoff.csv when they
+# end, and they run side by side in the whole sign-off, so each holds a
+# lock for the whole of its run (flock, from util-linux) and the second
+# starts when the first has ended. Neither can then write the file from a
+# copy that it read before the other wrote. tests/record/record_lock.sh
+# shows two such runs with and without the lock, with a stand-in for the
+# command that rewrites the file slowly. RECORD_LOCK empty runs without it.
+RECORD_LOCK ?= build/signoff/record.lock
+record_run = $(if $(RECORD_LOCK),mkdir -p $(dir $(RECORD_LOCK)) && flock $(RECORD_LOCK)) \
+	signoff run $(1) --out $(2) -j $(SIGNOFF_JOBS) --record
+
+.PHONY: record-a0 record-b0 record-lock-test
+record-lock-test:
+	sh tests/record/record_lock.sh
+
+record-a0:
+	$(call record_run,signoff/txmac.toml,build/signoff/txmac)
+
+record-b0:
+	$(call record_run,signoff/txmac_b0.toml,build/signoff/txmac_b0)
+
 signoff-a0:
 	status=0; \
 	$(MAKE) views || status=1; \
@@ -294,7 +327,7 @@ signoff-a0:
 	$(MAKE) clock-check || status=1; \
 	$(MAKE) hold-count || status=1; \
 	while [ ! -e $(TAIL)/b0_eco.done ] && [ ! -e $(TAIL)/b0.status ]; do sleep 30; done; \
-	signoff run signoff/txmac.toml --out build/signoff/txmac -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) --no-print-directory record-a0 || status=1; \
 	if [ -n "$(RELEASE)" ]; then \
 		signoff run signoff/txmac.toml --out build/signoff/txmac_release -j $(SIGNOFF_JOBS) --release || status=1; \
 	fi; \
@@ -307,7 +340,7 @@ signoff-b0:
 	$(MAKE) b0 || status=1; \
 	sh tests/xprop/xprop.sh --rtl $(B0_RTL) || status=1; \
 	$(MAKE) views-b0 || status=1; \
-	signoff run signoff/txmac_b0.toml --out build/signoff/txmac_b0 -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) --no-print-directory record-b0 || status=1; \
 	if [ -n "$(RELEASE)" ]; then \
 		signoff run signoff/txmac_b0.toml --out build/signoff/txmac_b0_release -j $(SIGNOFF_JOBS) --release || status=1; \
 	fi; \
