@@ -492,8 +492,21 @@ while their capture clock moved 33 to 53 ps earlier::
 A wider margin at global route would pay for the whole tail (G11 had
 added 6,474 buffers at 25 ps and was still going), while the repair stage
 after routing fixes only the endpoints that really fail (740 buffers in
-E3, 799 in E4), so the flow keeps that split. The sessions of T1 were
-throwaway sessions and are not in the repository.
+E3, 799 in E4), so the flow keeps that split.
+
+The scripts of T1 are in ``tests/analysis/hold_scatter``:
+``hold_paths.tcl`` writes the table of one database at one corner (T1
+ran it four times, G13 with its global route and the routed database with
+the SPEF that the repair stage extracts), and ``hold_scatter.py`` matches
+two tables and prints the figures above. T1's four tables were still in
+that session's build folder; ``hold_scatter.py`` read them again (T2) and
+gave every figure of this section: 20,072 and 20,077 endpoints matched,
+medians of -1.9 and -0.7 ps, the 3,188 fast-corner endpoints within 15 ps
+moving by +0.6 ps on average with a standard deviation of 4.2 ps, the
+worst 1% by -10.4 ps or more, the worst at -10.7 ps, and the three rows of
+the table. ``hold_paths.tcl`` is T1's script with its one absolute path
+made relative to the repository; it has not been run again since, and
+the tables are not committed (about 4 MB each).
 
 Sign-off of R6
 --------------

@@ -125,6 +125,7 @@ S12    E4 final database at       sign-off      +22.0     0         +5.9        
        d3d1549                                                                                 them; SIGNOFF PASS
 T1     G13 and R6 before E4       hold paths                                                   routing moves hold by -1.9 ps (SS) and
                                                                                                -0.7 ps (FF) median, 4.2 ps sd at FF
+T2     T1's four tables           hold paths                                                   hold_scatter.py gives each figure of T1
 C17    P9, leaf gates (5ee41f8)   clock tree    +36.2     0         +4.1                       4,299 hold buffers; 68,274 instances
 G12    C17                        global route  +26.0     0         +9.9      0                4,652 hold buffers; 68,722 instances
 L9     G12 database               logic checks                                                 equiv, structure, crossings pass;
