@@ -175,6 +175,75 @@ eased.
        tag bit.
      - ``test=errors`` (a wrongly tagged response, the sticky bit set and
        cleared)
+   * - DR-13
+     - serious
+     - Release 1.1 (leaf clock gates): the input port class of hold
+       buffers rose with the clones from 1,829 to 2,353 at global route
+       (G12), among the 512 ``pb_rsp_data`` pins on a 0.225 um pitch, and
+       with it the targets of at most 5,500 hold buffers and 66,000 placed
+       cells were met by about 50 buffers and 100 cells only.
+     - The class is traced by ``scripts/report_arrival.tcl``: at the fast
+       corner 1.0's first-stage registers were clocked 8.8 ps before the
+       reference register of the port budgets (median, C18), the clones
+       of C17 3.6 ps before it and up to 6.5 ps after it. The flow now
+       balances the port registers' clones last, to one delay step before
+       the mean arrival at the slow corner (``port_lead`` in
+       ``flow/post_cts.tcl``).
+     - ``make hold-count`` at global route with the input class at or
+       below 1,829, then a routed run with a clean route and the class
+       counts (run record "Release 1.1: leaf clock gates").
+   * - DR-14
+     - serious
+     - Release 1.1: at the slow corner the statistics macros' clock led
+       their write registers by 35 ps, and at the fast corner it trailed
+       them (launch 190.4 ps, macro pin 197.2 ps), so the macro inputs
+       needed about 50 ps of hold there. The BUFx2 pads speed up less at
+       the fast corner than the gated path's BUFx12 and ICGx5 stages, and
+       the macros on the region trees gave 101.3 ps of skew.
+     - With leaf gates each macro is balanced last against the registers
+       that write it, at both corners: it is padded with the tree's own
+       BUFx12 until it leads the earliest of them by 10 ps at the fast
+       corner, and never trails them at the slow one. The tree stage
+       reports each macro's lead at both corners (FLW-0990), and
+       ``scripts/report_arrival.tcl`` at the slow, typical and fast
+       corners.
+     - The tree-stage report of each macro's lead at SS and FF and skew at
+       every corner (``scripts/check_clock.tcl``), then the routed run's.
+   * - DR-15
+     - serious
+     - Release 1.1: the calendar page gates open only on reset or a page
+       write over the ring, so 1,120 flops idle through the workload, and
+       1.0 stops their whole subtree. Cloned, about 70 clones and every
+       buffer above them toggle at 1.125 GHz, while the hold buffers that
+       the clones remove switch only with data, so the power target can
+       be missed.
+     - Only gates whose cloning removes hold buffers are cloned, and the
+       gates of idle registers stay whole at the top of their subtree
+       (``TXMAC_LEAF_GATES_KEEP``). The set is fixed from the workload
+       power estimate of the tree stage (``scripts/power_estimate.tcl``,
+       with the activity of a sign-off run): the pages and the four
+       statistics gates (open in 6% of the cycles) stay whole, and the
+       eight pipeline gates of the merge unit are cloned.
+     - The estimate on 1.0's placement (C18, C20, C21), then the
+       ``power`` check of the routed 1.1 design below 72.4 mW, with the
+       clock network's power beside 1.0's.
+   * - DR-16
+     - serious
+     - Release 1.1: a clone whose test enable is on a wrong net, or still
+       slewing at the first shift edge, leaves up to 16 flops unclocked in
+       ``shift``. The trials compared the clones' test enables at
+       ``scan_en`` = 0 only, both modes fix ``scan_en`` by case analysis,
+       one scan enable net grew from 54 to 97 loads, one trial reached
+       1.8 ns of slew, and no scan flush had run on a netlist with clones.
+     - Each clone takes the scan enable net of one of its own flops, and
+       the tree stage stops (FLW-0985) unless that net comes from
+       ``scan_en`` through buffers only. A net may gain at most four
+       clones; past that its clones hang on a buffer tree of their own.
+       The tree stage reports the scan enable nets' largest fanout and
+       worst slew (FLW-0992).
+     - The scan flush through all 32 chains on the routed 1.1 netlist
+       (``tests/scan/scan_shift.sh``) and ``electrical`` of
+       ``signoff run`` on the routed design.
    * - RISK-1
      - risk
      - The insertion delay from the south-west clock pin to flops at the

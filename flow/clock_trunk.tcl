@@ -158,7 +158,24 @@ proc centroid { iterms } {
 set leaf_gates [env_var_equals TXMAC_LEAF_GATES 1]
 set cloned_gates {}
 
+# Gates whose registers idle through the workload stay whole at the top of
+# their subtree, as without the option, because cloning one keeps the
+# whole tree above its clones toggling. TXMAC_LEAF_GATES_KEEP lists them
+# as patterns of instance names; the list follows the workload power
+# estimate of the tree stage (scripts/power_estimate.tcl).
+set ::kept_gate_patterns [expr { [info exists ::env(TXMAC_LEAF_GATES_KEEP)] ? $::env(TXMAC_LEAF_GATES_KEEP) : "" }]
+proc kept_gate { inst } {
+  foreach pattern $::kept_gate_patterns {
+    if { [string match $pattern [$inst getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+set kept_count 0
+
 set roots {}
+set kept_nets {}
 set regions [dict create]
 set core [$block getCoreArea]
 set region_columns 3
@@ -173,9 +190,13 @@ foreach iterm $moved_pins {
         lappend loads $load
       }
     }
-    if { $leaf_gates } {
+    if { $leaf_gates && ![kept_gate [$iterm getInst]] } {
       lappend cloned_gates [list [$iterm getInst] $gated $loads]
       continue
+    }
+    if { $leaf_gates } {
+      lappend kept_nets $gated
+      incr kept_count
     }
     lassign [centroid $loads] x y
     set gate [$iterm getInst]
@@ -217,9 +238,12 @@ set clone_small [$db findMaster ICGx2_ASAP7_75t_SL]
 set clone_large [$db findMaster ICGx5_ASAP7_75t_SL]
 set enable_master [$db findMaster BUFx4f_ASAP7_75t_SL]
 set enable_trunk_master [$db findMaster BUFx6f_ASAP7_75t_SL]
+set enable_root_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set clone_nets {}
+set clone_scan_nets [dict create]
 set large_count 0
 set enable_count 0
+set enable_root_count 0
 foreach entry $cloned_gates {
   lassign $entry gate gated loads
   set enable [[$gate findITerm ENA] getNet]
@@ -241,6 +265,7 @@ foreach entry $cloned_gates {
       set clone $gate
       set net $gated
       $clone swapMaster $master
+      dict lappend clone_scan_nets $scan_enable [list [$clone findITerm SE] $x $y]
     } else {
       set name [$gate getName]_leaf_[expr { [llength $clones] + 1 }]
       set clone [odb::dbInst_create $block $master $name]
@@ -252,7 +277,9 @@ foreach entry $cloned_gates {
 
       # The scan enable is taken from the scan enable net of one of the
       # clone's own flops. The gate's own net drove the scan enable
-      # buffers of a whole stage and reached 1.8 ns of slew.
+      # buffers of a whole stage and reached 1.8 ns of slew. Where none
+      # of its flops has one, the clone keeps the gate's net, and the
+      # source of every clone's net is checked below.
       set clone_scan_enable $scan_enable
       foreach member $members {
         set flop_scan_enable [[$member getInst] findITerm SE]
@@ -262,6 +289,7 @@ foreach entry $cloned_gates {
         }
       }
       [$clone findITerm SE] connect $clone_scan_enable
+      dict lappend clone_scan_nets $clone_scan_enable [list [$clone findITerm SE] $x $y]
       [$clone findITerm GCLK] connect $net
       foreach member $members {
         $member disconnect
@@ -310,11 +338,133 @@ foreach entry $cloned_gates {
     }
     set items $next
   }
+
+  # The enable's own driver was sized by synthesis for one clock gate,
+  # and under leaf gates it drove the top buffers of the enable tree over
+  # up to 200 um, which reached 950 ps of slew (u_merge.context_write_enable,
+  # driven by an INVx1). A root buffer at the centroid of those buffers
+  # now drives them, and a second one beside the driver drives the first
+  # where they lie more than 40 um apart: one root beside the driver still
+  # left 420 ps at the far end of u_merge.context_write_enable's 204 um.
+  if { $leaf_gates && [llength $items] > 1 } {
+    lassign [centroid [lmap item $items { lindex $item 0 }]] x y
+    set enable_roots [list [list $x $y]]
+    set driver [$enable getFirstOutput]
+    if { $driver ne "NULL" } {
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      if { abs($driver_x - $x) + abs($driver_y - $y) > 40 * $dbu } {
+        lappend enable_roots [list $driver_x $driver_y]
+      }
+    }
+    set index 0
+    foreach enable_root $enable_roots {
+      lassign $enable_root x y
+      set name [$gate getName]_enable_root_[incr index]
+      set buffer [odb::dbInst_create $block $enable_root_master $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      $buffer setSourceType TIMING
+      set net [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm A] connect $enable
+      [$buffer findITerm Y] connect $net
+      foreach item $items {
+        set pin [lindex $item 0]
+        $pin disconnect
+        $pin connect $net
+      }
+      set items [list [list [$buffer findITerm A] $x $y]]
+      incr enable_root_count
+    }
+  }
+}
+
+# Every clone's test enable must be scan_en, through buffers only, so that
+# each clone is open in shift from the first shift edge. A net that is
+# anything else stops the stage. The scan enable nets of 1.0 carry up to
+# 90 loads, and the clones may add at most scan_clone_limit to any of
+# them: past it, the clones of a net move to a buffer tree of their own,
+# one buffer for every 12 clones within 30 um and further levels until at
+# most that many buffers hang on the net. Taken from their flops' nets
+# without a bound, one net grew from 54 to 97 loads.
+set scan_clone_limit 4
+proc scan_enable_source { net } {
+  set seen 0
+  while { $seen < 32 } {
+    incr seen
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^BUFx} [[$inst getMaster] getName]] } {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+    if { $net eq "NULL" } {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc input_load_count { net } {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr count
+    }
+  }
+  return $count
+}
+
+set scan_buffer_count 0
+set scan_worst_fanout 0
+dict for {net clones} $clone_scan_nets {
+  set source [scan_enable_source $net]
+  if { $source ne "scan_en" } {
+    utl::error FLW 985 "clone test enable net [$net getName] comes from '$source', not from scan_en through buffers"
+  }
+  if { [llength $clones] > $scan_clone_limit } {
+    set index 0
+    set items $clones
+    for { set level 1 } { $level == 1 || [llength $items] > $scan_clone_limit } { incr level } {
+      set next {}
+      foreach group [clusters $items 12 [expr { $level * 30 * $dbu }]] {
+        set pins [lmap item $group { lindex $item 0 }]
+        lassign [centroid $pins] x y
+        set name [string map {. _ / _ [ _ ] _} [$net getName]]_clone_se_[incr index]
+        set buffer [odb::dbInst_create $block $enable_master $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $buffer setSourceType TIMING
+        set output [odb::dbNet_create $block ${name}_net]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        foreach pin $pins {
+          $pin disconnect
+          $pin connect $output
+        }
+        lappend next [list [$buffer findITerm A] $x $y]
+        incr scan_buffer_count
+      }
+      set items $next
+    }
+  }
+  set scan_worst_fanout [expr { max($scan_worst_fanout, [input_load_count $net]) }]
 }
 if { $leaf_gates } {
-  set gated_nets {}
-  utl::info FLW 984 [format "leaf clock gates: %d gates cloned into %d, %d of them %s, %d enable buffers" \
-    [llength $cloned_gates] [llength $clone_nets] $large_count [$clone_large getName] $enable_count]
+  utl::info FLW 986 [format "clone test enables: %d scan enable nets from scan_en, at most %d loads each, %d buffers for clones past %d on a net; %d enable root buffers" \
+    [dict size $clone_scan_nets] $scan_worst_fanout $scan_buffer_count $scan_clone_limit $enable_root_count]
+}
+if { $leaf_gates } {
+  set gated_nets $kept_nets
+  utl::info FLW 984 [format "leaf clock gates: %d gates cloned into %d, %d of them %s, %d enable buffers, %d gates kept whole" \
+    [llength $cloned_gates] [llength $clone_nets] $large_count [$clone_large getName] $enable_count $kept_count]
 }
 
 set free_nets {}

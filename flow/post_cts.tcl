@@ -261,9 +261,9 @@ proc slow_latency { pins } {
   return [expr { $count > 0 ? $sum / $count * 1e12 : 0.0 }]
 }
 
-proc insert_delay { input count } {
+proc insert_delay { input count { cell "" } } {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::clock_delay_cell]
+  set master [[ord::get_db] findMaster [expr { $cell eq "" ? $::clock_delay_cell : $cell }]]
   lassign [$input getAvgXY] found x y
   set net [$input getNet]
   $input disconnect
@@ -399,6 +399,131 @@ dict for {leaf pins} $leaves {
   dict set leaf_target $leaf [expr { $macro ? $target - $macro_lead : $target }]
 }
 
+# With leaf gates, two kinds of leaf wait for the others and are balanced
+# last, against figures that only the balanced tree gives.
+# - Input port leaves: the port budgets count from the register nearest
+#   the mean clock arrival, so a register that captures pb_rsp_* and is
+#   clocked after it needs hold delay for the difference, on each of the
+#   512 data pins. In the trial of the option on 1.0's placement, the
+#   clones of the first stage ended up to 12 ps after that mean at the
+#   slow corner, and the input port class of hold buffers rose from 1,829
+#   to 2,353 at global route. These leaves are balanced to the mean, less
+#   port_lead.
+# - Macros: each macro's clock is set against the registers that write
+#   it, so that it leads the earliest of them by macro_fast_lead at the
+#   fast corner, where the macro inputs' 50 ps of hold bind, and by no
+#   more than macro_slow_ceiling at the slow corner, where the macros set
+#   the earliest arrival and so the skew. Its pads are
+#   the tree's own BUFx12, so that the macro's clock path is made of the
+#   same stages as the registers' and scales with it from the slow corner
+#   to the fast one. BUFx2 pads trailed the write registers by 7 ps at the
+#   fast corner while they led them by 35 ps at the slow one.
+set port_leaves {}
+set macro_leaves [dict create]
+if { $leaf_gates } {
+  set ::macro_pad_cell BUFx12_ASAP7_75t_SL
+  set macro_fast_lead 10.0
+  set macro_fast_floor 3.0
+  set macro_slow_ceiling 30.0
+
+  # Balanced to the mean arrival at the slow corner (C20), the first
+  # stage's clones still reached up to 2.5 ps after the reference register
+  # at the fast corner (median +0.2 ps), where 1.0's first-stage tree was
+  # 8.8 ps before it, and the input port class stayed at 2,184 buffers
+  # after the tree against 1,753. The port leaves stop one delay step
+  # before the mean.
+  set port_lead 12.0
+
+  # register instances and their clock pins
+  set register_clock [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set register_clock [[sta::sta_to_db_pin $pin] getInst] $pin
+  }
+
+  # registers that a list of nets reaches through combinational cells,
+  # forward to inputs (out) or back to outputs (in)
+  proc reached_registers { nets direction register_clock } {
+    set found [dict create]
+    set visited [dict create]
+    set pending $nets
+    while { [llength $pending] > 0 } {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if { [dict exists $visited $net] } {
+        continue
+      }
+      dict set visited $net 1
+      foreach iterm [$net getITerms] {
+        if { ($direction eq "out" && ![$iterm isInputSignal]) || ($direction eq "in" && ![$iterm isOutputSignal]) } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { [dict exists $register_clock $inst] } {
+          dict set found $inst 1
+          continue
+        }
+        if { [[$inst getMaster] getType] eq "BLOCK" || [string match ICG* [[$inst getMaster] getName]] } {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if { $other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND CLOCK} } {
+            continue
+          }
+          if { ($direction eq "out" && [$other isOutputSignal]) || ($direction eq "in" && [$other isInputSignal]) } {
+            lappend pending $other_net
+          }
+        }
+      }
+    }
+    return [dict keys $found]
+  }
+
+  set port_nets {}
+  foreach bterm [$block getBTerms] {
+    if { [string match pb_rsp_* [$bterm getName]] && [$bterm getNet] ne "NULL" } {
+      lappend port_nets [$bterm getNet]
+    }
+  }
+  set port_registers [dict create]
+  foreach inst [reached_registers $port_nets out $register_clock] {
+    dict set port_registers $inst 1
+  }
+
+  dict for {leaf pins} $leaves {
+    set insts [lmap pin $pins { [sta::sta_to_db_pin $pin] getInst }]
+    if { [[[lindex $insts 0] getMaster] getType] eq "BLOCK" } {
+      # the macro's write registers: those behind its other inputs
+      set input_nets {}
+      foreach macro [lsort -unique $insts] {
+        foreach iterm [$macro getITerms] {
+          if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK" } {
+            lappend input_nets [$iterm getNet]
+          }
+        }
+      }
+      set writers [lmap inst [reached_registers $input_nets in $register_clock] { dict get $register_clock $inst }]
+      if { [llength $writers] > 0 } {
+        dict set macro_leaves $leaf $writers
+        dict set leaf_target $leaf 0.0
+      }
+      continue
+    }
+    set port_count 0
+    foreach inst $insts {
+      if { [dict exists $port_registers $inst] } {
+        incr port_count
+      }
+    }
+    if { 2 * $port_count > [llength $insts] } {
+      lappend port_leaves $leaf
+      dict set leaf_target $leaf 0.0
+    }
+  }
+  utl::info FLW 987 [format "clock balance: %d registers behind pb_rsp_* on %d port leaves, %d macro leaves with write registers" \
+    [dict size $port_registers] [llength $port_leaves] [dict size $macro_leaves]]
+}
+
 proc measure_leaves { leaves } {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -488,7 +613,154 @@ foreach inputs $rounds {
     }
   }
 }
+# the port leaves, to port_lead before the mean arrival over the registers
+# at the slow corner, in steps that stop at or before it
+if { $leaf_gates && [llength $port_leaves] > 0 } {
+  set steps [dict create]
+  set last [dict create]
+  for { set pass 0 } { $pass < 3 } { incr pass } {
+    set leaf_latency [measure_leaves $leaves]
+    set sum 0.0
+    set sinks 0
+    dict for {leaf pins} $leaves {
+      if { [dict exists $macro_leaves $leaf] } {
+        continue
+      }
+      set sum [expr { $sum + [dict get $leaf_latency $leaf] * [llength $pins] }]
+      incr sinks [llength $pins]
+    }
+    set mean [expr { $sum / $sinks }]
+    set inserted 0
+    foreach leaf $port_leaves {
+      dict set leaf_target $leaf [expr { $mean - $port_lead }]
+      set latency [dict get $leaf_latency $leaf]
+      set input [dict get $leaf_inputs $leaf]
+      if { [dict exists $last $leaf] } {
+        lassign [dict get $last $leaf] before count
+        if { $count > 0 && $latency > $before } {
+          dict set steps $leaf [expr { ($latency - $before) / $count }]
+        }
+      }
+      set step [expr { [dict exists $steps $leaf] ? max($min_step, [dict get $steps $leaf]) : $delay_step }]
+      set count [expr { int(floor(($mean - $port_lead - $latency) / $step)) }]
+      dict set last $leaf [list $latency $count]
+      if { $count > 0 && $input ne "" } {
+        insert_delay $input $count
+        incr inserted $count
+      }
+    }
+    utl::info FLW 988 [format "clock balance port pass %d: mean %.1f ps, %d delay buffers" $pass $mean $inserted]
+    if { $inserted == 0 } {
+      break
+    }
+  }
+}
+
+# the macros, against their write registers at both corners
+proc corner_latency { pin corner } {
+  set times {}
+  foreach side {min max} {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { [regexp "^\\S+ $corner \\S+ clk \\^ \\(clock prop" [$path tag]] } {
+        lappend times [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if { [llength $times] == 0 } {
+    return ""
+  }
+  return [expr { ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0 * 1e12 }]
+}
+
+proc macro_leads { macro_leaves leaves } {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set leads [dict create]
+  dict for {leaf writers} $macro_leaves {
+    set pins [dict get $leaves $leaf]
+    set lead {}
+    foreach corner {slow fast} {
+      set macro [tcl::mathfunc::max {*}[lmap pin $pins { corner_latency $pin $corner }]]
+      set times {}
+      foreach pin $writers {
+        set time [corner_latency $pin $corner]
+        if { $time ne "" } {
+          lappend times $time
+        }
+      }
+      set earliest [tcl::mathfunc::min {*}$times]
+      lappend lead [expr { $earliest - $macro }]
+    }
+    dict set leads $leaf $lead
+  }
+  return $leads
+}
+
+if { $leaf_gates && [dict size $macro_leaves] > 0 } {
+  set steps [dict create]
+  set last [dict create]
+  for { set pass 0 } { $pass < 4 } { incr pass } {
+    set leads [macro_leads $macro_leaves $leaves]
+    set inserted 0
+    dict for {leaf lead} $leads {
+      lassign $lead slow_lead fast_lead
+      if { [dict exists $last $leaf] } {
+        lassign [dict get $last $leaf] before count
+        if { $count > 0 } {
+          dict set steps $leaf [list [expr { max(4.0, ([lindex $before 0] - $slow_lead) / $count) }] \
+            [expr { max(3.0, ([lindex $before 1] - $fast_lead) / $count) }]]
+        }
+      }
+      lassign [expr { [dict exists $steps $leaf] ? [dict get $steps $leaf] : {16.0 11.0} }] slow_step fast_step
+
+      # as many pads as keep the lead at the fast corner at
+      # macro_fast_lead, or more where the lead at the slow corner would
+      # stay over macro_slow_ceiling, but never so many that the lead at
+      # the fast corner falls under macro_fast_floor. The slow corner's
+      # lead came out 20 to 25 ps over the fast one's, and leads of 39 to
+      # 53 ps at the slow corner put its skew at 81.5 ps (C24).
+      set preferred [expr { int(floor(($fast_lead - $macro_fast_lead) / $fast_step)) }]
+      set for_skew [expr { int(ceil(($slow_lead - $macro_slow_ceiling) / $slow_step)) }]
+      set most [expr { int(floor(($fast_lead - $macro_fast_floor) / $fast_step)) }]
+      set count [expr { min($most, max($preferred, $for_skew)) }]
+
+      # The first pass goes half way, since a pad's delay at either corner
+      # is known only once one is in: with the whole guessed count the
+      # context macros ended 4 to 9 ps ahead at the fast corner, against 10.
+      if { ![dict exists $steps $leaf] && $count > 1 } {
+        set count [expr { $count / 2 }]
+      }
+      dict set last $leaf [list $lead $count]
+      set input [dict get $leaf_inputs $leaf]
+      if { $count > 0 && $input ne "" } {
+        insert_delay $input $count $::macro_pad_cell
+        incr inserted $count
+      }
+    }
+    utl::info FLW 989 "clock balance macro pass $pass: $inserted $::macro_pad_cell pads"
+    if { $inserted == 0 } {
+      break
+    }
+  }
+  dict for {leaf lead} [macro_leads $macro_leaves $leaves] {
+    lassign $lead slow_lead fast_lead
+    utl::info FLW 990 [format "macro clock %s: lead over its %d write registers %.1f ps at the slow corner, %.1f ps at the fast one" \
+      [$leaf getName] [llength [dict get $macro_leaves $leaf]] $slow_lead $fast_lead]
+    if { $fast_lead < 0.0 } {
+      utl::warn FLW 991 [format "macro clock %s trails its write registers by %.1f ps at the fast corner" [$leaf getName] [expr { -$fast_lead }]]
+    }
+  }
+}
+
 set leaf_latency [measure_leaves $leaves]
+if { $leaf_gates } {
+  dict for {leaf writers} $macro_leaves {
+    dict set leaf_target $leaf [dict get $leaf_latency $leaf]
+  }
+}
 set over {}
 dict for {leaf latency} $leaf_latency {
   if { $latency > [dict get $leaf_target $leaf] + $delay_step } {
@@ -620,3 +892,73 @@ utl::info FLW 970 "placement violations after repair: [check_placement -verbose]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# With leaf gates, the nets that the clones added loads to: the scan enable
+# nets from scan_en, by their loads and worst slew at the slow corner, and
+# the clones' enable trees by their worst slew. Clock gates count as loads.
+if { $leaf_gates } {
+  proc worst_input_slew { net scene } {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set vertex [lindex [[sta::find_pin [$iterm getName]] vertices] 0]
+      foreach edge {rise fall} {
+        set worst [expr { max($worst, [$vertex slew_scenes_string $edge [list $scene] max 0 3]) }]
+      }
+    }
+    return $worst
+  }
+  set scan_nets {}
+  set pending [list [[$block findBTerm scan_en] getNet]]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend scan_nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [regexp {^BUFx} [[$inst getMaster] getName]] } {
+        set output [[$inst findITerm Y] getNet]
+        if { $output ne "NULL" } {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  set worst_fanout 0
+  set worst_slew 0.0
+  set worst_net ""
+  foreach net $scan_nets {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    set worst_fanout [expr { max($worst_fanout, $loads) }]
+    set slew [worst_input_slew $net $slow_scene]
+    if { $slew > $worst_slew } {
+      set worst_slew $slew
+      set worst_net [$net getName]
+    }
+  }
+  utl::info FLW 992 [format "scan enable: %d nets from scan_en, at most %d loads, worst slew %.1f ps at the slow corner on %s" \
+    [llength $scan_nets] $worst_fanout $worst_slew $worst_net]
+  set enable_nets 0
+  set enable_over 0
+  set worst_slew 0.0
+  foreach net [$block getNets] {
+    if { ![regexp {_enable_(\d+_\d+|root_\d+)_net$} [$net getName]] } {
+      continue
+    }
+    incr enable_nets
+    set slew [worst_input_slew $net $slow_scene]
+    set worst_slew [expr { max($worst_slew, $slew) }]
+    if { $slew > 320.0 } {
+      incr enable_over
+    }
+  }
+  utl::info FLW 993 [format "clone enables: %d nets, worst slew %.1f ps at the slow corner, %d over 320 ps" \
+    $enable_nets $worst_slew $enable_over]
+}
