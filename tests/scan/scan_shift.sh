@@ -1,8 +1,9 @@
 #!/bin/sh
-# usage: tests/scan/scan_shift.sh [--break cut|swap] [NETLIST]
+# usage: tests/scan/scan_shift.sh [--break cut|swap|gate-se] [NETLIST]
 # Flushes every scan chain of the placed design (or of NETLIST) in shift
-# mode. With --break, one scan connection of the netlist is cut or swapped
-# first by tests/scan/break_chain.py, and the run must then fail.
+# mode. With --break, one scan connection of the netlist is cut or swapped,
+# or one clock gate clone's test enable tied low, first by
+# tests/scan/break_chain.py, and the run must then fail.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -22,8 +23,8 @@ breaking=""
 if [ "${1:-}" = "--break" ]; then
   breaking=${2:-}
   case $breaking in
-    cut|swap) ;;
-    *) fail "--break takes cut or swap" ;;
+    cut|swap|gate-se) ;;
+    *) fail "--break takes cut, swap or gate-se" ;;
   esac
   shift 2
 fi

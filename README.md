@@ -152,9 +152,12 @@ never committed.
 | `make unit` | the unit benches in `tests/unit/` |
 | `make b0-bench-on-a0` | B0's patched bench on A0's RTL in a scratch copy (`eco/b0/bench_on_a0.sh`): passes only if a threshold run and an underrun register run fail there |
 | `make b0-count` | the B0 spare-cell count against the synthesized netlist |
-| `make scan-check`, `make xprop` | the scan flush and the four-state reset check alone; `sh tests/xprop/xprop.sh --rtl DIR` runs the latter on another RTL folder, such as B0's `build/b0/rtl` |
+| `make scan-check`, `make xprop` | the scan flush and the four-state reset check alone; `sh tests/xprop/xprop.sh --rtl DIR` runs the latter on another RTL folder, such as B0's `build/b0/rtl`. `sh tests/scan/scan_shift.sh --break cut\|swap\|gate-se NETLIST` cuts or swaps one scan connection, or ties one clock gate clone's test enable low, and must fail |
 | `make clock-check` | insertion delay, skew and the worst clock pin slew of `clk` at SS, TT and FF on the clock-tree database |
 | `make hold-count` | hold buffers by class after the tree and at global route |
+| `make arrival-check` | at SS, TT and FF on the clock-tree database (`CHECK_DB` for another): the port registers' clock arrival against the reference register of the port budgets, and each macro's clock lead over the registers that write it (`scripts/report_arrival.tcl`) |
+| `make power-estimate` | workload power of the clock-tree database at TT with a sign-off run's activity (`ACTIVITY`, by default `build/signoff/txmac/activity/activity.tcl`), by clock network, registers, hold buffers, macros and other logic; an estimate, to compare databases of one placement (`scripts/power_estimate.tcl`) |
+| `make record-a0`, `make record-b0` | the recorded sign-off run of A0 or B0 alone, under the lock that keeps the two from rewriting `runs/signoff.csv` at once; `make record-lock-test` shows the lock at work with a stand-in command (`tests/record/record_lock.sh`, in CI) |
 | `make ir-sources` | the bump feed points of `signoff/txmac_power.toml` from the floorplan's grid |
 | `make picture`, `make picture-routed` | `doc/img/placed.png` and `doc/img/routed.png` |
 
