@@ -3,7 +3,11 @@ Kirkham-TXMAC design review
 
 The plan of ``txmac`` was reviewed against the statement of work before
 design work began, by reviewers who had no part in it, and a second
-reading of the plan found four more faults. Each row gives the failing
+reading of the plan found four more faults. The plan for release 1.1
+(leaf clock gates) was reviewed once by reading, against the statement
+of work, the plan and the record of the leaf gate trials on 1.0's
+placement; its findings are DR-13 to DR-16, and DR-10 is brought up to
+date. Each row gives the failing
 case, the fix now in the design, and the bench run or flow check that
 covers it. A bench run is named as the bench names it (``test=spacing``),
 and its results are in the Kirkham-TXMAC verification, Results. A check
@@ -138,8 +142,9 @@ eased.
      - Each micro-bump is modelled as its 16 um pad, with source points on
        the M9 straps under it. The drop is checked on the first placed
        design, and the mesh is made denser if it misses.
-     - ``scripts/check_ir.tcl`` on the placed design. The ``ir`` check of
-       ``signoff run`` on a routed design is not run yet.
+     - ``scripts/check_ir.tcl`` on the placed design, then the ``ir``
+       check of ``signoff run`` on the routed design: VDD 1.45% and VSS
+       1.27% (S12, S19; estimates on the typical-only macro model).
    * - DR-10
      - serious
      - The tree builder below the taps of an own trunk does not balance
@@ -154,8 +159,20 @@ eased.
        stage: the first trial gave 136 ps of skew at the slow corner and
        92 ps at the fast one; with balanced branches 54 and 29 ps, and
        insertion still 437 ps at the slow corner (run record "Clock trunk
-       and balanced branches"). The ``clocks`` check of ``signoff run``
-       needs the finished layout and has not run.
+       and balanced branches"). Release 1.0 has 14 gates and a latency
+       balance after the tree builder; its routed design R6 has 323.7 ps
+       of insertion and 52.3 ps of skew at SS, 256.0 and 39.7 ps at TT and
+       221.9 and 37.4 ps at FF, and the ``clocks`` check of
+       ``signoff run`` passed (S12, S19). The leaf gate option of release
+       1.1 departs from this plan: it clones the eight pipeline gates of
+       the merge unit into 777 clones of at most 16 registers and keeps
+       six gates whole, so the netlist holds several hundred clock gates.
+       The clones hang on the region trees like registers, so the tree
+       builder balances no gated branch of them, and the latency balance
+       pads in front of them. On 1.0's placement (C25) the tree stage
+       gives 326.3 ps and 62.1 ps at SS, 256.4 and 45.3 ps at TT and 222.9
+       and 39.8 ps at FF (run record "Release 1.1: leaf clock gates"). No
+       routed design with the option has been signed off.
    * - DR-11
      - minor
      - A 40 um spare grid leaves 1.7 um of margin, and with the macro rows
@@ -252,8 +269,11 @@ eased.
      - A placed and buffered trunk on M6 and M7 to taps at the flops'
        centroid, with the budget of the Kirkham-TXMAC specification, Clock
        plan. It is measured at the first clock-tree trial with DR-10.
-     - Not run yet, as for DR-10. ``scripts/check_flow_settings.tcl``
-       checks only that ``clk`` lies at the south-west corner.
+     - ``scripts/check_clock.tcl`` after the tree and on the routed
+       design: 323.7 ps of insertion at SS on R6, and 326.3 ps after the
+       tree with leaf gates (C25).
+       ``scripts/check_flow_settings.tcl`` checks that ``clk`` lies at the
+       south-west corner.
    * - SR-1
      - serious
      - A page swap takes a channel out of the calendar while its context

@@ -99,8 +99,8 @@ export TXMAC_LEAF_GATES ?= 0
 
 # With leaf gates, the gates whose registers idle through the workload stay
 # whole at the top of their subtree: the calendar pages, which change only
-# when the ring programs them, and the statistics unit's four gates, open
-# in 6% of the workload's cycles. On 1.0's placement the workload power
+# when the ring programs them, and the statistics unit's four gates, which
+# pass 6% of the clock's edges on the workload. On 1.0's placement the workload power
 # estimate of the tree stage (scripts/power_estimate.tcl) gave 42.68 mW
 # without the macros with only the pages kept (C20) and 41.94 mW with the
 # statistics gates kept too (C21), against 43.23 mW for 1.0's tree, for

@@ -163,6 +163,21 @@ S21    R8 build, ae7bdda,         sign-off      +22.0     0         +5.9        
        --record (A0)                                                                           runs/signoff.csv unchanged
 S22    R8 build, ae7bdda,         sign-off      +21.9     0         +5.8                0      30 checks pass; SIGNOFF PASS (B0);
        --record (B0)                                                                           runs/signoff.csv unchanged
+C20    P9, leaf gates, pages      clock tree    +34.2     0         +5.1                       3,559 hold buffers; power estimate
+       kept                                                                                    42.68 mW without macros
+C21    C20, statistics gates      clock tree    +43.3     0         +5.9                       3,770 hold buffers; 41.94 mW
+       kept too                                                                                (estimate)
+C22    C21 with port lead         clock tree                                                   stopped by a script fault at the
+                                                                                               start of the stage
+C23    P9, leaf gates off         clock tree                                                   database equal to C18's (sha1)
+G14    C20                        global route  +28.2     0         +9.5      0                3,811 hold buffers, input ports 2,202;
+                                                                                               68,093 instances
+C24    P9, C21's set, port        clock tree    +43.3     0         +6.3                       2,945 hold buffers; skew 81.5 ps at
+       lead, scan enable bound                                                                 SS (over 80)
+F3     C24's tree netlist         scan flush                                                   32 chains pass with 777 clones; one
+                                                                                               clone's test enable tied low fails
+C25    C24, macro lead at SS      clock tree    +43.3     0         +5.9                       3,278 hold buffers; skew 62.1 ps (SS);
+       held to 30 ps                                                                           41.79 mW (estimate)
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
@@ -234,3 +249,4 @@ b24c4d4 on, and P7 is its first placement. P6 to G3 repeat P5 to G2 with
 the scan ports' hold budgets and the repair margins of d5b0ee3. The
 placement is P5's to the instance, and the clock tree took 39 more hold
 buffers than C6 for the scan inputs.
+* `Release 1.1: leaf clock gates <release_1_1.rst>`_ (C20 to C25, G14, F3 and the runs after them)

@@ -1,0 +1,167 @@
+Release 1.1: leaf clock gates
+=============================
+
+Release 1.1 is to recover area and power from 1.0's hold buffers with
+clock gates cloned at the leaves (``TXMAC_LEAF_GATES``), with the RTL,
+the bench, the outline, the pins and every target of the statement of
+work unchanged. This record gives the tree-stage and global-route trials
+on 1.0's placement P9 that fixed the option's settings, one for each
+finding of the design review's DR-13 to DR-16, and the routed trial that
+followed. Release 1.1 itself is not made yet: the option's default is
+still 0, and nothing here is signed off.
+
+Every trial started from P9 (``3_place.odb`` of R8, sha1 ``7f2f9639``,
+equal to R6's) with a copy of the project at the time, in a build folder
+of its own, at 4 threads for the tree and 8 for global route. Figures at
+the tree stage use the clock stage's placement estimate, clock wires on
+M5; those at global route its global routes. Hold buffers by class are
+``scripts/count_hold_buffers.tcl``, insertion and skew
+``scripts/check_clock.tcl``, port and macro arrivals
+``scripts/report_arrival.tcl``, and the power estimate
+``scripts/power_estimate.tcl`` with the workload activity of S19 (release
+1.0's sign-off run of A0), at TT, without the macros, whose typical-only
+model gives the same figure in every trial. Power figures are estimates.
+
+The trials
+----------
+
+* C20: the option of C17 with the enable root buffers, the clone test
+  enable check, the port leaves balanced to the mean arrival and the
+  macros balanced against their write registers; the calendar pages kept
+  whole. G14 is its global route.
+* C21: C20 with the four statistics gates kept whole too.
+* C22: stopped at the start of the tree stage by a script fault (the
+  enable roots overwrote the list of tree roots), and run again as C24.
+* C24: C21's set, the port leaves one delay step before the mean, at most
+  four clones on a scan enable net, and two enable roots where the driver
+  lies far from the enable tree.
+* C25: C24 with the macros' lead at the slow corner held to 30 ps. G16 is
+  its global route.
+* C23 and C26: the option off, at the heads of C20 and of C25.
+
+=========================  ============  =========  ======  ======  ======  ======
+after the tree, on P9      C18 (1.0)     C17        C20     C21     C24     C25
+=========================  ============  =========  ======  ======  ======  ======
+hold buffers               6,734         4,299      3,559   3,770   2,945   3,278
+macro inputs               692           964        361     364     26      364
+scan shift                 974           473        490     604     608     604
+between gated trees        3,315         572        524     671     672     671
+input ports                1,753         2,290      2,184   2,131   1,639   1,639
+gates kept whole           14            0          2       6       6       6
+clones                     0             915        879     777     777     777
+power estimate (mW)        43.23                    42.68   41.94   41.60   41.79
+of it clock network        11.30                    11.20   10.51   10.34   10.46
+of it hold buffers         1.89                     1.13    1.18    0.95    1.07
+insertion, skew SS (ps)    335.7, 47.8   323.0,     323.0,  326.3,  326.3,  326.3,
+                                         50.0       62.6    62.1    81.5    62.1
+insertion, skew TT (ps)    262.6, 32.1   250.3,     252.2,  256.4,  256.4,  256.4,
+                                         35.0       44.2    45.3    60.5    45.3
+insertion, skew FF (ps)    229.3, 32.6   215.0,     216.0,  222.9,  222.9,  222.9,
+                                         30.5       36.0    39.8    52.7    39.8
+setup, hold (ps)           +41.5, -2.5   +36.2,     +34.2,  +43.3,  +43.3,  +43.3,
+                                         +4.1       +5.1    +5.9    +6.3    +5.9
+=========================  ============  =========  ======  ======  ======  ======
+
+C18 and C17 are the record's (Closure from a clean rebuild); C18's power
+estimate was made now on its database. The insertion limit is 350 ps and
+the skew limit 80 ps at every corner; C24 missed the skew limit at the
+slow corner, which C25 put right.
+
+Clone set and power (DR-15)
+---------------------------
+
+On S19's workload the calendar page gates pass 0.09% and 0.14% of the
+clock's edges, the four statistics gates 5.2% to 5.8%, and the merge
+unit's eight pipeline gates 55% to 91% (their outputs' toggle rates
+against the clock's). Cloning the pages was not
+tried: their 1,120 flops idle, and C20 keeps them whole. C20 clones the
+statistics gates as well and estimates 42.68 mW, 0.54 mW under 1.0's
+tree; C21 keeps them whole, estimates 41.94 mW, and has 211 more hold
+buffers after the tree (3,770). The statistics gates stay whole
+(``TXMAC_LEAF_GATES_KEEP``): their clones would keep the tree above them
+toggling for registers that are clocked in 6% of the cycles, which the
+estimate prices at 0.74 mW against 0.05 mW for the hold buffers that they
+remove. The eight pipeline gates are cloned.
+
+Input port class (DR-13)
+------------------------
+
+``scripts/report_arrival.tcl`` gives the clock arrival of the 529
+registers that capture ``pb_rsp_*`` against the reference register of the
+port budgets (the register nearest the mean arrival, which the
+constraints choose at each corner)::
+
+    fast corner, latency less the reference's    min     median   90%     max
+    C18 (1.0)                                    -11.7   -8.8     -2.6    -2.2
+    C17                                          -9.7    -3.6     +6.0    +6.5
+    C20 (balanced to the mean)                   -12.0   +0.2     +1.8    +2.5
+    C25 (one step before the mean)               -23.2   -11.1    -9.8    -4.4
+
+The rise of the class in C17 and G12 is that shift: 208 of the 529
+registers were clocked after the reference at the fast corner, where
+1.0's first-stage tree had none. Balanced to the mean at the slow corner
+(C20), the clones still sat at the reference at the fast corner, and the
+class stayed at 2,184 after the tree and 2,202 at global route (G14). The
+flow now balances the port leaves last, one delay step (12 ps) before the
+mean at the slow corner (``port_lead`` in ``flow/post_cts.tcl``), and C25
+has 1,639 after the tree against 1.0's 1,753.
+
+Macros (DR-14)
+--------------
+
+With the macros balanced last against their write registers at both
+corners, each macro's lead (the earliest write register's latency less
+the macro's) is::
+
+    lead (ps), slow / fast    C18 (1.0)          C20               C24               C25
+    context macros            2.7 to 29.9 /      22.4 to 32.9 /    42.2 to 53.5 /    22.8 to 34.1 /
+                              -6.2 to 3.3        3.9 to 9.1        20.1 to 23.0      7.2 to 10.1
+    statistics macros         14.5 to 23.8 /     23.5 to 29.8 /    38.8 to 49.7 /    27.6 to 43.5 /
+                              2.9 to 6.7         10.0 to 10.3      13.4 to 21.4      8.2 to 13.8
+
+The lead at the slow corner comes out 20 to 25 ps over the fast one's
+with the BUFx12 pads too, since part of the macro's clock path is wire
+from the trunk. C24 aimed at 10 ps at the fast corner in whole pads and
+reached 13 to 23 ps, which took the macro input class to 26 buffers but
+the skew at the slow corner to 81.5 ps, the macros being the earliest
+sinks. C25 pads further where the slow corner's lead would stay over
+30 ps, but never below a lead of 3 ps at the fast corner: every macro
+leads its write registers at both corners, and the skew is 62.1 ps.
+
+Test enables and scan (DR-16)
+-----------------------------
+
+Each clone takes the scan enable net of one of its own flops, and the tree
+stage stops (FLW-0985) unless that net comes from ``scan_en`` through
+buffers only. 1.0's scan enable nets carry up to 90 loads (89 flops and a
+buffer, C18). A net that would gain more than four clones gives them a
+buffer tree of their own (81 buffers in C24 and C25), so that no net
+gains more than four loads. C25's tree stage reports::
+
+    [INFO FLW-0986] clone test enables: 189 scan enable nets from scan_en, at most 91 loads each, 81 buffers for clones past 4 on a net; 16 enable root buffers
+    [INFO FLW-0992] scan enable: 327 nets from scan_en, at most 91 loads, worst slew 254.4 ps at the slow corner on net8167
+
+F3 is ``tests/scan/scan_shift.sh`` on C24's tree netlist, with its 777
+clones: every one of the 32 chains shifts 200 bits through, with both
+clocks and with each alone. The new ``--break gate-se`` ties one clone's
+test enable low (``u_merge.u_r3_gate.u_icg_leaf_87``), and the flush then
+fails with 24 mismatches, so the flush sees a clone that stays shut in
+shift. ``electrical`` needs the routed design.
+
+Clone enables
+-------------
+
+C17 left 156 slew misses after the tree, up to 950 ps. Their cause was the
+enable's own driver, which synthesis sized for one clock gate (an INVx1
+for ``u_merge.context_write_enable``), driving the top of the enable tree
+over about 200 um. With a BUFx12f root at the centroid of the top buffers
+(C20), the longest such net still reached 420 ps at its far end (204 um);
+with a second root beside the driver where the two lie more than 40 um
+apart (C24, C25), the enable nets' worst slew at the slow corner is
+124.9 ps, and none is over the 320 ps limit (FLW-0993).
+
+Option off
+----------
+
+With ``TXMAC_LEAF_GATES`` at 0 the tree stage on P9 wrote a database
+equal to C18's: C23 at the head of C20, sha1 ``c85b625f``, as C19 before.
