@@ -194,6 +194,7 @@ Records of the runs that decided something:
 * `Closure of the routed design <closure.rst>`_ (G3 to S7)
 * `Closure from a clean rebuild <closure_rebuild.rst>`_ (C9 to G7, the rebuilds R5 and R6, T1, C17 to C19)
 * `Release 1.0 <release.rst>`_ (S15, S16, X2, B4, the release runs R7 and R8, S19 to S22)
+* `Release 1.1: leaf clock gates <release_1_1.rst>`_ (C20 to C25, G14, F3 and the runs after them)
 
 I1 is ``scripts/check_ir.tcl`` on a placement of the flow's hooks in
 ``build/flow_fp/real``, with every cell at an activity of 0.5, 2 mW per
@@ -249,4 +250,3 @@ b24c4d4 on, and P7 is its first placement. P6 to G3 repeat P5 to G2 with
 the scan ports' hold budgets and the repair margins of d5b0ee3. The
 placement is P5's to the instance, and the clock tree took 39 more hold
 buffers than C6 for the scan inputs.
-* `Release 1.1: leaf clock gates <release_1_1.rst>`_ (C20 to C25, G14, F3 and the runs after them)
