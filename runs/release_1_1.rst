@@ -160,8 +160,33 @@ with a second root beside the driver where the two lie more than 40 um
 apart (C24, C25), the enable nets' worst slew at the slow corner is
 124.9 ps, and none is over the 320 ps limit (FLW-0993).
 
+Global route
+------------
+
+G16 is C25's global route, at 8 threads, against 1.0's own stages G13
+(R6) and G12 (C17's global route)::
+
+    at global route            G13 (1.0)    G12       G14 (C20)   G16 (C25)
+    hold buffers               8,900        4,652     3,811       3,814
+    macro inputs               935          1,026     373         378
+    scan shift                 1,337        570       579         830
+    between gated trees        4,799        703       657         966
+    input ports                1,829        2,353     2,202       1,639
+    setup, hold (ps)           +26.6, +6.8  +26.0,    +28.2,      +25.2,
+                                            +9.9      +9.5        +8.8
+    instances                  72,871       68,722    68,093      67,933
+    overflow                   0            0         0           0
+    power estimate (mW)        44.76                              43.08
+    of it clock network        11.66                              10.88
+    of it hold buffers         2.35                               1.23
+
+G16 meets DR-13's bar (input ports 1,639 against 1,829), with no overflow
+and setup within 1.4 ps of G13's, so it went on to detailed routing (R9).
+The power estimate at global route is 1.68 mW under G13's.
+
 Option off
 ----------
 
 With ``TXMAC_LEAF_GATES`` at 0 the tree stage on P9 wrote a database
-equal to C18's: C23 at the head of C20, sha1 ``c85b625f``, as C19 before.
+equal to C18's: C23 at the head of C20, and C26 at the head of C25 (the
+flow of the routed trial), both sha1 ``c85b625f``, as C19 before.

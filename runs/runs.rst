@@ -178,6 +178,10 @@ F3     C24's tree netlist         scan flush                                    
                                                                                                clone's test enable tied low fails
 C25    C24, macro lead at SS      clock tree    +43.3     0         +5.9                       3,278 hold buffers; skew 62.1 ps (SS);
        held to 30 ps                                                                           41.79 mW (estimate)
+C26    P9, leaf gates off, at     clock tree                                                   database equal to C18's (sha1)
+       C25's head
+G16    C25                        global route  +25.2     0         +8.8      0                3,814 hold buffers, input ports 1,639;
+                                                                                               67,933 instances; 43.08 mW (estimate)
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
