@@ -94,11 +94,20 @@ design (from +16.2 to -13.4 ps at SS and from +6.8 to -10.2 ps at FF),
 which run T1 traced to the estimate's scatter over the many endpoints
 that repair leaves at its margin.
 
-Clock gates cloned at the leaves (`TXMAC_LEAF_GATES`, off by default)
-halved the hold buffers at global route on R6's placement (G12: 4,652
-against 8,900) and took 4,150 instances off, but have not been through a
-detailed route. The DRC deck runs on 55 of the die's 273 windows in each
-sign-off run.
+Release 1.1 is under way and not made: its option, clock gates cloned
+at the leaves (`TXMAC_LEAF_GATES`), is still off by default, so `make
+signoff` and `make release` build 1.0's design. The option was reworked at
+the cause of each finding of the design review's DR-13 to DR-16 and
+judged on 1.0's placement (`runs/release_1_1.rst`): the calendar pages and
+the statistics gates stay whole, the merge unit's eight pipeline gates
+become 777 clones, the first stage's clones are clocked one step before
+the mean arrival, and the macros are balanced against their write
+registers at both corners. At global route (G16) it has 3,814 hold
+buffers against 1.0's 8,900 (G13), the input port class at 1,639 against
+1,829, 67,933 instances against 72,871, setup +25.2 ps, no overflow, and
+a workload power estimate 1.68 mW under 1.0's. Its routed trial and
+sign-off have not run to the end yet. The DRC deck runs on 55 of the
+die's 273 windows in each sign-off run.
 
 B0 was made on R6 by the same command (run B3): 25 spare cells rewired,
 no cell added, moved or resized, a clean route, and every layer below M1
@@ -109,6 +118,14 @@ its final netlist passed (F2), and the four-state check passes on its RTL
 show. After the release commit, `skip_close` of B0's bench gained three
 closes that start a tail at index 102 of the residue, which kill the one
 mutant that B0 had left beyond A0's two (M3, S18).
+
+## Releases
+
+| release | commit | how it is built | state |
+|---|---|---|---|
+| 1.0 | ae7bdda | a fresh clone of the commit with an empty build folder; `make release` there stops at the sign-off runs, since it passes `--record` beside `--release`, so run `signoff run signoff/txmac.toml --release` and `signoff run signoff/txmac_b0.toml --release` after it, as R8 did (`runs/release.rst`) | signed off: S19 (A0), S20 (B0) |
+| 1.0 at the head | main | `make release`, with `TXMAC_LEAF_GATES` at its default of 0: the tree stage still writes 1.0's tree database (C26, sha1 `c85b625f`), and each recorded run holds the lock on `runs/signoff.csv` | the design of 1.0 |
+| 1.1 | not made | `TXMAC_LEAF_GATES=1` with the clone set of `flow/config.mk`; the default becomes 1 only once a routed run signs off and improves on 1.0 in hold buffers, placed cells and power | trials on 1.0's placement, `runs/release_1_1.rst` |
 
 ## Layout of the repository
 
