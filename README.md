@@ -124,7 +124,7 @@ mutant that B0 had left beyond A0's two (M3, S18).
 | release | commit | how it is built | state |
 |---|---|---|---|
 | 1.0 | ae7bdda | a fresh clone of the commit with an empty build folder; `make release` there stops at the sign-off runs, since it passes `--record` beside `--release`, so run `signoff run signoff/txmac.toml --release` and `signoff run signoff/txmac_b0.toml --release` after it, as R8 did (`runs/release.rst`) | signed off: S19 (A0), S20 (B0) |
-| 1.0 at the head | main | `make release`, with `TXMAC_LEAF_GATES` at its default of 0: the tree stage still writes 1.0's tree database (C26, sha1 `c85b625f`), and each recorded run holds the lock on `runs/signoff.csv` | the design of 1.0 |
+| 1.0 at the head | main | `make release`, with `TXMAC_LEAF_GATES` at its default of 0. Since ae7bdda the flow's files have changed only in the option's branches of the clock stage's scripts, and the tree stage on 1.0's placement still writes 1.0's tree database (C26, sha1 `c85b625f`); B0's bench gained the `skip_close` case (M3), and each recorded run holds the lock on `runs/signoff.csv` | not run whole at the head |
 | 1.1 | not made | `TXMAC_LEAF_GATES=1` with the clone set of `flow/config.mk`; the default becomes 1 only once a routed run signs off and improves on 1.0 in hold buffers, placed cells and power | trials on 1.0's placement, `runs/release_1_1.rst` |
 
 ## Layout of the repository
