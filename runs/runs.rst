@@ -182,6 +182,8 @@ C26    P9, leaf gates off, at     clock tree                                    
        C25's head
 G16    C25                        global route  +25.2     0         +8.8      0                3,814 hold buffers, input ports 1,639;
                                                                                                67,933 instances; 43.08 mW (estimate)
+CI10   710e25c, make ci at 3 and  CI                                                           passed in 18 min 22 s beside R9's
+       2 threads                                                                               detailed route
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
