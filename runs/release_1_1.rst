@@ -184,6 +184,15 @@ G16 meets DR-13's bar (input ports 1,639 against 1,829), with no overflow
 and setup within 1.4 ps of G13's, so it went on to detailed routing (R9).
 The power estimate at global route is 1.68 mW under G13's.
 
+Thread count
+------------
+
+C27 is C25's tree stage again at 8 threads, the flow's own count, where
+the trials ran it at 4: its database equals C25's (sha1 ``dda0b0f0``).
+Global route, routing, the repair stage and the final stage of the trials
+ran at the flow's counts (8, 12, 14 and 8), so the routed trial is what
+``make signoff`` with the option on would build from P9.
+
 Option off
 ----------
 

@@ -184,6 +184,8 @@ G16    C25                        global route  +25.2     0         +8.8      0 
                                                                                                67,933 instances; 43.08 mW (estimate)
 CI10   710e25c, make ci at 3 and  CI                                                           passed in 18 min 22 s beside R9's
        2 threads                                                                               detailed route
+C27    C25 at 8 threads           clock tree                                                   database equal to C25's (sha1
+                                                                                               dda0b0f0), made at 4 threads
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
