@@ -208,7 +208,8 @@ eased.
        ``flow/post_cts.tcl``).
      - ``make hold-count`` at global route with the input class at or
        below 1,829, then a routed run with a clean route and the class
-       counts (run record "Release 1.1: leaf clock gates").
+       counts (run record "Release 1.1: leaf clock gates"). G16: 1,639 at
+       global route, against 2,353 in G12; the routed run is R9.
    * - DR-14
      - serious
      - Release 1.1: at the slow corner the statistics macros' clock led
@@ -226,6 +227,10 @@ eased.
        corners.
      - The tree-stage report of each macro's lead at SS and FF and skew at
        every corner (``scripts/check_clock.tcl``), then the routed run's.
+       C25: every macro leads its write registers by 22.8 to 43.5 ps at
+       SS and 7.2 to 13.8 ps at FF, skew 62.1, 45.3 and 39.8 ps at SS, TT
+       and FF, and 364 hold buffers at the macro inputs after the tree
+       against 964 in C17.
    * - DR-15
      - serious
      - Release 1.1: the calendar page gates open only on reset or a page
@@ -241,9 +246,10 @@ eased.
        with the activity of a sign-off run): the pages and the four
        statistics gates (open in 6% of the cycles) stay whole, and the
        eight pipeline gates of the merge unit are cloned.
-     - The estimate on 1.0's placement (C18, C20, C21), then the
-       ``power`` check of the routed 1.1 design below 72.4 mW, with the
-       clock network's power beside 1.0's.
+     - The estimate on 1.0's placement (C18, C20, C21: 43.23, 42.68 and
+       41.94 mW without the macros; G13 and G16 at global route: 44.76
+       and 43.08 mW), then the ``power`` check of the routed 1.1 design
+       below 72.4 mW, with the clock network's power beside 1.0's.
    * - DR-16
      - serious
      - Release 1.1: a clone whose test enable is on a wrong net, or still
@@ -260,7 +266,9 @@ eased.
        worst slew (FLW-0992).
      - The scan flush through all 32 chains on the routed 1.1 netlist
        (``tests/scan/scan_shift.sh``) and ``electrical`` of
-       ``signoff run`` on the routed design.
+       ``signoff run`` on the routed design. F3: the flush passes on C24's
+       tree netlist with its 777 clones and fails with one clone's test
+       enable tied low (``--break gate-se``).
    * - RISK-1
      - risk
      - The insertion delay from the south-west clock pin to flops at the
