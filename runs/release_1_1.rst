@@ -184,6 +184,45 @@ G16 meets DR-13's bar (input ports 1,639 against 1,829), with no overflow
 and setup within 1.4 ps of G13's, so it went on to detailed routing (R9).
 The power estimate at global route is 1.68 mW under G13's.
 
+Routed trial R9
+---------------
+
+R9 is G16 routed in the trial's build folder by the flow's own stages
+(``make route``, ``make eco``, ``make final``, with their thread counts).
+Detailed routing took 1 h 19 min and ended clean: 541,332 um of wire and
+722,682 vias (R8: 538,635 um and 737,216 vias).
+
+The repair stage (E5) read the routed design with its own extraction::
+
+    [INFO FLW-0952] before ECO, slow corner: worst setup slack 5.3 ps, worst hold slack -12.6 ps
+    [INFO FLW-0952] before ECO, fast corner: worst setup slack 297.7 ps, worst hold slack -9.8 ps
+    [WARNING FLW-0954] clock net u_merge.r1_clk_leaf_118 stays at 56.3 ps at its sinks, driven by u_merge.u_r1_gate.u_icg_leaf_118 (ICGx2_ASAP7_75t_SL)
+    [INFO FLW-0960] clock net u_merge.r1_clk_leaf_118: 8 sinks over 55 ps moved to u_merge.u_r1_gate.u_icg_leaf_118_split
+    [INFO FLW-0955] ECO cells: 602 added, 1 resized (1 of them clock buffers), 0 moved, 0 removed
+
+So the repair stage's leaf split ran on a clone in the flow: a clone
+leaf that sizing could not bring under 55 ps at the slow corner (a clock
+gate has no stronger buffer to swap to) was split by a copy of the clone
+on the same clock, enable and test enable. It added 597 hold buffers,
+against 799 in E4.
+
+Setup at the slow corner fell from +25.2 ps at global route to +5.3 ps
+once routed (R6: +26.6 to +21.6 ps). The worst path, read on the routed
+database with the repair stage's SPEF, runs from
+``u_merge.r2_count_q[2]`` to ``u_merge.r3_word_data_q[413]``, through the
+residue shift select's buffer tree: ``place6872`` (BUFx10) drives 96
+loads and ``place6871`` (BUFx4f) 13, which takes 154.9 ps from its input
+to its loads. The launch clock (a clone of the second stage, 307.7 ps)
+trails the capture clock (a clone of the third stage, 260.0 ps) by
+47.7 ps, as 1.0's worst path's did (48.4 ps), so the loss lies in the
+routed select net, not in the clock. The repair stage repairs setup only
+by sizing and pin swaps above a 5 ps margin, so it left the path at
++5.3 ps. 1.0's worst path (``u_merge.r2_count_q[0]`` through the BUFx24
+``place7236`` with 120 loads to ``u_merge.r3_residue_q[418]``, +22.0 ps
+in S19) reads +25.3 ps in R9 before the repair stage: launch 322.9 ps
+(1.0: 326.7 ps), capture 272.5 ps (1.0: 278.3 ps), and a data path of
+778.2 ps (1.0: 784.1 ps).
+
 Thread count
 ------------
 
