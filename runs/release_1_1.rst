@@ -7,8 +7,10 @@ the bench, the outline, the pins and every target of the statement of
 work unchanged. This record gives the tree-stage and global-route trials
 on 1.0's placement P9 that fixed the option's settings, one for each
 finding of the design review's DR-13 to DR-16, and the routed trial that
-followed. Release 1.1 itself is not made yet: the option's default is
-still 0, and nothing here is signed off.
+followed, R9, whose sign-off run S23 passed every check that it ran.
+Release 1.1 itself is not made yet: the option's default is still 0, S23
+left out the checks of the sources and the project (``--only``), B0 has
+not been made on R9, and no release run has used the option.
 
 Every trial started from P9 (``3_place.odb`` of R8, sha1 ``7f2f9639``,
 equal to R6's) with a copy of the project at the time, in a build folder
@@ -200,14 +202,15 @@ The repair stage (E5) read the routed design with its own extraction::
     [INFO FLW-0960] clock net u_merge.r1_clk_leaf_118: 8 sinks over 55 ps moved to u_merge.u_r1_gate.u_icg_leaf_118_split
     [INFO FLW-0955] ECO cells: 602 added, 1 resized (1 of them clock buffers), 0 moved, 0 removed
 
-So the repair stage's leaf split ran on a clone in the flow: a clone
+The repair stage's leaf split thus ran on a clone in the flow: a clone
 leaf that sizing could not bring under 55 ps at the slow corner (a clock
 gate has no stronger buffer to swap to) was split by a copy of the clone
 on the same clock, enable and test enable. It added 597 hold buffers,
 against 799 in E4.
 
 Setup at the slow corner fell from +25.2 ps at global route to +5.3 ps
-once routed (R6: +26.6 to +21.6 ps). The worst path, read on the routed
+once routed, before the repair stage (R6: +26.6 to +21.6 ps). The worst
+path then, read on the routed
 database with the repair stage's SPEF, runs from
 ``u_merge.r2_count_q[2]`` to ``u_merge.r3_word_data_q[413]``, through the
 residue shift select's buffer tree: ``place6872`` (BUFx10) drives 96
@@ -216,12 +219,131 @@ to its loads. The launch clock (a clone of the second stage, 307.7 ps)
 trails the capture clock (a clone of the third stage, 260.0 ps) by
 47.7 ps, as 1.0's worst path's did (48.4 ps), so the loss lies in the
 routed select net, not in the clock. The repair stage repairs setup only
-by sizing and pin swaps above a 5 ps margin, so it left the path at
-+5.3 ps. 1.0's worst path (``u_merge.r2_count_q[0]`` through the BUFx24
+by sizing and pin swaps above a 5 ps margin, so it left that path
+alone, but its route of the 1,200 nets that it touched took that select
+net's loss back: after it the repair stage read +20.8 ps of setup and
++16.3 ps (SS) and +6.3 ps (FF) of hold, and S23 gives the same setup
+figure. Before the repair stage, 1.0's worst path (``u_merge.r2_count_q[0]`` through the BUFx24
 ``place7236`` with 120 loads to ``u_merge.r3_residue_q[418]``, +22.0 ps
 in S19) reads +25.3 ps in R9 before the repair stage: launch 322.9 ps
 (1.0: 326.7 ps), capture 272.5 ps (1.0: 278.3 ps), and a data path of
 778.2 ps (1.0: 784.1 ps).
+
+Sign-off run S23 and the own checks
+-----------------------------------
+
+S23 is ``signoff run signoff/txmac.toml --only
+gatesim,logic,layout,decks,timing -j 10`` on R9's final database, from
+the trial's copy of the project, in 24 min 56 s::
+
+    SIGNOFF PARTIAL txmac (not signed off): 22 passed; not applicable: frozen, antenna; not run: lock, design, bench, coverage, mutants, rebuilt, levels, goals, faults, record
+
+``slack``, ``clocks``, ``electrical``, ``sdc``, ``constrained``,
+``exceptions``, ``corners``, ``parasitics``, ``gatesim`` (20 of 20),
+``equiv``, ``rtl``, ``structure``, ``crossings``, ``size``,
+``placement``, ``macros``, ``grid``, ``routing``, ``power``, ``ir``,
+``drc`` (55 of 273 windows) and ``lvs`` passed. Of those not run, the
+sources' checks (design, bench, coverage, mutants) judge the RTL and the
+bench, which 1.1 does not change; ``rebuilt`` would compare 1.0's
+committed views with R9's and ``record`` 1.0's figures with R9's, and both
+await the release. The own checks on R9's final database
+(``make final-checks`` in the trial's folder, with the floorplan database
+and placement reports copied in from R8, whose placement R9 shares):
+flow settings and SLVT share (6.8%), spares (2.40%, the farthest point
+19.13 um from a spare cell), the scan flush of all 32 chains on the final
+netlist, the four-state check, and insertion and skew at three corners,
+all passed. ``scripts/compare_pins.py`` finds R9's abstract equal to the
+committed 1.0 abstract and R9's DEF equal to R8's in the outline and all
+1,258 pins.
+
+1.0 against 1.1
+---------------
+
+1.0 is R6 (rebuilt to the byte by R8) and its sign-off S19; 1.1 is R9 and
+S23. Hold buffers by class are ``scripts/count_hold_buffers.tcl``, on the
+final databases with their SPEF; power is the sign-off run's on the
+workload, an estimate on the typical-only macro model, and before routing
+the estimate of ``scripts/power_estimate.tcl`` without the macros::
+
+    stage and figure              1.0                         1.1
+    after the tree                C18                         C25
+      instances                   70,639                      67,324
+      hold buffers                6,734                       3,278
+        macro, scan, between,     692, 974, 3,315, 1,753      364, 604, 671, 1,639
+        input ports
+      setup, hold (ps)            +41.5, -2.5                 +43.3, +5.9
+      insertion, skew SS (ps)     335.7, 47.8                 326.3, 62.1
+      insertion, skew TT (ps)     262.6, 32.1                 256.4, 45.3
+      insertion, skew FF (ps)     229.3, 32.6                 222.9, 39.8
+      power estimate (mW)         43.23                       41.79
+    global route                  G13                         G16
+      instances                   72,871                      67,933
+      hold buffers                8,900                       3,814
+        macro, scan, between,     935, 1,337, 4,799, 1,829    378, 830, 966, 1,639
+        input ports
+      setup, hold (ps)            +26.6, +6.8                 +25.2, +8.8
+      power estimate (mW)         44.76                       43.08
+    routed, before repair         R6                          R9
+      setup, hold SS, hold FF     +21.6, -13.4, -10.2         +5.3, -12.6, -9.8
+      hold buffers added          799                         597
+    final design                  R6 / S19                    R9 / S23
+      instances                   73,677                      68,535
+      placed cells                69,885                      64,743
+      hold buffers                9,699                       4,411
+        macro, scan, between,     1,049, 1,414, 4,942, 2,291  411, 933, 1,090, 1,976
+        input ports
+      setup SS, hold FF (ps)      +22.0, +5.9                 +20.8, +6.3
+      insertion, skew SS (ps)     323.7, 52.3                 311.0, 71.0
+      insertion, skew TT (ps)     256.0, 39.7                 249.0, 57.2
+      insertion, skew FF (ps)     221.9, 37.4                 218.3, 51.8
+      worst clock pin slew, TT    40.4 ps                     51.4 ps
+      power (mW)                  72.39                       70.64
+      of it clock network (mW)    11.53                       10.73
+      static drop, VDD            1.45%                       1.39%
+
+Against the figures that 1.1 must reach: 4,411 hold buffers (at most
+5,500), 64,743 placed cells (at most 66,000), 70.64 mW (below 72.4 mW, an
+estimate), insertion at most 311.0 ps and skew at most 71.0 ps at SS, TT
+and FF (at most 350 and 80 ps), the worst clock pin at 51.4 ps at TT
+against sign-off's 60 ps, setup 1.2 ps under 1.0's and hold 0.4 ps over
+it, and the outline, pins and abstract's pins equal to 1.0's. The skew
+at the slow corner rose from 52.3 to 71.0 ps: the macros lead their write
+registers and are the earliest sinks (240.1 ps), while the clones under
+the region trees are the latest (311.0 ps). The input port class grew in
+the repair stage from 1,639 to 1,976, where 1.0's grew from 1,829 to 2,291.
+
+The worst setup path of S23 at SS is 1.0's (+22.0 ps in S19) under
+another endpoint: ``u_merge.r2_count_q[0]`` through ``place7241`` and the
+BUFx24 ``place7236`` with 120 loads to ``u_merge.r3_residue_q[432]``,
++20.8 ps. Its launch clock arrives at 323.0 ps (1.0: 326.7 ps), its
+capture clock at 272.4 ps (1.0: 278.3 ps), and its data take 782.5 ps
+(1.0: 784.1 ps) with 16.1 ps of pessimism removed (1.0: 15.4 ps): the
+clones moved both clocks earlier, the capture 2.2 ps more than the
+launch.
+
+Clock arrival at the ports on R9's final database with its SPEF
+(``scripts/report_arrival.tcl``), less the reference register's::
+
+    corner  mean    pb_rsp_* registers       pb_req_* registers     pcs_* registers
+            (ps)    median, max (ps)         median, max (ps)       median, max (ps)
+    SS      288.9   -14.9, +0.6              +1.4, +4.0             -3.6, +2.8
+    TT      227.2   -11.4, -3.2              -2.5, -0.8             +0.4, +5.3
+    FF      194.5   -10.8, -6.1              -5.6, -4.3             +3.1, +8.9
+
+The mean clock arrival over the registers, from which every port budget
+counts, is 289.0 ps at SS, 227.2 ps at TT and 194.5 ps at FF in S23,
+against 306.3, 242.1 and 207.9 ps in S19: 17.3, 14.9 and 13.4 ps
+earlier. S23's ``clocks`` check finds every port register within
+24.3 ps of that mean at SS, 22.2 ps at TT and 22.0 ps at FF (the limit
+is 44.4 ps; S19: 16.6, 11.3 and 14.1 ps), the earliest being the first
+stage's registers, which the flow clocks one step early for their hold.
+
+B0
+--
+
+B0 has not been made on R9. ``make b0`` needs A0's routed database in
+the build folder that ``make release`` fills, and it runs there in B0's
+branch.
 
 Thread count
 ------------

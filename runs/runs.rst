@@ -186,6 +186,14 @@ CI10   710e25c, make ci at 3 and  CI                                            
        2 threads                                                                               detailed route
 C27    C25 at 8 threads           clock tree                                                   database equal to C25's (sha1
                                                                                                dda0b0f0), made at 4 threads
+R9     G16, detailed route        detail route  +5.3                -12.6               0      1 h 19 min; 541,332 um, 722,682 vias;
+       (trial folder)                                                                          setup and hold before the repair stage
+E5     R9                         repair stage  +20.8               +6.3                0      602 cells added (597 hold), one clone
+                                                                                               leaf split; clean after one round
+F4     R9's final netlist         scan flush                                                   32 chains, 10,801 flops, with clones
+S23    R9 final database,         sign-off      +20.8     0         +6.3                0      22 checks pass (SIGNOFF PARTIAL);
+       --only gatesim, logic,                                                                  64,743 placed cells, 4,411 hold
+       layout, decks, timing                                                                   buffers, 70.64 mW (estimate)
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
@@ -202,7 +210,7 @@ Records of the runs that decided something:
 * `Closure of the routed design <closure.rst>`_ (G3 to S7)
 * `Closure from a clean rebuild <closure_rebuild.rst>`_ (C9 to G7, the rebuilds R5 and R6, T1, C17 to C19)
 * `Release 1.0 <release.rst>`_ (S15, S16, X2, B4, the release runs R7 and R8, S19 to S22)
-* `Release 1.1: leaf clock gates <release_1_1.rst>`_ (C20 to C25, G14, F3 and the runs after them)
+* `Release 1.1: leaf clock gates <release_1_1.rst>`_ (C20 to C27, G14, G16, F3, the routed trial R9 with E5, F4 and S23)
 
 I1 is ``scripts/check_ir.tcl`` on a placement of the flow's hooks in
 ``build/flow_fp/real``, with every cell at an activity of 0.5, 2 mW per
