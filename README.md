@@ -105,9 +105,26 @@ the mean arrival, and the macros are balanced against their write
 registers at both corners. At global route (G16) it has 3,814 hold
 buffers against 1.0's 8,900 (G13), the input port class at 1,639 against
 1,829, 67,933 instances against 72,871, setup +25.2 ps, no overflow, and
-a workload power estimate 1.68 mW under 1.0's. Its routed trial and
-sign-off have not run to the end yet. The DRC deck runs on 55 of the
-die's 273 windows in each sign-off run.
+a workload power estimate 1.68 mW under 1.0's. G16 was routed by the
+flow's own stages (R9, clean; the repair stage split one clone's leaf),
+and its sign-off run S23 passed the 22 checks that it ran (`--only
+gatesim,logic,layout,decks,timing`: SIGNOFF PARTIAL, not a sign-off):
+
+| figure | 1.0 (R6, S19) | 1.1 trial (R9, S23) | bar for 1.1 |
+|---|---|---|---|
+| hold buffers in the final design | 9,699 | 4,411 | at most 5,500 |
+| placed cells | 69,885 | 64,743 | at most 66,000 |
+| workload power (estimate) | 72.4 mW, clock network 11.5 mW | 70.6 mW, clock network 10.7 mW | below 72.4 mW |
+| setup at SS, hold at FF | +22.0 ps, +5.9 ps | +20.8 ps, +6.3 ps | slack >= 0; a loss over 10 ps explained |
+| insertion, skew at SS / TT / FF | 323.7, 52.3 / 256.0, 39.7 / 221.9, 37.4 ps | 311.0, 71.0 / 249.0, 57.2 / 218.3, 51.8 ps | at most 350 and 80 ps |
+| clock pin slew at TT | 40.4 ps | 51.4 ps | 60 ps |
+| static drop, VDD (estimate) | 1.45% | 1.39% | 3% |
+| outline, pins, abstract's pins | | equal to 1.0's (`scripts/compare_pins.py`) | equal |
+
+The checks of the sources and the project (bench, coverage, mutants,
+`rebuilt`, `record` among them) were not in S23, B0 has not been made on
+1.1's A0, and no release run has used the option (`runs/release_1_1.rst`).
+The DRC deck runs on 55 of the die's 273 windows in each sign-off run.
 
 B0 was made on R6 by the same command (run B3): 25 spare cells rewired,
 no cell added, moved or resized, a clean route, and every layer below M1
@@ -125,7 +142,7 @@ mutant that B0 had left beyond A0's two (M3, S18).
 |---|---|---|---|
 | 1.0 | ae7bdda | a fresh clone of the commit with an empty build folder; `make release` there stops at the sign-off runs, since it passes `--record` beside `--release`, so run `signoff run signoff/txmac.toml --release` and `signoff run signoff/txmac_b0.toml --release` after it, as R8 did (`runs/release.rst`) | signed off: S19 (A0), S20 (B0) |
 | 1.0 at the head | main | `make release`, with `TXMAC_LEAF_GATES` at its default of 0. Since ae7bdda the flow's files have changed only in the option's branches of the clock stage's scripts, and the tree stage on 1.0's placement still writes 1.0's tree database (C26, sha1 `c85b625f`); B0's bench gained the `skip_close` case (M3), and each recorded run holds the lock on `runs/signoff.csv` | not run whole at the head |
-| 1.1 | not made | `TXMAC_LEAF_GATES=1` with the clone set of `flow/config.mk`; the default becomes 1 only once a routed run signs off and improves on 1.0 in hold buffers, placed cells and power | trials on 1.0's placement, `runs/release_1_1.rst` |
+| 1.1 | not made | `TXMAC_LEAF_GATES=1` with the clone set of `flow/config.mk`; the default becomes 1 once B0 is made on it and both sign off with views committed, and `make release` then builds it | the routed trial R9 and its partial sign-off run S23, `runs/release_1_1.rst` |
 
 ## Layout of the repository
 
