@@ -194,6 +194,8 @@ F4     R9's final netlist         scan flush                                    
 S23    R9 final database,         sign-off      +20.8     0         +6.3                0      22 checks pass (SIGNOFF PARTIAL);
        --only gatesim, logic,                                                                  64,743 placed cells, 4,411 hold
        layout, decks, timing                                                                   buffers, 70.64 mW (estimate)
+CI11   ad6a90f, .ci/run           CI                                                           passed in 15 min 10 s, empty HOME,
+                                                                                               machine otherwise idle
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
