@@ -213,6 +213,49 @@ left of 3% for the chip, VDD        1.55% (10.8 mV)       S12
 left of 3% for the chip, VSS        1.73% (12.1 mV)       S12
 ==================================  ====================  =====
 
+Release 1.1: what changes
+-------------------------
+
+Release 1.1 clones the merge unit's pipeline clock gates at the leaves
+(Kirkham-TXMAC design review, DR-13 to DR-16). It is not released yet:
+the figures below are those of its routed trial R9 and of S23, a
+sign-off run of that design that left out the checks of the sources and
+the project, and they hold for 1.1 only if its release run rebuilds R9.
+The outline, every pin and the abstract's pins are 1.0's (R9's abstract
+and DEF against 1.0's, all 1,258 pins), so only the timing models and the
+clock figures change.
+
+======  =============  ===============  =============  ====================
+corner  latest (R9)    earliest (R9)    skew (R9)      mean arrival (S23)
+======  =============  ===============  =============  ====================
+SS      311.0 ps       240.1 ps         71.0 ps        289.0 ps
+TT      249.0 ps       191.8 ps         57.2 ps        227.2 ps
+FF      218.3 ps       166.6 ps         51.8 ps        194.5 ps
+======  =============  ===============  =============  ====================
+
+The mean arrival, from which every port budget counts, is 17.3 ps earlier
+at SS, 14.9 ps at TT and 13.4 ps at FF than 1.0's. The earliest sinks are
+the register file macros, which lead the registers that write them. The
+port registers lie within 24.3 ps of the mean at SS, 22.2 ps at TT and
+22.0 ps at FF (S23, against 16.6, 11.3 and 14.1 ps in 1.0), the earliest
+being the registers that capture ``pb_rsp_*``, which are clocked one
+delay step early for their hold. Chip integration must therefore retime
+the ``pb_rsp_*``, ``pb_req_*`` and ``pcs_*`` buses and the clock spine's
+balance point against 1.1's models and this table, not 1.0's: the
+budgets stay as stated, and count from the new mean.
+
+==================================  ====================  =====
+figure (1.1 trial)                  value                 run
+==================================  ====================  =====
+power on the workload               70.6 mW               S23
+power in the macros                 27.8 mW               S23
+power in the clock network          10.7 mW               S23
+static drop inside the block, VDD   1.39% (9.7 mV)        S23
+static drop inside the block, VSS   1.34% (9.4 mV)        S23
+==================================  ====================  =====
+
+These are estimates, as in 1.0, on the typical-only macro model.
+
 Hand-off views
 --------------
 
