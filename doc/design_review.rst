@@ -209,7 +209,9 @@ eased.
      - ``make hold-count`` at global route with the input class at or
        below 1,829, then a routed run with a clean route and the class
        counts (run record "Release 1.1: leaf clock gates"). G16: 1,639 at
-       global route, against 2,353 in G12; the routed run is R9.
+       global route, against 2,353 in G12; the routed trial R9 routed
+       clean, and its final design has 1,976 in the class against 1.0's
+       2,291.
    * - DR-14
      - serious
      - Release 1.1: at the slow corner the statistics macros' clock led
@@ -230,7 +232,9 @@ eased.
        C25: every macro leads its write registers by 22.8 to 43.5 ps at
        SS and 7.2 to 13.8 ps at FF, skew 62.1, 45.3 and 39.8 ps at SS, TT
        and FF, and 364 hold buffers at the macro inputs after the tree
-       against 964 in C17.
+       against 964 in C17. On R9's final database every macro leads by
+       18.4 to 42.4 ps at SS and 5.5 to 18.5 ps at FF, the skew is 71.0,
+       57.2 and 51.8 ps, and the class is 411 against 1.0's 1,049.
    * - DR-15
      - serious
      - Release 1.1: the calendar page gates open only on reset or a page
@@ -249,7 +253,9 @@ eased.
      - The estimate on 1.0's placement (C18, C20, C21: 43.23, 42.68 and
        41.94 mW without the macros; G13 and G16 at global route: 44.76
        and 43.08 mW), then the ``power`` check of the routed 1.1 design
-       below 72.4 mW, with the clock network's power beside 1.0's.
+       below 72.4 mW, with the clock network's power beside 1.0's. S23 on
+       R9: 70.6 mW, 10.7 mW of it in the clock network, against 72.4 and
+       11.5 mW (S19); estimates on the typical-only macro model.
    * - DR-16
      - serious
      - Release 1.1: a clone whose test enable is on a wrong net, or still
@@ -268,7 +274,8 @@ eased.
        (``tests/scan/scan_shift.sh``) and ``electrical`` of
        ``signoff run`` on the routed design. F3: the flush passes on C24's
        tree netlist with its 777 clones and fails with one clone's test
-       enable tied low (``--break gate-se``).
+       enable tied low (``--break gate-se``). On R9: the flush of the
+       final netlist passes (F4), and ``electrical`` passes in S23.
    * - RISK-1
      - risk
      - The insertion delay from the south-west clock pin to flops at the
