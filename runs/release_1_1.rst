@@ -341,9 +341,9 @@ stage's registers, which the flow clocks one step early for their hold.
 B0
 --
 
-B0 has not been made on R9. ``make b0`` needs A0's routed database in
-the build folder that ``make release`` fills, and it runs there in B0's
-branch.
+B0 has not been made on R9 yet. ``make b0`` was started on R9 in the
+trial's folder after S23, and had not ended when this record was
+written; in a release run it runs in B0's branch of ``make signoff``.
 
 Thread count
 ------------
