@@ -152,11 +152,12 @@ mutant that B0 had left beyond A0's two (M3, S18).
 | `models/` | behavioural model of the `fakeregfile_64x64` macro with its LEF's pins |
 | `tb/` | self-checking testbench and reference model |
 | `tests/unit/` | unit benches of the merge, context, calendar, statistics and ring units |
-| `tests/analysis/` | the residue bound search behind the pacing contract, and the search for tails that start at index 102 of the residue |
+| `tests/analysis/` | the residue bound search behind the pacing contract, the search for tails that start at index 102 of the residue, and the hold path tables and their comparison behind run T1 (`hold_scatter/`) |
+| `tests/record/` | the test of the lock that keeps A0's and B0's recorded sign-off runs from rewriting `runs/signoff.csv` at once |
 | `tests/cases/` | inputs that the project's own checks are seen to fail on |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | OpenROAD-flow-scripts configuration and the floorplan, macro, pin, grid, scan and spare-cell hooks |
-| `scripts/` | project checks: flow settings and SLVT share, spares, insertion, skew and clock pin slew, hold buffers by class, cells by unit, IR trial and feed points, layout picture |
+| `scripts/` | project checks: flow settings and SLVT share, spares, insertion, skew and clock pin slew, hold buffers by class, port and macro clock arrival, workload power estimate before routing, outline and pin comparison of two revisions, cells by unit, IR trial and feed points, layout picture |
 | `eco/b0/` | the metal-only B0 change: RTL and bench patches, spare-cell gate lists, the ECO script, the B0 netlist and the base-layer XOR |
 | `signoff/` | sign-off configuration; `txmac.limits.toml` is the locked specification |
 | `doc/` | specification, interface, integration notes, design review, verification plan |
