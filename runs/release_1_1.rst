@@ -7,10 +7,11 @@ the bench, the outline, the pins and every target of the statement of
 work unchanged. This record gives the tree-stage and global-route trials
 on 1.0's placement P9 that fixed the option's settings, one for each
 finding of the design review's DR-13 to DR-16, and the routed trial that
-followed, R9, whose sign-off run S23 passed every check that it ran.
-Release 1.1 itself is not made yet: the option's default is still 0, S23
-left out the checks of the sources and the project (``--only``), B0 has
-not been made on R9, and no release run has used the option.
+followed, R9, whose sign-off run S23 passed every check that it ran, and
+B0 made on it (B5). Release 1.1 itself is not made yet: the option's
+default is still 0, S23 left out the checks of the sources and the
+project (``--only``), B0 has not been signed off on B5, and no release run
+has used the option.
 
 Every trial started from P9 (``3_place.odb`` of R8, sha1 ``7f2f9639``,
 equal to R6's) with a copy of the project at the time, in a build folder
@@ -341,9 +342,21 @@ stage's registers, which the flow clocks one step early for their hold.
 B0
 --
 
-B0 has not been made on R9 yet. ``make b0`` was started on R9 in the
-trial's folder after S23, and had not ended when this record was
-written; in a release run it runs in B0's branch of ``make signoff``.
+B5 is ``make b0`` on R9's final database in the trial's folder, after
+S23, by the same script and limits as B3: 48 min 44 s, its route clean
+(0 violations). It rewired 1 spare cell for the threshold and 24 for the
+underrun register (7 scan flops, all on ungated ``clk`` leaves of the
+region trees, ``clknet_leaf_13_clk_free_1_0_regs`` and
+``clknet_leaf_29_clk_free_1_0_regs``, in chain 9), against a limit of 30
+each, as in B3, and the base-layer comparison of R9's and B5's GDS passed::
+
+    fetch_skip  1 spare cells (0 flops), limit 30
+    underrun    24 spare cells (7 flops), limit 30
+    PASS base layers: .../6_final.gds and .../b0/6_final.gds are identical below M1
+
+B0's sign-off run on B5, its views, its four-state check and the scan
+flush of its final netlist have not run, so the ``frozen`` check (no cell
+added, moved or resized) has not judged B5 yet.
 
 Thread count
 ------------

@@ -196,6 +196,8 @@ S23    R9 final database,         sign-off      +20.8     0         +6.3        
        layout, decks, timing                                                                   buffers, 70.64 mW (estimate)
 CI11   ad6a90f, .ci/run           CI                                                           passed in 15 min 10 s, empty HOME,
                                                                                                machine otherwise idle
+B5     R9, make b0                B0 change                                             0      1 + 24 spare cells (7 flops, chain 9);
+                                                                                               identical below M1; 48 min 44 s
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
@@ -212,7 +214,7 @@ Records of the runs that decided something:
 * `Closure of the routed design <closure.rst>`_ (G3 to S7)
 * `Closure from a clean rebuild <closure_rebuild.rst>`_ (C9 to G7, the rebuilds R5 and R6, T1, C17 to C19)
 * `Release 1.0 <release.rst>`_ (S15, S16, X2, B4, the release runs R7 and R8, S19 to S22)
-* `Release 1.1: leaf clock gates <release_1_1.rst>`_ (C20 to C27, G14, G16, F3, the routed trial R9 with E5, F4 and S23)
+* `Release 1.1: leaf clock gates <release_1_1.rst>`_ (C20 to C27, G14, G16, F3, the routed trial R9 with E5, F4, S23 and B5)
 
 I1 is ``scripts/check_ir.tcl`` on a placement of the flow's hooks in
 ``build/flow_fp/real``, with every cell at an activity of 0.5, 2 mW per
