@@ -301,5 +301,7 @@ and BUFx2 on the clocks too.
 ``make views-commit`` copies A0's abstract and its two timing models into
 ``flow/views/a0``, where they are committed, and the ``rebuilt`` check of
 each sign-off run holds them equal to what ``make views`` writes. Those
-in this checkout come from R6 and passed that check in S12. B0's, from
-the B0 change on R6, are in ``flow/views/b0`` and passed it in S14.
+in this checkout are release 1.1's, from the routed trial R9, and B0's,
+in ``flow/views/b0``, from the B0 change on it (B5). Release 1.0's came
+from R6 and B3 and passed that check in S12 and S14; they are in release
+1.0's commit. The abstract is the same in both releases.

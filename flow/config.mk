@@ -92,10 +92,13 @@ export POST_CTS_TCL = $(TXMAC_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # Clock gates cloned for each group of their registers and clocked from
-# the region trees (1), or one gated tree for each gate (0). Leaf gates
-# halved the hold buffers at global route but have not been through a
-# detailed route yet, so the default stays 0.
-export TXMAC_LEAF_GATES ?= 0
+# the region trees (1, release 1.1), or one gated tree for each gate (0,
+# release 1.0, which builds 1.0's tree database again). On the routed
+# trial R9 leaf gates left 4,411 hold buffers in the final design against
+# 1.0's 9,699, and its partial sign-off run S23 read 64,743 placed cells
+# against 69,885 and 70.64 mW against 72.39 mW (estimates). Release 1.0 is
+# built from its own commit, or here with TXMAC_LEAF_GATES=0.
+export TXMAC_LEAF_GATES ?= 1
 
 # With leaf gates, the gates whose registers idle through the workload stay
 # whole at the top of their subtree: the calendar pages, which change only

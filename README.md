@@ -94,9 +94,12 @@ design (from +16.2 to -13.4 ps at SS and from +6.8 to -10.2 ps at FF),
 which run T1 traced to the estimate's scatter over the many endpoints
 that repair leaves at its margin.
 
-Release 1.1 is under way and not made: its option, clock gates cloned
-at the leaves (`TXMAC_LEAF_GATES`), is still off by default, so `make
-signoff` and `make release` build 1.0's design. The option was reworked at
+Release 1.1 is under way and not made. Its option, clock gates cloned
+at the leaves (`TXMAC_LEAF_GATES`), is on by default from the commit that
+committed the trial's views of both revisions (below), so `make signoff`
+and `make release` build 1.1's design; `TXMAC_LEAF_GATES=0` builds 1.0's.
+The release run of 1.1 from a fresh clone has been started and has not
+given its verdicts yet (`runs/release_1_1.rst`). The option was reworked at
 the cause of each finding of the design review's DR-13 to DR-16 and
 judged on 1.0's placement (`runs/release_1_1.rst`): the calendar pages and
 the statistics gates stay whole, the merge unit's eight pipeline gates
@@ -144,8 +147,8 @@ mutant that B0 had left beyond A0's two (M3, S18).
 | release | commit | how it is built | state |
 |---|---|---|---|
 | 1.0 | ae7bdda | a fresh clone of the commit with an empty build folder; `make release` there stops at the sign-off runs, since it passes `--record` beside `--release`, so run `signoff run signoff/txmac.toml --release` and `signoff run signoff/txmac_b0.toml --release` after it, as R8 did (`runs/release.rst`) | signed off: S19 (A0), S20 (B0) |
-| 1.0 at the head | main | `make release`, with `TXMAC_LEAF_GATES` at its default of 0. Since ae7bdda the flow's files have changed only in the option's branches of the clock stage's scripts, and the tree stage on 1.0's placement still writes 1.0's tree database (C26, sha1 `c85b625f`); B0's bench gained the `skip_close` case (M3), and each recorded run holds the lock on `runs/signoff.csv` | not run whole at the head |
-| 1.1 | not made | `TXMAC_LEAF_GATES=1` with the clone set of `flow/config.mk`; the default becomes 1 once B0 is made on it and both sign off with views committed, and `make release` then builds it | the routed trial R9 and its partial sign-off run S23, `runs/release_1_1.rst` |
+| 1.0 at the head | main | `make release TXMAC_LEAF_GATES=0`, with release 1.0's views of ae7bdda in `flow/views` (the committed ones are 1.1's, which its `rebuilt` check would not find equal). Since ae7bdda the flow's files have changed only in the option's branches of the clock stage's scripts, and the tree stage on 1.0's placement still writes 1.0's tree database (C26, sha1 `c85b625f`); B0's bench gained the `skip_close` case (M3), and each recorded run holds the lock on `runs/signoff.csv` | not run whole at the head |
+| 1.1 | not made | `make release` from a fresh clone, with `TXMAC_LEAF_GATES` at its default of 1 and the clone set of `flow/config.mk`; the committed views of A0 and B0 are the routed trial R9's and B5's | the routed trial R9 and its partial sign-off run S23; the release run not ended (`runs/release_1_1.rst`) |
 
 ## Layout of the repository
 
