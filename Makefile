@@ -283,7 +283,8 @@ release:
 # writes A0's views and runs the own checks, which need a few GB, and waits
 # for the change's routing to end before its sign-off run, since a sign-off
 # run beside that routing would not fit in 47 GB. B0's branch goes on with
-# the base-layer comparison, the four-state check of B0's RTL, B0's views
+# the base-layer comparison, the scan flush of B0's final netlist, the
+# four-state check of B0's RTL, B0's views
 # and its sign-off run. B0's output is in build/tail/b0.log, printed at the
 # end.
 TAIL = build/tail
@@ -338,6 +339,7 @@ signoff-b0:
 	$(MAKE) b0-eco || status=1; \
 	touch $(TAIL)/b0_eco.done; \
 	$(MAKE) b0 || status=1; \
+	sh tests/scan/scan_shift.sh $(B0_RESULTS)/6_final.v || status=1; \
 	sh tests/xprop/xprop.sh --rtl $(B0_RTL) || status=1; \
 	$(MAKE) views-b0 || status=1; \
 	$(MAKE) --no-print-directory record-b0 || status=1; \
