@@ -354,9 +354,33 @@ each, as in B3, and the base-layer comparison of R9's and B5's GDS passed::
     underrun    24 spare cells (7 flops), limit 30
     PASS base layers: .../6_final.gds and .../b0/6_final.gds are identical below M1
 
-B0's sign-off run on B5, its views, its four-state check and the scan
-flush of its final netlist have not run, so the ``frozen`` check (no cell
-added, moved or resized) has not judged B5 yet.
+S24 is ``signoff run signoff/txmac_b0.toml --only
+gatesim,logic,layout,decks,timing -j 6`` on B5, in the trial's folder:
+SIGNOFF PARTIAL, 23 checks passed and none failed, ``antenna`` not
+applicable, in 34 min 40 s. ``frozen`` passed (0 cells added, 0 resized,
+0 moved, 116 nets rerouted), as did ``equiv``, ``rtl`` against B0's RTL,
+``gatesim`` (20 of 20), ``lvs``, ``drc`` (55 of 273 windows), ``slack``,
+``clocks`` and ``ir``. Its figures are S23's but for the change:
+
+====================================  ==============  ==============
+figure                                A0 (S23)        B0 (S24)
+====================================  ==============  ==============
+setup slack at SS                     +20.8 ps        +20.8 ps
+hold slack at FF                      +6.3 ps         +6.3 ps
+placed cells                          64,743          64,743
+power (estimate)                      70.64 mW        70.54 mW
+clock network (estimate)              10.73 mW        10.73 mW
+static drop, VDD (estimate)           1.39%           1.39%
+wire                                  5.4188e5 um     5.4254e5 um
+port registers from the mean, SS      24.3 ps         24.3 ps
+====================================  ==============  ==============
+
+``make views-b0`` on B5 wrote B0's views in 4 min 24 s; the abstract is
+A0's byte for byte. The four-state check of B0's RTL and the scan flush
+of B5's final netlist were not run on the trial; the release run runs
+both (below). The checks of the sources and the project (``lock``,
+``design``, ``bench``, ``coverage``, ``mutants``, ``rebuilt``,
+``record``) were not in S24.
 
 Thread count
 ------------
@@ -372,4 +396,19 @@ Option off
 
 With ``TXMAC_LEAF_GATES`` at 0 the tree stage on P9 wrote a database
 equal to C18's: C23 at the head of C20, and C26 at the head of C25 (the
-flow of the routed trial), both sha1 ``c85b625f``, as C19 before.
+flow of the routed trial), both sha1 ``c85b625f``, as C19 before. C28
+repeated it once at 84af0cf, where the option's default is 1, with
+``TXMAC_LEAF_GATES=0`` on the command line: sha1 ``c85b625f`` again, in
+10 min 46 s at 4 threads.
+
+Release run
+-----------
+
+81348fe sets the option's default to 1 and commits the views of R9
+(``make views``) and of B5 (``make views-b0``) under ``flow/views``, where
+the ``rebuilt`` checks of the release run compare them. A first ``make
+release`` from a fresh clone of it was stopped by hand 30 s into
+synthesis, because B0's branch of the whole sign-off did not run the scan
+flush of B0's final netlist; 84af0cf adds it. R10 is ``make release``
+from a fresh clone of 84af0cf with an empty build folder and an empty
+HOME, started at 06:11:38. Its record follows when it has ended.

@@ -198,6 +198,13 @@ CI11   ad6a90f, .ci/run           CI                                            
                                                                                                machine otherwise idle
 B5     R9, make b0                B0 change                                             0      1 + 24 spare cells (7 flops, chain 9);
                                                                                                identical below M1; 48 min 44 s
+S24    B5, --only gatesim,        sign-off      +20.8     0         +6.3                0      23 checks pass (SIGNOFF PARTIAL);
+       logic, layout, decks,                                                                   frozen: 0 added, moved, resized;
+       timing                                                                                  70.54 mW (estimate)
+C28    84af0cf, P9,               clock tree                                                   database equal to C18's (sha1
+       TXMAC_LEAF_GATES=0                                                                      c85b625f)
+R10    84af0cf, clean clone,      release                                                      started 06:11:38; record in
+       make release                                                                            runs/release_1_1.rst
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
@@ -214,7 +221,7 @@ Records of the runs that decided something:
 * `Closure of the routed design <closure.rst>`_ (G3 to S7)
 * `Closure from a clean rebuild <closure_rebuild.rst>`_ (C9 to G7, the rebuilds R5 and R6, T1, C17 to C19)
 * `Release 1.0 <release.rst>`_ (S15, S16, X2, B4, the release runs R7 and R8, S19 to S22)
-* `Release 1.1: leaf clock gates <release_1_1.rst>`_ (C20 to C27, G14, G16, F3, the routed trial R9 with E5, F4, S23 and B5)
+* `Release 1.1: leaf clock gates <release_1_1.rst>`_ (C20 to C28, G14, G16, F3, the routed trial R9 with E5, F4, S23, B5 and S24, the release run R10)
 
 I1 is ``scripts/check_ir.tcl`` on a placement of the flow's hooks in
 ``build/flow_fp/real``, with every cell at an activity of 0.5, 2 mW per

@@ -127,9 +127,12 @@ gatesim,logic,layout,decks,timing`: SIGNOFF PARTIAL, not a sign-off):
 The checks of the sources and the project (bench, coverage, mutants,
 `rebuilt`, `record` among them) were not in S23. B0 made on R9 by `make
 b0` (B5) rewired 1 + 24 spare cells (7 flops on ungated `clk` leaves,
-chain 9) with a clean route and every layer below M1 identical to R9's,
-but B0 has not been signed off on it, and no release run has used the
-option (`runs/release_1_1.rst`).
+chain 9) with a clean route and every layer below M1 identical to R9's.
+Its partial sign-off run S24 (the same groups as S23) passed 23 checks,
+`frozen` among them (no cell added, moved or resized), with S23's slacks
+and 70.54 mW (estimate). B0 has no whole sign-off run on 1.1 yet; the
+release run R10 of 84af0cf makes both revisions and signs them off
+(`runs/release_1_1.rst`).
 The DRC deck runs on 55 of the die's 273 windows in each sign-off run.
 
 B0 was made on R6 by the same command (run B3): 25 spare cells rewired,
