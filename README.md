@@ -32,43 +32,51 @@ run by hand on the same build, and the target has been put right since
 
 ## Targets and results
 
-Figures name the run that gave them (see `runs/runs.rst`). R6 is the
-routed design of commit b44e6fa, built by `make signoff` from a fresh
-clone with an empty build folder: placement P9, clock tree C18, global
-route G13, a clean detailed route, and the post-route repair stage E4.
-S11 is the `signoff run signoff/txmac.toml --record` of that command,
-which failed only on a pending row that nothing failed under any more.
-S12 is the same run on the same build at d3d1549, where that row is
-removed and the committed views are named under `[[rebuilt]]`.
-`make final-checks` ran the project's own checks on the same database. Release 1.0's runs S19 and S20, on R8's build of
-ae7bdda, give the same figures in every row that they measure.
+Figures name the run that gave them (see `runs/runs.rst`). Release 1.0:
+R6 is the routed design of commit b44e6fa, built by `make signoff` from a
+fresh clone with an empty build folder (placement P9, clock tree C18,
+global route G13, a clean detailed route, the repair stage E4); S12 is
+the whole sign-off run of A0 on it with the committed views under
+`[[rebuilt]]`, and S13 B0's on the B0 change B3. `make final-checks` ran
+the project's own checks on the same database. Release 1.0's runs S19
+and S20, on R8's build of ae7bdda, give the same figures in every row that
+they measure.
 
-| target | limit | A0 | run | B0 | run |
+Release 1.1, leaf clock gates: these figures are the routed trial's, not
+a release's. R9 is global route G16 (the tree C25 on 1.0's placement P9)
+routed and repaired by the flow's own stages, B5 the B0 change on it,
+and S23 and S24 their partial sign-off runs (`--only
+gatesim,logic,layout,decks,timing`, SIGNOFF PARTIAL), which leave out
+the checks of the sources and the project. The release run R10 builds
+both from a fresh clone and replaces them.
+
+| target | limit | 1.0 A0 | 1.0 B0 | 1.1 A0 (trial) | 1.1 B0 (trial) |
 |---|---|---|---|---|---|
-| core clock, setup at SS with OCV | 0.8888 ns, slack >= 0 | met: +22.0 ps | S12 | +21.9 ps | S13 |
-| hold at SS, TT and FF | slack >= 0 | met: +5.9 ps at FF, +10.0 ps at TT, +12.5 ps at SS, in both modes | S12 | +5.8 ps at FF, +10.3 ps at TT, +12.6 ps at SS | S13 |
-| ring clock | 100 MHz, asynchronous | timed; crossings listed and checked (7 of 7) | S12 | timed; crossings pass | S13 |
-| modes | `func`, `shift` at 100 MHz | both timed at SS, TT and FF; `sdc`, `constrained`, `exceptions` pass | S12 | both timed; `sdc`, `constrained`, `exceptions` pass | S13 |
-| port budgets | 355, 445, 400 ps; ring 5 ns | met at every corner; port registers within 16.6 ps of the mean arrival | S12 | met; port registers within 16.7 ps | S13 |
-| clock insertion, skew | <= 350 ps, <= 80 ps | 323.7 ps and 52.3 ps at SS, 256.0 ps and 39.7 ps at TT, 221.9 ps and 37.4 ps at FF, macros counted | R6 | clock tree unchanged (`frozen`); skew 35.3 ps in sign-off | S13 |
-| clock slew | 60 ps (sign-off) | met: 40.4 ps at TT, no pin over | S12 | 40.4 ps at TT | S13 |
-| data slew, capacitance | Liberty limits | met | S12 | met | S13 |
-| SLVT share | <= 32% of cells | 6.2% | R6 | no cell changed | S13 |
-| outline, utilization | 1.6:1, 48% at floorplan | 1.600, 48.23% (die 25,766 um2, core 24,041 um2) | R6, S12 | unchanged (`frozen`) | S13 |
-| pin sides, clock pin | west, east, south; clk at the south-west | held by `scripts/check_flow_settings.tcl` on the final database | R6 | unchanged (`frozen`) | S13 |
-| routing layers | signals M1 to M7 | signals on M2 to M7 only; `routing` and LVS pass; the DRC deck clean on the 55 of 273 windows that it ran; the repair stage's route clean | S12, E4 | `routing`, LVS and the DRC windows pass; the ECO route clean | S13, B3 |
-| static IR drop | <= 3% per rail | VDD 1.45%, VSS 1.27%, with 2 mW per macro (estimate, typical-only macro model) | S12 | VDD 1.45%, VSS 1.27% (estimate) | S13 |
-| power | | 72.4 mW at TT on the workload, 27.8 mW of it in the macros (estimate) | S12 | 72.3 mW (estimate) | S13 |
-| spare cells | >= 2% of instances, within 30 um | 2.23% of 73,677, farthest point 19.13 um | R6 | 25 used: 1 for the threshold, 24 for the underrun register (at most 30 each) | B3 |
-| latency | <= 11 cycles | 7 | S12 | 7 | S13 |
-| throughput | >= 400 Gb/s | 403.91 Gb/s | S12 | 403.89 Gb/s | S13 |
-| size | about 68,000 placed cells (corrected from 51,000) | 69,885 placed cells routed (61,975 instances at placement; 56,324 synthesized) | S12, P9 | 69,885 placed cells, none added, moved or resized | S13 |
-| coverage | 90% of lines and branches | 98.9% lines, 98.4% branches | S12 | 98.9% lines, 98.4% branches | S13 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; the two survivors settled by testbench checks | S12, M1 | 27 of 30 (90%), 20 of 20; 28 of 30 with the case added to `skip_close` after the release commit | S13, S18 |
-| gate-level bench | every run on both netlists | 20 of 20 | S12 | 20 of 20 | S13 |
-| equivalence | final = synthesized = RTL | `equiv` and `rtl` pass; 32 of 10,768 registers of `rtl` rest on random runs (the CRC remainder) | S12 | `equiv` and `rtl` pass against B0's RTL | S13 |
-| scan chains | flushed end to end | 32 chains, 10,801 flops on the final netlist | R6 | 32 chains, 10,801 flops on B0's final netlist, the 7 rewired spare flops in chain 9 | F2 |
-| reset | no unknown control output after reset | none in a four-state simulation | R6 | none in a four-state simulation of B0's RTL | X2 |
+| core clock, setup at SS with OCV | 0.8888 ns, slack >= 0 | met: +22.0 ps (S12) | +21.9 ps (S13) | +20.8 ps (S23) | +20.8 ps (S24) |
+| hold at SS, TT and FF | slack >= 0 | +12.5, +10.0, +5.9 ps, both modes (S12) | +12.6, +10.3, +5.8 ps (S13) | +18.2, +13.6, +6.3 ps (S23) | +18.5, +13.8, +6.3 ps (S24) |
+| ring clock | 100 MHz, asynchronous | timed; crossings 7 of 7 (S12) | crossings pass (S13) | crossings 7 of 7 (S23) | crossings 7 of 7 (S24) |
+| modes | `func`, `shift` at 100 MHz | both timed at SS, TT, FF; `sdc`, `constrained`, `exceptions` pass (S12) | the same (S13) | the same (S23) | the same (S24) |
+| port budgets | 355, 445, 400 ps; ring 5 ns | met; port registers within 16.6 ps of the mean arrival (S12) | met; 16.7 ps (S13) | met; 24.3 ps (S23) | met; 24.3 ps (S24) |
+| clock insertion, skew | <= 350 ps, <= 80 ps | 323.7/52.3 ps SS, 256.0/39.7 TT, 221.9/37.4 FF, macros counted (R6) | tree unchanged (`frozen`, S13) | 311.0/71.0 ps SS, 249.0/57.2 TT, 218.3/51.8 FF (R9) | tree unchanged (`frozen`, S24) |
+| clock slew | 60 ps (sign-off) | 40.4 ps at TT (S12) | 40.4 ps (S13) | 51.4 ps at TT (S23) | 51.4 ps (S24) |
+| data slew, capacitance | Liberty limits | met (S12) | met (S13) | met, `electrical` (S23) | met (S24) |
+| SLVT share | <= 32% of cells | 6.2% (R6) | no cell changed (S13) | 6.8% (R9) | no cell changed (S24) |
+| outline, utilization | 1.6:1, 48% at floorplan | 1.600, 48.23%; die 25,766 um2, core 24,041 um2 (R6, S12) | unchanged (S13) | the same floorplan; outline and 1,258 pins equal to 1.0's (R9, `scripts/compare_pins.py`) | unchanged (S24) |
+| pin sides, clock pin | west, east, south; clk at the south-west | `scripts/check_flow_settings.tcl` on the final database (R6) | unchanged (S13) | `scripts/check_flow_settings.tcl` passes on R9's final database; pins equal to 1.0's (R9) | unchanged (S24) |
+| routing layers | signals M1 to M7 | M2 to M7; `routing`, LVS pass; DRC clean on the 55 of 273 windows run; route clean (S12, E4) | the same; ECO route clean (S13, B3) | the same; route clean (S23, E5) | the same (S24, B5) |
+| static IR drop | <= 3% per rail | VDD 1.45%, VSS 1.27% (S12, estimate) | 1.45%, 1.27% (S13, estimate) | VDD 1.39%, VSS 1.34% (S23, estimate) | 1.39% (S24, estimate) |
+| power | below 72.4 mW for 1.1 | 72.4 mW, 27.8 in the macros, 11.5 in the clock network (S12, estimate) | 72.3 mW (S13, estimate) | 70.64 mW, 27.8 in the macros, 10.7 in the clock network (S23, estimate) | 70.54 mW (S24, estimate) |
+| spare cells | >= 2%, within 30 um | 2.23% of 73,677, 19.13 um (R6) | 1 + 24 used, at most 30 each (B3) | 2.40%, 19.13 um (R9) | 1 + 24 used (B5) |
+| latency | <= 11 cycles | 7 (S12) | 7 (S13) | not run | not run |
+| throughput | >= 400 Gb/s | 403.91 Gb/s (S12) | 403.89 Gb/s (S13) | not run | not run |
+| size | about 68,000 placed cells; 1.1 at most 66,000 | 69,885 (S12); 61,975 at placement (P9) | 69,885, none added, moved or resized (S13) | 64,743 (S23) | 64,743, none added, moved or resized (S24) |
+| hold buffers | 1.1 at most 5,500 | 9,699 (R6) | as A0 | 4,411 (R9, `make hold-count`) | as A0 |
+| coverage | 90% of lines and branches | 98.9%, 98.4% (S12) | 98.9%, 98.4% (S13) | not run | not run |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (S12, M1) | 27 of 30, 20 of 20; 28 of 30 with the case added after the release (S13, S18) | not run | not run |
+| gate-level bench | every run on both netlists | 20 of 20 (S12) | 20 of 20 (S13) | 20 of 20 (S23) | 20 of 20 (S24) |
+| equivalence | final = synthesized = RTL | `equiv`, `rtl` pass; 32 of 10,768 registers rest on random runs (S12) | pass against B0's RTL (S13) | `equiv`, `rtl` pass (S23) | pass against B0's RTL (S24) |
+| scan chains | flushed end to end | 32 chains, 10,801 flops (R6) | 32 chains, 7 rewired flops in chain 9 (F2) | 32 chains, 10,801 flops, with the clones (F4) | not run on B5 |
+| reset | no unknown control output after reset | none, four-state (R6) | none on B0's RTL (X2) | RTL unchanged | RTL unchanged |
 
 ## Status
 
@@ -111,18 +119,10 @@ buffers against 1.0's 8,900 (G13), the input port class at 1,639 against
 a workload power estimate 1.68 mW under 1.0's. G16 was routed by the
 flow's own stages (R9, clean; the repair stage split one clone's leaf),
 and its sign-off run S23 passed the 22 checks that it ran (`--only
-gatesim,logic,layout,decks,timing`: SIGNOFF PARTIAL, not a sign-off):
-
-| figure | 1.0 (R6, S19) | 1.1 trial (R9, S23) | bar for 1.1 |
-|---|---|---|---|
-| hold buffers in the final design | 9,699 | 4,411 | at most 5,500 |
-| placed cells | 69,885 | 64,743 | at most 66,000 |
-| workload power (estimate) | 72.4 mW, clock network 11.5 mW | 70.6 mW, clock network 10.7 mW | below 72.4 mW |
-| setup at SS, hold at FF | +22.0 ps, +5.9 ps | +20.8 ps, +6.3 ps | slack >= 0; a loss over 10 ps explained |
-| insertion, skew at SS / TT / FF | 323.7, 52.3 / 256.0, 39.7 / 221.9, 37.4 ps | 311.0, 71.0 / 249.0, 57.2 / 218.3, 51.8 ps | at most 350 and 80 ps |
-| clock pin slew at TT | 40.4 ps | 51.4 ps | 60 ps |
-| static drop, VDD (estimate) | 1.45% | 1.39% | 3% |
-| outline, pins, abstract's pins | | equal to 1.0's (`scripts/compare_pins.py`) | equal |
+gatesim,logic,layout,decks,timing`: SIGNOFF PARTIAL, not a sign-off);
+the targets table above gives its figures beside 1.0's, with the bars of
+release 1.1 (at most 5,500 hold buffers and 66,000 placed cells, power
+below 72.4 mW).
 
 The checks of the sources and the project (bench, coverage, mutants,
 `rebuilt`, `record` among them) were not in S23. B0 made on R9 by `make
