@@ -6,67 +6,13 @@
 
 set insertion_limit [expr { [info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : 350.0 }]
 set skew_limit [expr { [info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 80.0 }]
-set corners {slow typ fast}
-
-# one session for each corner
-if { ![info exists ::env(CHECK_CORNER)] } {
-  set failed 0
-  foreach corner $corners {
-    set ::env(CHECK_CORNER) $corner
-    set status [catch { exec [info nameofexecutable] -no_init -exit [info script] 2>@1 } output]
-    puts $output
-    if { $status != 0 || ![regexp -line "^clock $corner: .*PASS$" $output] } {
-      puts "FAIL clock: $corner corner did not pass"
-      set failed 1
-    }
-  }
-  unset ::env(CHECK_CORNER)
-  exit $failed
-}
+source [file join [file dirname [info script]] clock_session.tcl]
+clock_session::each_corner [info script] {slow typ fast} "^clock %s: .*PASS$" \
+  "FAIL clock: %s corner did not pass"
 
 set corner $::env(CHECK_CORNER)
-set database [expr { [info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "4_cts.odb" }]
-set libraries [dict get [dict create slow $::env(SLOW_LIB_FILES) typ $::env(TYP_LIB_FILES) \
-  fast $::env(FAST_LIB_FILES)] $corner]
-foreach library $libraries {
-  read_liberty $library
-}
-read_db $::env(RESULTS_DIR)/$database
-
-# the constraints as they stand once the tree is built, which propagate
-# every clock
-set ::clock_tree_built 1
-read_sdc $::env(TXMAC_SDC)
-if { [info exists ::env(CHECK_SPEF)] } {
-  read_spef $::env(CHECK_SPEF)
-} else {
-  # the clock stage's own estimate, clock wires on M5
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-}
-sta::worst_slack_cmd max
-
-# The latency of a pin is the mean of its early and late arrival of the
-# rising edge, so that the 5% derates cancel. Both are empty where clk does
-# not arrive.
-proc latency { pin } {
-  set times {}
-  foreach side {min max} {
-    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
-    while { [$paths has_next] } {
-      set path [$paths next]
-      if { [regexp {\mclk \^ \(clock prop} [$path tag]] } {
-        lappend times [$path arrival]
-      }
-    }
-    $paths finish
-  }
-  if { [llength $times] == 0 } {
-    return ""
-  }
-  return [expr { ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0 }]
-}
+clock_session::load $corner before
+interp alias {} latency {} clock_session::latency
 
 # every register clock pin that clk reaches, and every macro clock pin
 set sinks {}
@@ -106,7 +52,7 @@ if { [llength $sinks] == 0 } {
 # insertion and skew in ps
 set latencies {}
 foreach pin $sinks {
-  lappend latencies [list [expr { [latency $pin] * 1e12 }] [get_full_name $pin]]
+  lappend latencies [list [latency $pin] [get_full_name $pin]]
 }
 set latencies [lsort -real -index 0 $latencies]
 lassign [lindex $latencies 0] earliest earliest_pin

@@ -22,66 +22,19 @@
 # A corner that cannot be measured (no register, no macro, no reference)
 # fails the script.
 
-set corners {slow typ fast}
-if { ![info exists ::env(CHECK_CORNER)] } {
-  set failed 0
-  foreach corner $corners {
-    set ::env(CHECK_CORNER) $corner
-    set status [catch { exec [info nameofexecutable] -no_init -exit [info script] 2>@1 } output]
-    puts $output
-    if { $status != 0 || ![regexp -line "^arrival $corner: measured$" $output] } {
-      puts "FAIL arrival: $corner corner was not measured"
-      set failed 1
-    }
-  }
-  unset ::env(CHECK_CORNER)
-  exit $failed
-}
+source [file join [file dirname [info script]] clock_session.tcl]
+clock_session::each_corner [info script] {slow typ fast} "^arrival %s: measured$" \
+  "FAIL arrival: %s corner was not measured"
 
+# the constraints read with the parasitics in place, so that the reference
+# register is chosen as the flow chooses it
 set corner $::env(CHECK_CORNER)
-set database [expr { [info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "4_cts.odb" }]
-set libraries [dict get [dict create slow $::env(SLOW_LIB_FILES) typ $::env(TYP_LIB_FILES) \
-  fast $::env(FAST_LIB_FILES)] $corner]
-foreach library $libraries {
-  read_liberty $library
-}
-read_db $::env(RESULTS_DIR)/$database
-if { [info exists ::env(CHECK_SPEF)] } {
-  read_spef $::env(CHECK_SPEF)
-} else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-}
-
-# the constraints once the tree is built, read with the parasitics in
-# place, so that the reference register is chosen as the flow chooses it
-set ::clock_tree_built 1
-read_sdc $::env(TXMAC_SDC)
-sta::worst_slack_cmd max
+clock_session::load $corner after
+interp alias {} latency {} clock_session::latency
 
 proc fail { message } {
   puts "FAIL arrival: $message"
   exit 1
-}
-
-# latency of a clock pin: the mean of its early and late rising arrival, ps
-proc latency { pin } {
-  set times {}
-  foreach side {min max} {
-    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
-    while { [$paths has_next] } {
-      set path [$paths next]
-      if { [regexp {\mclk \^ \(clock prop} [$path tag]] } {
-        lappend times [$path arrival]
-      }
-    }
-    $paths finish
-  }
-  if { [llength $times] == 0 } {
-    return ""
-  }
-  return [expr { ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0 * 1e12 }]
 }
 
 # the mean over every register clocked by clk, as the constraints take it

@@ -166,7 +166,7 @@ mutant that B0 had left beyond A0's two (M3, S18).
 | `tests/cases/` | inputs that the project's own checks are seen to fail on |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | OpenROAD-flow-scripts configuration and the floorplan, macro, pin, grid, scan and spare-cell hooks |
-| `scripts/` | project checks: flow settings and SLVT share, spares, insertion, skew and clock pin slew, hold buffers by class, port and macro clock arrival, workload power estimate before routing, outline and pin comparison of two revisions, cells by unit, IR trial and feed points, layout picture |
+| `scripts/` | project checks: flow settings and SLVT share, spares, insertion, skew and clock pin slew, hold buffers by class, port and macro clock arrival (the two clock scripts share one session per corner, `scripts/clock_session.tcl`), workload power estimate before routing, outline and pin comparison of two revisions, cells by unit, IR trial and feed points, layout picture |
 | `eco/b0/` | the metal-only B0 change: RTL and bench patches, spare-cell gate lists, the ECO script, the B0 netlist and the base-layer XOR |
 | `signoff/` | sign-off configuration; `txmac.limits.toml` is the locked specification |
 | `doc/` | specification, interface, integration notes, design review, verification plan |
