@@ -205,6 +205,8 @@ C28    84af0cf, P9,               clock tree                                    
        TXMAC_LEAF_GATES=0                                                                      c85b625f)
 R10    84af0cf, clean clone,      release                                                      started 06:11:38; record in
        make release                                                                            runs/release_1_1.rst
+CI12   84af0cf, .ci/run           CI                                                           passed in 15 min 23 s, empty HOME,
+                                                                                               beside R10's placement and tree
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
