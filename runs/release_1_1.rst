@@ -6,12 +6,13 @@ clock gates cloned at the leaves (``TXMAC_LEAF_GATES``), with the RTL,
 the bench, the outline, the pins and every target of the statement of
 work unchanged. This record gives the tree-stage and global-route trials
 on 1.0's placement P9 that fixed the option's settings, one for each
-finding of the design review's DR-13 to DR-16, and the routed trial that
-followed, R9, whose sign-off run S23 passed every check that it ran, and
-B0 made on it (B5). Release 1.1 itself is not made yet: the option's
-default is still 0, S23 left out the checks of the sources and the
-project (``--only``), B0 has not been signed off on B5, and no release run
-has used the option.
+finding of the design review's DR-13 to DR-16, the routed trial that
+followed, R9, whose sign-off run S23 passed every check that it ran, B0
+made on it (B5), and the release run R11. R11 is ``make release`` from a
+fresh clone of 132e584 with an empty build folder and an empty HOME: it
+rebuilt R9 and B5 to the byte, and A0 and B0 gave SIGNOFF PASS in their
+recorded runs (S25, S27) and with the release bars (S26, S28). Release
+1.1 is commit 132e584.
 
 Every trial started from P9 (``3_place.odb`` of R8, sha1 ``7f2f9639``,
 equal to R6's) with a copy of the project at the time, in a build folder
@@ -409,6 +410,136 @@ Release run
 the ``rebuilt`` checks of the release run compare them. A first ``make
 release`` from a fresh clone of it was stopped by hand 30 s into
 synthesis, because B0's branch of the whole sign-off did not run the scan
-flush of B0's final netlist; 84af0cf adds it. R10 is ``make release``
-from a fresh clone of 84af0cf with an empty build folder and an empty
-HOME, started at 06:11:38. Its record follows when it has ended.
+flush of B0's final netlist; 84af0cf adds it.
+
+R10 is ``make release`` from a fresh clone of 84af0cf with an empty build
+folder and an empty HOME, started at 06:11:38. It ran every stage of A0:
+synthesis ended at 06:15:17, the floorplan at 06:18:06, placement at
+06:42:30, the tree at 06:55:44, global route at 07:12:48, detailed route
+at 08:36:58, the repair stage at 09:22:32 and the final stage at 09:30:30.
+Its placement and tree databases were P9's and C25's (sha1 ``7f2f9639``
+and ``dda0b0f0``), its final netlist and DEF R9's byte for byte (sha1
+``df61dba3`` and ``ce9ed936``), and A0's rebuilt abstract and timing views
+were equal to the committed ones. The machine was shut down during the
+sign-off tail, after 09:52, with B0's branch running, and R10 gave no
+verdict; its build folder went with the machine.
+
+R11 is ``make release`` from a fresh clone of 132e584, with an empty build
+folder and an empty HOME, on the replacement machine, at the same thread
+counts (8 for the stages, 12 for detailed route, 14 for the repair stage,
+7 for each sign-off run). The commits after 84af0cf change the records,
+the README and the own clock scripts, which now share
+``scripts/clock_session.tcl``; no stage of the flow reads them, and the
+stage keys of R11 show every stage run from nothing. The command was::
+
+    env -i PATH=$PATH HOME=<empty folder> FLOW_HOME=$FLOW_HOME \
+      PDK_ROOT=$PDK_ROOT PYTHON_EXE=$PYTHON_EXE make release
+
+No step was run by hand. It started at 11:42:36 and ended with status 0
+at 14:06:46, in 2 h 24 min 10 s::
+
+    step                                   ended     took
+    synthesis                              11:44:20   1 min 44 s
+    floorplan                              11:45:30   1 min 10 s
+    placement                              11:57:24  11 min 54 s
+    clock tree                             12:03:36   6 min 12 s
+    global route                           12:12:00   8 min 24 s
+    detailed route                         12:40:52  28 min 52 s
+    repair stage                           12:56:25  15 min 33 s
+    final stage                            13:00:22   3 min 57 s
+    A0's views                             13:02:40
+    B0's change (make b0-eco)              13:15:32  15 min 10 s
+    S25, A0 recorded                       13:32:24  about 17 min
+    B0's views                             13:23:46
+    S26, A0 with the release bars          13:48:58  16 min 34 s
+    S27, B0 recorded (after S25's lock)    13:49:46  17 min 22 s
+    S28, B0 with the release bars          14:06:40  16 min 54 s
+
+Between the final stage and S25, A0's branch ran ``make final-checks``,
+``make clock-check`` and ``make hold-count``; between B0's change and
+S27, B0's branch ran ``make b0``, the base-layer comparison, the scan
+flush of B0's final netlist, the four-state check of B0's RTL and ``make
+views-b0``. Every one passed.
+
+R11 rebuilt R9 and B5. Its placement and tree databases are P9's and
+C25's (sha1 ``7f2f9639`` and ``dda0b0f0``), its final netlist and DEF are
+R9's byte for byte (sha1 ``df61dba3`` and ``ce9ed936``), and A0's and B0's
+rebuilt abstracts and timing views are equal to the committed ones, as the
+``rebuilt`` checks of S25 to S28 found. The hold buffers by stage are
+R9's: 3,278 after the tree, 3,814 at global route and 4,411 in the final
+design, 597 of them from the repair stage.
+
+Verdicts, from R11's log::
+
+    SIGNOFF PASS txmac: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS txmac: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS txmac_b0: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS txmac_b0: 31 passed; not applicable: antenna, levels, faults
+
+S25 and S27 are the recorded runs (``record`` writes ``runs/signoff.csv``
+there and is not compared); S26 and S28 are ``signoff run --release`` on
+the same build, where ``record`` compares the figures that S25 and S27
+wrote (17 of 17). Both recorded runs wrote their rows into one
+``runs/signoff.csv``: R11's copy holds A0's 15 rows and B0's 15 rows,
+each with R11's figures, as the lock on the file provides.
+
+Against 1.0 and the figures that 1.1 must reach (A0 of 1.0: R6 with S12,
+rebuilt by R8 with S19; A0 of 1.1: R11 with S25 and S26; K1 is
+``scripts/count_hold_buffers.tcl`` on R11's final database with its SPEF,
+run after R11 in its folder; insertion and skew are ``scripts/check_clock.tcl``
+on R11's final database with its SPEF, in ``make final-checks``)::
+
+    figure                           bar                 1.0           1.1
+    sign-off, both modes and         SIGNOFF PASS        PASS (S12,    PASS (S25,
+      every corner                                       S19)          S26)
+    hold buffers, final design       at most 5,500       9,699 (R6)    4,411 (K1)
+      macro, scan, between trees,                        1,049, 1,414, 411, 933,
+      input ports                                        4,942, 2,291  1,090, 1,976
+    placed cells at sign-off         at most 66,000      69,885        64,743 (S25)
+    workload power (estimate)        below 72.4 mW       72.39 mW      70.64 mW (S25)
+      of it clock network                                11.53 mW      10.73 mW (S25)
+      of it macros                                       27.8 mW       27.76 mW (S25)
+    insertion, skew SS (ps)          350, 80             323.7, 52.3   311.0, 71.0 (R11)
+    insertion, skew TT (ps)          350, 80             256.0, 39.7   249.0, 57.2 (R11)
+    insertion, skew FF (ps)          350, 80             221.9, 37.4   218.3, 51.8 (R11)
+    worst clock pin slew, TT         60 ps               40.4 ps       51.4 ps (S25)
+    setup slack, SS                  loss at most 10 ps  +22.0 ps      +20.8 ps (S25)
+    hold slack, SS, TT, FF           loss at most 10 ps  +12.5, +10.0, +18.2, +13.6,
+                                                         +5.9 ps       +6.3 ps (S25)
+    static drop, VDD, VSS (estimate) at most 3%          1.45%, 1.27%  1.39%, 1.34% (S25)
+    port registers from the mean     44.4 ps             16.6 ps       24.3 ps (S25)
+    spares                           2%, 30 um           2.23%,        2.40% of 68,535,
+                                                         19.13 um      19.13 um (R11)
+    outline, pins, abstract's pins   equal to 1.0's                    equal (R11)
+
+Every figure of item 2 is met: 5,288 fewer hold buffers, 5,142 fewer
+placed cells and 1.75 mW less workload power than 1.0, with setup 1.2 ps
+under 1.0's and hold at FF 0.4 ps over it. ``scripts/compare_pins.py lef``
+finds R11's abstracts of A0 and B0 equal to release 1.0's (ae7bdda) in the
+outline and all 1,258 pins; R11's DEF is R9's, whose outline and pins the
+same script found equal to R8's. S25's bench ran at 403.91 Gb/s with a
+latency of 7 cycles, coverage 98.9% of lines and 98.4% of branches, and
+28 of 30 mutants killed, 20 of 20 in control logic, as in 1.0; the two
+survivors are 1.0's (``doc/verification.rst``).
+
+The worst setup path at SS in S25 is S23's: ``u_merge.r2_count_q[0]``
+through ``place7241`` and the BUFx24 ``place7236`` with 120 loads to
+``u_merge.r3_residue_q[432]``, +20.8 ps: its launch clock arrives at
+323.0 ps (1.0: 326.7 ps in S19), its capture clock at 272.4 ps (1.0:
+278.3 ps), with 16.1 ps of pessimism removed (1.0: 15.4 ps).
+
+B0 in R11 is B5 again: ``make b0-eco`` rewired 1 spare cell for the
+threshold and 24 for the underrun register (7 scan flops on the ungated
+``clk`` leaves ``clknet_leaf_13_clk_free_1_0_regs`` and
+``clknet_leaf_29_clk_free_1_0_regs``, in chain 9), against a limit of 30
+each; the base-layer comparison found A0's and B0's GDS identical on all
+18 layers below M1 (0 shapes in each XOR); the scan flush of B0's final
+netlist shifted all 32 chains with both clocks and with each clock alone
+(0 mismatches); the four-state check found no unknown control output on
+B0's RTL. S27 and S28 found ``frozen`` passing (0 cells added, 0 moved, 0
+resized, 7 tie cells removed as ``signoff/txmac_b0.toml`` explains, 116
+nets rerouted), setup +20.8 ps, hold +18.5, +13.8 and +6.3 ps at SS, TT
+and FF, 70.54 mW (estimate), 403.89 Gb/s and 7 cycles.
+
+The routed picture in ``doc/img/routed.png`` is ``make picture-routed`` on
+R11's final DEF.

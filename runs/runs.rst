@@ -203,10 +203,27 @@ S24    B5, --only gatesim,        sign-off      +20.8     0         +6.3        
        timing                                                                                  70.54 mW (estimate)
 C28    84af0cf, P9,               clock tree                                                   database equal to C18's (sha1
        TXMAC_LEAF_GATES=0                                                                      c85b625f)
-R10    84af0cf, clean clone,      release                                                      started 06:11:38; record in
-       make release                                                                            runs/release_1_1.rst
+R10    84af0cf, clean clone,      release                                                      A0 built to its final stage, equal
+       make release                                                                            to R9; stopped when the machine
+                                                                                               was shut down in the sign-off tail
 CI12   84af0cf, .ci/run           CI                                                           passed in 15 min 23 s, empty HOME,
                                                                                                beside R10's placement and tree
+CI13   132e584, .ci/run           CI                                                           passed in 7 min 47 s, empty HOME,
+                                                                                               beside R11's first stages
+R11    132e584, clean clone,      release       +20.8     0         +6.3      0         0      2 h 24 min 10 s, no step by hand;
+       make release                                                                            final netlist and DEF are R9's;
+                                                                                               64,743 placed cells, 70.64 mW
+                                                                                               (estimate)
+S25    R11, A0 recorded           sign-off      +20.8     0         +6.3                0      SIGNOFF PASS, 29 checks; its rows
+                                                                                               in runs/signoff.csv
+S26    R11, A0 --release          sign-off      +20.8     0         +6.3                0      SIGNOFF PASS, 30 checks; record
+                                                                                               17 of 17
+S27    R11, B0 recorded           sign-off      +20.8     0         +6.3                0      SIGNOFF PASS, 30 checks; frozen:
+                                                                                               0 added, moved, resized
+S28    R11, B0 --release          sign-off      +20.8     0         +6.3                0      SIGNOFF PASS, 31 checks; record
+                                                                                               17 of 17
+K1     R11 final database         hold buffers                                                 4,411: macro 411, scan 933,
+       and SPEF                                                                                between trees 1,090, inputs 1,976
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
@@ -223,7 +240,7 @@ Records of the runs that decided something:
 * `Closure of the routed design <closure.rst>`_ (G3 to S7)
 * `Closure from a clean rebuild <closure_rebuild.rst>`_ (C9 to G7, the rebuilds R5 and R6, T1, C17 to C19)
 * `Release 1.0 <release.rst>`_ (S15, S16, X2, B4, the release runs R7 and R8, S19 to S22)
-* `Release 1.1: leaf clock gates <release_1_1.rst>`_ (C20 to C28, G14, G16, F3, the routed trial R9 with E5, F4, S23, B5 and S24, the release run R10)
+* `Release 1.1: leaf clock gates <release_1_1.rst>`_ (C20 to C28, G14, G16, F3, the routed trial R9 with E5, F4, S23, B5 and S24, the release runs R10 and R11 with S25 to S28 and K1)
 
 I1 is ``scripts/check_ir.tcl`` on a placement of the flow's hooks in
 ``build/flow_fp/real``, with every cell at an activity of 0.5, 2 mW per
