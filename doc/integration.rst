@@ -217,16 +217,16 @@ Release 1.1: what changes
 -------------------------
 
 Release 1.1 clones the merge unit's pipeline clock gates at the leaves
-(Kirkham-TXMAC design review, DR-13 to DR-16). It is not released yet:
-the figures below are those of its routed trial R9 and of S23, a
-sign-off run of that design that left out the checks of the sources and
-the project, and they hold for 1.1 only if its release run rebuilds R9.
-The outline, every pin and the abstract's pins are 1.0's (R9's abstract
-and DEF against 1.0's, all 1,258 pins), so only the timing models and the
-clock figures change.
+(Kirkham-TXMAC design review, DR-13 to DR-16). Its figures below are
+those of R11, the release run of 1.1 from a fresh clone of its commit, and
+of S25, the sign-off run of R11's A0; B0's run S27 gives the same to the
+0.1 ps and the same power to 0.1 mW. The outline, every pin and the
+abstract's pins are 1.0's (R11's abstracts of A0 and B0 against 1.0's, all
+1,258 pins, ``scripts/compare_pins.py``), so only the timing models and
+the clock figures change.
 
 ======  =============  ===============  =============  ====================
-corner  latest (R9)    earliest (R9)    skew (R9)      mean arrival (S23)
+corner  latest (R11)   earliest (R11)   skew (R11)     mean arrival (S25)
 ======  =============  ===============  =============  ====================
 SS      311.0 ps       240.1 ps         71.0 ps        289.0 ps
 TT      249.0 ps       191.8 ps         57.2 ps        227.2 ps
@@ -237,21 +237,21 @@ The mean arrival, from which every port budget counts, is 17.3 ps earlier
 at SS, 14.9 ps at TT and 13.4 ps at FF than 1.0's. The earliest sinks are
 the register file macros, which lead the registers that write them. The
 port registers lie within 24.3 ps of the mean at SS, 22.2 ps at TT and
-22.0 ps at FF (S23, against 16.6, 11.3 and 14.1 ps in 1.0), the earliest
-being the registers that capture ``pb_rsp_*``, which are clocked one
-delay step early for their hold. Chip integration must therefore retime
-the ``pb_rsp_*``, ``pb_req_*`` and ``pcs_*`` buses and the clock spine's
-balance point against 1.1's models and this table, not 1.0's: the
-budgets stay as stated, and count from the new mean.
+22.0 ps at FF (S25, against 16.6, 11.3 and 14.1 ps in 1.0), the earliest
+being the registers that capture ``pb_rsp_*`` (``u_merge.r0_data_q``),
+which are clocked one delay step early for their hold. Chip integration must therefore retime the ``pb_rsp_*``,
+``pb_req_*`` and ``pcs_*`` buses and the clock spine's balance point
+against 1.1's models and this table, not 1.0's: the budgets stay as
+stated, and count from the new mean.
 
 ==================================  ====================  =====
-figure (1.1 trial)                  value                 run
+figure (release 1.1)                value                 run
 ==================================  ====================  =====
-power on the workload               70.6 mW               S23
-power in the macros                 27.8 mW               S23
-power in the clock network          10.7 mW               S23
-static drop inside the block, VDD   1.39% (9.7 mV)        S23
-static drop inside the block, VSS   1.34% (9.4 mV)        S23
+power on the workload               70.6 mW               S25
+power in the macros                 27.8 mW               S25
+power in the clock network          10.7 mW               S25
+static drop inside the block, VDD   1.39% (9.7 mV)        S25
+static drop inside the block, VSS   1.34% (9.4 mV)        S25
 ==================================  ====================  =====
 
 These are estimates, as in 1.0, on the typical-only macro model.
@@ -302,6 +302,8 @@ and BUFx2 on the clocks too.
 ``flow/views/a0``, where they are committed, and the ``rebuilt`` check of
 each sign-off run holds them equal to what ``make views`` writes. Those
 in this checkout are release 1.1's, from the routed trial R9, and B0's,
-in ``flow/views/b0``, from the B0 change on it (B5). Release 1.0's came
+in ``flow/views/b0``, from the B0 change on it (B5); the release run R11
+rebuilt both equal, as the ``rebuilt`` checks of S25 to S28 found.
+Release 1.0's came
 from R6 and B3 and passed that check in S12 and S14; they are in release
 1.0's commit. The abstract is the same in both releases.

@@ -10,7 +10,7 @@ written back. Each cycle at most one 64-byte word with per-byte control goes
 to the PCS. Four more macros hold 64-bit statistics counters, read over a
 daisy-chained register ring on its own 100 MHz clock.
 
-A0 and B0 are signed off. R6, the whole flow run again from a clean
+Release 1.0's A0 and B0 are signed off. R6, the whole flow run again from a clean
 clone of b44e6fa by `make signoff`, gave SIGNOFF PASS for A0 in run S12
 at commit d3d1549, with every check of `signoff/txmac.toml` run on both
 modes and every corner, and the project's own checks on the same database
@@ -28,6 +28,16 @@ refuses `--record` beside `--release`. The release bars were therefore
 run by hand on the same build, and the target has been put right since
 (bf83b2b). See `runs/release.rst`.
 
+Release 1.1 is commit 132e584: leaf clock gates, with the RTL, the bench,
+the outline, the pins and every target of the statement of work
+unchanged. `make release` from a fresh clone of it, with an empty build
+folder and an empty HOME and no step run by hand (R11, 2 h 24 min), gave
+SIGNOFF PASS for A0 and B0 in their recorded runs (S25, S27) and with the
+release bars (S26, S28). Against 1.0, A0 has 4,411 hold buffers in the
+final design instead of 9,699 (K1), 64,743 placed cells instead of
+69,885, and draws 70.64 mW on the workload (S25) instead of 72.4 mW
+(S12), both estimates on the macros' typical-only model. See `runs/release_1_1.rst`.
+
 ![routed layout](doc/img/routed.png)
 
 ## Targets and results
@@ -42,41 +52,39 @@ the project's own checks on the same database. Release 1.0's runs S19
 and S20, on R8's build of ae7bdda, give the same figures in every row that
 they measure.
 
-Release 1.1, leaf clock gates: these figures are the routed trial's, not
-a release's. R9 is global route G16 (the tree C25 on 1.0's placement P9)
-routed and repaired by the flow's own stages, B5 the B0 change on it,
-and S23 and S24 their partial sign-off runs (`--only
-gatesim,logic,layout,decks,timing`, SIGNOFF PARTIAL), which leave out
-the checks of the sources and the project. The release run R10 builds
-both from a fresh clone and replaces them.
+Release 1.1: R11 is `make release` from a fresh clone of 132e584, which
+rebuilt the routed trial R9 and its B0 change B5 byte for byte; S25 and
+S27 are the whole recorded sign-off runs of its A0 and B0, S26 and S28 the
+same with the release bars, and K1 the hold buffers of R11's final
+database by class. The picture above is R11's routed design.
 
-| target | limit | 1.0 A0 | 1.0 B0 | 1.1 A0 (trial) | 1.1 B0 (trial) |
+| target | limit | 1.0 A0 | 1.0 B0 | 1.1 A0 | 1.1 B0 |
 |---|---|---|---|---|---|
-| core clock, setup at SS with OCV | 0.8888 ns, slack >= 0 | met: +22.0 ps (S12) | +21.9 ps (S13) | +20.8 ps (S23) | +20.8 ps (S24) |
-| hold at SS, TT and FF | slack >= 0 | +12.5, +10.0, +5.9 ps, both modes (S12) | +12.6, +10.3, +5.8 ps (S13) | +18.2, +13.6, +6.3 ps (S23) | +18.5, +13.8, +6.3 ps (S24) |
-| ring clock | 100 MHz, asynchronous | timed; crossings 7 of 7 (S12) | crossings pass (S13) | crossings 7 of 7 (S23) | crossings 7 of 7 (S24) |
-| modes | `func`, `shift` at 100 MHz | both timed at SS, TT, FF; `sdc`, `constrained`, `exceptions` pass (S12) | the same (S13) | the same (S23) | the same (S24) |
-| port budgets | 355, 445, 400 ps; ring 5 ns | met; port registers within 16.6 ps of the mean arrival (S12) | met; 16.7 ps (S13) | met; 24.3 ps (S23) | met; 24.3 ps (S24) |
-| clock insertion, skew | <= 350 ps, <= 80 ps | 323.7/52.3 ps SS, 256.0/39.7 TT, 221.9/37.4 FF, macros counted (R6) | tree unchanged (`frozen`, S13) | 311.0/71.0 ps SS, 249.0/57.2 TT, 218.3/51.8 FF (R9) | tree unchanged (`frozen`, S24) |
-| clock slew | 60 ps (sign-off) | 40.4 ps at TT (S12) | 40.4 ps (S13) | 51.4 ps at TT (S23) | 51.4 ps (S24) |
-| data slew, capacitance | Liberty limits | met (S12) | met (S13) | met, `electrical` (S23) | met (S24) |
-| SLVT share | <= 32% of cells | 6.2% (R6) | no cell changed (S13) | 6.8% (R9) | no cell changed (S24) |
-| outline, utilization | 1.6:1, 48% at floorplan | 1.600, 48.23%; die 25,766 um2, core 24,041 um2 (R6, S12) | unchanged (S13) | the same floorplan; outline and 1,258 pins equal to 1.0's (R9, `scripts/compare_pins.py`) | unchanged (S24) |
-| pin sides, clock pin | west, east, south; clk at the south-west | `scripts/check_flow_settings.tcl` on the final database (R6) | unchanged (S13) | `scripts/check_flow_settings.tcl` passes on R9's final database; pins equal to 1.0's (R9) | unchanged (S24) |
-| routing layers | signals M1 to M7 | M2 to M7; `routing`, LVS pass; DRC clean on the 55 of 273 windows run; route clean (S12, E4) | the same; ECO route clean (S13, B3) | the same; route clean (S23, E5) | the same (S24, B5) |
-| static IR drop | <= 3% per rail | VDD 1.45%, VSS 1.27% (S12, estimate) | 1.45%, 1.27% (S13, estimate) | VDD 1.39%, VSS 1.34% (S23, estimate) | 1.39% (S24, estimate) |
-| power | below 72.4 mW for 1.1 | 72.4 mW, 27.8 in the macros, 11.5 in the clock network (S12, estimate) | 72.3 mW (S13, estimate) | 70.64 mW, 27.8 in the macros, 10.7 in the clock network (S23, estimate) | 70.54 mW (S24, estimate) |
-| spare cells | >= 2%, within 30 um | 2.23% of 73,677, 19.13 um (R6) | 1 + 24 used, at most 30 each (B3) | 2.40%, 19.13 um (R9) | 1 + 24 used (B5) |
-| latency | <= 11 cycles | 7 (S12) | 7 (S13) | not run | not run |
-| throughput | >= 400 Gb/s | 403.91 Gb/s (S12) | 403.89 Gb/s (S13) | not run | not run |
-| size | about 68,000 placed cells; 1.1 at most 66,000 | 69,885 (S12); 61,975 at placement (P9) | 69,885, none added, moved or resized (S13) | 64,743 (S23) | 64,743, none added, moved or resized (S24) |
-| hold buffers | 1.1 at most 5,500 | 9,699 (R6) | as A0 | 4,411 (R9, `make hold-count`) | as A0 |
-| coverage | 90% of lines and branches | 98.9%, 98.4% (S12) | 98.9%, 98.4% (S13) | not run | not run |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (S12, M1) | 27 of 30, 20 of 20; 28 of 30 with the case added after the release (S13, S18) | not run | not run |
-| gate-level bench | every run on both netlists | 20 of 20 (S12) | 20 of 20 (S13) | 20 of 20 (S23) | 20 of 20 (S24) |
-| equivalence | final = synthesized = RTL | `equiv`, `rtl` pass; 32 of 10,768 registers rest on random runs (S12) | pass against B0's RTL (S13) | `equiv`, `rtl` pass (S23) | pass against B0's RTL (S24) |
-| scan chains | flushed end to end | 32 chains, 10,801 flops (R6) | 32 chains, 7 rewired flops in chain 9 (F2) | 32 chains, 10,801 flops, with the clones (F4) | not run on B5 |
-| reset | no unknown control output after reset | none, four-state (R6) | none on B0's RTL (X2) | RTL unchanged | RTL unchanged |
+| core clock, setup at SS with OCV | 0.8888 ns, slack >= 0 | met: +22.0 ps (S12) | +21.9 ps (S13) | +20.8 ps (S25) | +20.8 ps (S27) |
+| hold at SS, TT and FF | slack >= 0 | +12.5, +10.0, +5.9 ps, both modes (S12) | +12.6, +10.3, +5.8 ps (S13) | +18.2, +13.6, +6.3 ps, both modes (S25) | +18.5, +13.8, +6.3 ps (S27) |
+| ring clock | 100 MHz, asynchronous | timed; crossings 7 of 7 (S12) | crossings pass (S13) | crossings 7 of 7 (S25) | crossings 7 of 7 (S27) |
+| modes | `func`, `shift` at 100 MHz | both timed at SS, TT, FF; `sdc`, `constrained`, `exceptions` pass (S12) | the same (S13) | the same (S25) | the same (S27) |
+| port budgets | 355, 445, 400 ps; ring 5 ns | met; port registers within 16.6 ps of the mean arrival (S12) | met; 16.7 ps (S13) | met; 24.3 ps (S25) | met; 24.3 ps (S27) |
+| clock insertion, skew | <= 350 ps, <= 80 ps | 323.7/52.3 ps SS, 256.0/39.7 TT, 221.9/37.4 FF, macros counted (R6) | tree unchanged (`frozen`, S13) | 311.0/71.0 ps SS, 249.0/57.2 TT, 218.3/51.8 FF, macros counted (R11) | tree unchanged (`frozen`, S27) |
+| clock slew | 60 ps (sign-off) | 40.4 ps at TT (S12) | 40.4 ps (S13) | 51.4 ps at TT (S25) | 51.4 ps (S27) |
+| data slew, capacitance | Liberty limits | met (S12) | met (S13) | met, `electrical` on the routed design (S25) | met (S27) |
+| SLVT share | <= 32% of cells | 6.2% (R6) | no cell changed (S13) | 6.8% (R11) | no cell changed (S27) |
+| outline, utilization | 1.6:1, 48% at floorplan | 1.600, 48.23%; die 25,766 um2, core 24,041 um2 (R6, S12) | unchanged (S13) | 1.600, 48.23%; outline and 1,258 pins of the abstract equal to 1.0's (R11, `scripts/compare_pins.py`) | unchanged; abstract equal to 1.0's (R11) |
+| pin sides, clock pin | west, east, south; clk at the south-west | `scripts/check_flow_settings.tcl` on the final database (R6) | unchanged (S13) | `scripts/check_flow_settings.tcl` on the final database; pins equal to 1.0's (R11) | unchanged (S27) |
+| routing layers | signals M1 to M7 | M2 to M7; `routing`, LVS pass; DRC clean on the 55 of 273 windows run; route clean (S12, E4) | the same; ECO route clean (S13, B3) | the same; route clean (S25, R11) | the same; ECO route clean (S27, R11) |
+| static IR drop | <= 3% per rail | VDD 1.45%, VSS 1.27% (S12, estimate) | 1.45%, 1.27% (S13, estimate) | VDD 1.39%, VSS 1.34% (S25, estimate) | 1.39%, 1.34% (S27, estimate) |
+| power | below 72.4 mW for 1.1 | 72.4 mW, 27.8 in the macros, 11.5 in the clock network (S12, estimate) | 72.3 mW (S13, estimate) | 70.64 mW, 27.8 in the macros, 10.7 in the clock network (S25, estimate) | 70.54 mW (S27, estimate) |
+| spare cells | >= 2%, within 30 um | 2.23% of 73,677, 19.13 um (R6) | 1 + 24 used, at most 30 each (B3) | 2.40% of 68,535, 19.13 um (R11) | 1 + 24 used, at most 30 each (R11) |
+| latency | <= 11 cycles | 7 (S12) | 7 (S13) | 7 (S25) | 7 (S27) |
+| throughput | >= 400 Gb/s | 403.91 Gb/s (S12) | 403.89 Gb/s (S13) | 403.91 Gb/s (S25) | 403.89 Gb/s (S27) |
+| size | about 68,000 placed cells; 1.1 at most 66,000 | 69,885 (S12); 61,975 at placement (P9) | 69,885, none added, moved or resized (S13) | 64,743 (S25) | 64,743, none added, moved or resized (S27) |
+| hold buffers | 1.1 at most 5,500 | 9,699 (R6) | as A0 | 4,411 (K1, `scripts/count_hold_buffers.tcl` on the final database) | as A0 |
+| coverage | 90% of lines and branches | 98.9%, 98.4% (S12) | 98.9%, 98.4% (S13) | 98.9%, 98.4% (S25) | 98.9%, 98.4% (S27) |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (S12, M1) | 27 of 30, 20 of 20; 28 of 30 with the case added after the release (S13, S18) | 28 of 30, 20 of 20 (S25) | 28 of 30, 20 of 20 (S27) |
+| gate-level bench | every run on both netlists | 20 of 20 (S12) | 20 of 20 (S13) | 20 of 20 (S25) | 20 of 20 (S27) |
+| equivalence | final = synthesized = RTL | `equiv`, `rtl` pass; 32 of 10,768 registers rest on random runs (S12) | pass against B0's RTL (S13) | `equiv`, `rtl` pass (S25) | pass against B0's RTL (S27) |
+| scan chains | flushed end to end | 32 chains, 10,801 flops (R6) | 32 chains, 7 rewired flops in chain 9 (F2) | 32 chains, 10,801 flops, with the clones (R11) | 32 chains on B0's final netlist (R11) |
+| reset | no unknown control output after reset | none, four-state (R6) | none on B0's RTL (X2) | none, four-state (R11) | none on B0's RTL (R11) |
 
 ## Status
 
@@ -102,40 +110,33 @@ design (from +16.2 to -13.4 ps at SS and from +6.8 to -10.2 ps at FF),
 which run T1 traced to the estimate's scatter over the many endpoints
 that repair leaves at its margin.
 
-Release 1.1 is under way and not made. Its option, clock gates cloned
-at the leaves (`TXMAC_LEAF_GATES`), is on by default from the commit that
-committed the trial's views of both revisions (below), so `make signoff`
-and `make release` build 1.1's design; `TXMAC_LEAF_GATES=0` builds 1.0's.
-The release run of 1.1 from a fresh clone has been started and has not
-given its verdicts yet (`runs/release_1_1.rst`). The option was reworked at
-the cause of each finding of the design review's DR-13 to DR-16 and
-judged on 1.0's placement (`runs/release_1_1.rst`): the calendar pages and
-the statistics gates stay whole, the merge unit's eight pipeline gates
-become 777 clones, the first stage's clones are clocked one step before
-the mean arrival, and the macros are balanced against their write
-registers at both corners. At global route (G16) it has 3,814 hold
-buffers against 1.0's 8,900 (G13), the input port class at 1,639 against
-1,829, 67,933 instances against 72,871, setup +25.2 ps, no overflow, and
-a workload power estimate 1.68 mW under 1.0's. G16 was routed by the
-flow's own stages (R9, clean; the repair stage split one clone's leaf),
-and its sign-off run S23 passed the 22 checks that it ran (`--only
-gatesim,logic,layout,decks,timing`: SIGNOFF PARTIAL, not a sign-off);
-the targets table above gives its figures beside 1.0's, with the bars of
-release 1.1 (at most 5,500 hold buffers and 66,000 placed cells, power
-below 72.4 mW).
+Release 1.1 is made (132e584). Its option, clock gates cloned at the
+leaves (`TXMAC_LEAF_GATES`), is on by default, so `make signoff` and
+`make release` build 1.1's design; `TXMAC_LEAF_GATES=0` builds 1.0's.
+The option was reworked at the cause of each finding of the design
+review's DR-13 to DR-16 and judged on 1.0's placement
+(`runs/release_1_1.rst`): the calendar pages and the statistics gates
+stay whole, the merge unit's eight pipeline gates become 777 clones, the
+first stage's clones are clocked one step before the mean arrival, and
+the macros are balanced against their write registers at both corners.
+At global route (G16) it had 3,814 hold buffers against 1.0's 8,900
+(G13), the input port class at 1,639 against 1,829, 67,933 instances
+against 72,871, setup +25.2 ps and no overflow. G16 was routed by the
+flow's own stages in the routed trial R9, and the release run R11 rebuilt
+it byte for byte from a fresh clone and signed off both revisions (S25 to
+S28). B0 on 1.1's A0 rewired 1 + 24 spare cells (7 flops on ungated
+`clk` leaves, chain 9), with no cell added, moved or resized, a clean
+route, every layer below M1 identical to A0's, and the scan flush of its
+final netlist passing (R11). Setup is 1.2 ps under 1.0's (+20.8 against
++22.0 ps) and hold at FF 0.4 ps over it (+6.3 against +5.9 ps); skew at
+the slow corner rose from 52.3 to 71.0 ps (limit 80), because the macros
+lead their write registers and the clones under the region trees are the
+latest sinks. The input port class grew in the repair stage from 1,639 to
+1,976 hold buffers, where 1.0's grew from 1,829 to 2,291.
 
-The checks of the sources and the project (bench, coverage, mutants,
-`rebuilt`, `record` among them) were not in S23. B0 made on R9 by `make
-b0` (B5) rewired 1 + 24 spare cells (7 flops on ungated `clk` leaves,
-chain 9) with a clean route and every layer below M1 identical to R9's.
-Its partial sign-off run S24 (the same groups as S23) passed 23 checks,
-`frozen` among them (no cell added, moved or resized), with S23's slacks
-and 70.54 mW (estimate). B0 has no whole sign-off run on 1.1 yet; the
-release run R10 of 84af0cf makes both revisions and signs them off
-(`runs/release_1_1.rst`).
 The DRC deck runs on 55 of the die's 273 windows in each sign-off run.
 
-B0 was made on R6 by the same command (run B3): 25 spare cells rewired,
+In release 1.0, B0 was made on R6 by the same command (run B3): 25 spare cells rewired,
 no cell added, moved or resized, a clean route, and every layer below M1
 identical to A0's. Its whole sign-off run S13 passed, the scan flush of
 its final netlist passed (F2), and the four-state check passes on its RTL
@@ -150,8 +151,8 @@ mutant that B0 had left beyond A0's two (M3, S18).
 | release | commit | how it is built | state |
 |---|---|---|---|
 | 1.0 | ae7bdda | a fresh clone of the commit with an empty build folder; `make release` there stops at the sign-off runs, since it passes `--record` beside `--release`, so run `signoff run signoff/txmac.toml --release` and `signoff run signoff/txmac_b0.toml --release` after it, as R8 did (`runs/release.rst`) | signed off: S19 (A0), S20 (B0) |
-| 1.0 at the head | main | `make release TXMAC_LEAF_GATES=0`, with release 1.0's views of ae7bdda in `flow/views` (the committed ones are 1.1's, which its `rebuilt` check would not find equal). Since ae7bdda the flow's files have changed only in the option's branches of the clock stage's scripts, and the tree stage on 1.0's placement still writes 1.0's tree database (C26, sha1 `c85b625f`); B0's bench gained the `skip_close` case (M3), and each recorded run holds the lock on `runs/signoff.csv` | not run whole at the head |
-| 1.1 | not made | `make release` from a fresh clone, with `TXMAC_LEAF_GATES` at its default of 1 and the clone set of `flow/config.mk`; the committed views of A0 and B0 are the routed trial R9's and B5's | the routed trial R9 and its partial sign-off run S23; the release run not ended (`runs/release_1_1.rst`) |
+| 1.0 at the head | main | `make release TXMAC_LEAF_GATES=0`, with release 1.0's views of ae7bdda in `flow/views` (the committed ones are 1.1's, which its `rebuilt` check would not find equal). Since ae7bdda the flow's files have changed only in the option's branches of the clock stage's scripts, and the tree stage on 1.0's placement still writes 1.0's tree database (C26 and, at 84af0cf, C28: sha1 `c85b625f`); B0's bench gained the `skip_close` case (M3), and each recorded run holds the lock on `runs/signoff.csv` | not run whole at the head |
+| 1.1 | 132e584 | a fresh clone of the commit with an empty build folder and an empty HOME, then `make release`, with `TXMAC_LEAF_GATES` at its default of 1; the committed views of A0 and B0 that its `rebuilt` checks compare are R9's and B5's, which R11 rebuilt equal | signed off: S25 and S26 (A0), S27 and S28 (B0), in the release run R11 (`runs/release_1_1.rst`) |
 
 ## Layout of the repository
 
