@@ -171,8 +171,10 @@ eased.
        builder balances no gated branch of them, and the latency balance
        pads in front of them. On 1.0's placement (C25) the tree stage
        gives 326.3 ps and 62.1 ps at SS, 256.4 and 45.3 ps at TT and 222.9
-       and 39.8 ps at FF (run record "Release 1.1: leaf clock gates"). No
-       routed design with the option has been signed off.
+       and 39.8 ps at FF (run record "Release 1.1: leaf clock gates"). Its
+       routed design, rebuilt by the release run R11, has 311.0 and
+       71.0 ps at SS, 249.0 and 57.2 ps at TT and 218.3 and 51.8 ps at FF
+       (R11), and the ``clocks`` check passed (S25, S26).
    * - DR-11
      - minor
      - A 40 um spare grid leaves 1.7 um of margin, and with the macro rows
@@ -211,7 +213,8 @@ eased.
        counts (run record "Release 1.1: leaf clock gates"). G16: 1,639 at
        global route, against 2,353 in G12; the routed trial R9 routed
        clean, and its final design has 1,976 in the class against 1.0's
-       2,291.
+       2,291. The release run R11 rebuilt R9: 1,639 at global route and
+       1,976 in the final design (K1).
    * - DR-14
      - serious
      - Release 1.1: at the slow corner the statistics macros' clock led
@@ -234,7 +237,9 @@ eased.
        and FF, and 364 hold buffers at the macro inputs after the tree
        against 964 in C17. On R9's final database every macro leads by
        18.4 to 42.4 ps at SS and 5.5 to 18.5 ps at FF, the skew is 71.0,
-       57.2 and 51.8 ps, and the class is 411 against 1.0's 1,049.
+       57.2 and 51.8 ps, and the class is 411 against 1.0's 1,049. R11
+       rebuilt R9's final database: the same skew at the three corners
+       (R11) and 411 buffers in the class (K1).
    * - DR-15
      - serious
      - Release 1.1: the calendar page gates open only on reset or a page
@@ -255,7 +260,8 @@ eased.
        and 43.08 mW), then the ``power`` check of the routed 1.1 design
        below 72.4 mW, with the clock network's power beside 1.0's. S23 on
        R9: 70.6 mW, 10.7 mW of it in the clock network, against 72.4 and
-       11.5 mW (S19); estimates on the typical-only macro model.
+       11.5 mW (S19); S25 on the release run R11 gives the same figures.
+       Estimates on the typical-only macro model.
    * - DR-16
      - serious
      - Release 1.1: a clone whose test enable is on a wrong net, or still
@@ -275,7 +281,9 @@ eased.
        ``signoff run`` on the routed design. F3: the flush passes on C24's
        tree netlist with its 777 clones and fails with one clone's test
        enable tied low (``--break gate-se``). On R9: the flush of the
-       final netlist passes (F4), and ``electrical`` passes in S23.
+       final netlist passes (F4), and ``electrical`` passes in S23. In the
+       release run R11 the flush passes on A0's and on B0's final
+       netlists, and ``electrical`` in S25 and S27.
    * - RISK-1
      - risk
      - The insertion delay from the south-west clock pin to flops at the
