@@ -262,7 +262,8 @@ committed 1.0 abstract and R9's DEF equal to R8's in the outline and all
 ---------------
 
 1.0 is R6 (rebuilt to the byte by R8) and its sign-off S19; 1.1 is R9 and
-S23. Hold buffers by class are ``scripts/count_hold_buffers.tcl``, on the
+S23, which the release run R11 rebuilt to the byte and signed off with
+the same figures (S25, K1; below). Hold buffers by class are ``scripts/count_hold_buffers.tcl``, on the
 final databases with their SPEF; power is the sign-off run's on the
 workload, an estimate on the typical-only macro model, and before routing
 the estimate of ``scripts/power_estimate.tcl`` without the macros::
