@@ -224,6 +224,8 @@ S28    R11, B0 --release          sign-off      +20.8     0         +6.3        
                                                                                                17 of 17
 K1     R11 final database         hold buffers                                                 4,411: macro 411, scan 933,
        and SPEF                                                                                between trees 1,090, inputs 1,976
+CI14   34a1550, .ci/run           CI                                                           passed in 6 min 55 s, empty HOME,
+                                                                                               machine otherwise idle
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
