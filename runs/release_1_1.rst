@@ -513,7 +513,7 @@ on R11's final database with its SPEF, in ``make final-checks``)::
                                                          19.13 um      19.13 um (R11)
     outline, pins, abstract's pins   equal to 1.0's                    equal (R11)
 
-Every figure of item 2 is met: 5,288 fewer hold buffers, 5,142 fewer
+Every figure that 1.1 must reach is met: 5,288 fewer hold buffers, 5,142 fewer
 placed cells and 1.75 mW less workload power than 1.0, with setup 1.2 ps
 under 1.0's and hold at FF 0.4 ps over it. ``scripts/compare_pins.py lef``
 finds R11's abstracts of A0 and B0 equal to release 1.0's (ae7bdda) in the
