@@ -2,6 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 CAL_SLOTS ?= 40
 
+FLOW_CONFIG ?= $(CURDIR)/flow/config.mk
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/txmac/base
 
@@ -12,7 +13,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(NUM_CORES) \
 	CAL_SLOTS=$(CAL_SLOTS) \
@@ -257,7 +258,7 @@ signoff: $(MACRO_LIB) stage-key
 # started again, and a checkout laid anew over a kept build folder keeps
 # what its content allows.
 STAMPS = $(FLOW_WORK)/stamps
-FLOW_INPUT_FILES = Makefile flow/config.mk $(sort $(filter-out flow/views.tcl,$(wildcard flow/*.tcl)) $(wildcard rtl/*.sv constraints/*.sdc))
+FLOW_INPUT_FILES = Makefile flow/config.mk $(sort $(filter-out flow/views.tcl,$(wildcard flow/*.tcl)) $(filter-out constraints/txmac_1g25_%,$(wildcard rtl/*.sv constraints/*.sdc))) $(STAGE_KEY_EXTRA)
 stage = STAGE_STAMPS=$(STAMPS) sh scripts/stage.sh $(1) "$(addprefix $(FLOW_RESULTS)/,$(2))" \
 	"$(addprefix $(FLOW_RESULTS)/,$(3))" $(MAKE) --no-print-directory $(1)
 
@@ -359,6 +360,7 @@ final-checks: | $(FLOW_RESULTS)/6_final.odb
 
 include flow/views.mk
 include eco/b0/b0.mk
+include grade/1g25/grade.mk
 
 # the same views of B0, whose flow SDC is A0's, since the final report of
 # the B0 variant writes no 6_final.sdc
