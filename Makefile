@@ -20,7 +20,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(1)'
 ORFS = $(call orfs,$(LAYOUT_DONT_USE))
 
-.PHONY: power-estimate arrival-check b0-bench-on-a0 release signoff-tail signoff-a0 signoff-b0 views-b0-commit hold-count synth floorplan place cts grt route eco final signoff final-checks views-b0 picture-routed flow-ci place-ci flow-checks ci function-ci early-ci spares-check unit b0-count scan-check xprop picture clock-check ir-sources
+.PHONY: setup-paths hold-count-final hold-count-b0 power-estimate arrival-check b0-bench-on-a0 release signoff-tail signoff-a0 signoff-b0 views-b0-commit hold-count synth floorplan place cts grt route eco final signoff final-checks views-b0 picture-routed flow-ci place-ci flow-checks ci function-ci early-ci spares-check unit b0-count scan-check xprop picture clock-check ir-sources
 
 # Each stage starts again from the saved database of the stage before, and
 # builds that one first only when it is missing.
@@ -185,6 +185,24 @@ hold-count: | $(FLOW_RESULTS)/5_1_grt.odb
 	ODB_FILE=$(FLOW_RESULTS)/4_cts.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/count_hold_buffers.tcl RUN_LOG_NAME_STEM=hold_count_cts
 	ODB_FILE=$(FLOW_RESULTS)/5_1_grt.odb HOLD_PARASITICS=global_routing $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/count_hold_buffers.tcl RUN_LOG_NAME_STEM=hold_count_grt
 
+# setup endpoints within PATHS_SLACK ps of failing after the tree and at
+# global route, grouped by start and end unit and register
+PATHS_SLACK ?= 0
+PATHS_DIR = $(FLOW_WORK)/paths
+setup-paths: | $(FLOW_RESULTS)/5_1_grt.odb
+	mkdir -p $(PATHS_DIR)
+	PATHS_DB=$(FLOW_RESULTS)/4_cts.odb PATHS_PARA=placement PATHS_SLACK=$(PATHS_SLACK) PATHS_OUT=$(PATHS_DIR)/cts.csv \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/setup_paths.tcl RUN_LOG_NAME_STEM=setup_paths_cts
+	PATHS_DB=$(FLOW_RESULTS)/5_1_grt.odb PATHS_PARA=grt PATHS_SLACK=$(PATHS_SLACK) PATHS_OUT=$(PATHS_DIR)/grt.csv \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/setup_paths.tcl RUN_LOG_NAME_STEM=setup_paths_grt
+	python3 scripts/setup_groups.py $(PATHS_DIR)/cts.csv > $(PATHS_DIR)/cts.txt
+	python3 scripts/setup_groups.py $(PATHS_DIR)/grt.csv > $(PATHS_DIR)/grt.txt
+	cat $(PATHS_DIR)/cts.txt $(PATHS_DIR)/grt.txt
+
+# the same in the final design, with its extracted parasitics
+hold-count-final: | $(FLOW_RESULTS)/6_final.odb
+	ODB_FILE=$(FLOW_RESULTS)/6_final.odb HOLD_PARASITICS=$(FLOW_RESULTS)/6_final.spef $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/count_hold_buffers.tcl RUN_LOG_NAME_STEM=hold_count_final
+
 # chains flushed on the placed netlist, and no unknown control output
 # after reset in a four-state simulation of the RTL
 scan-check: | $(FLOW_RESULTS)/3_place.odb
@@ -328,6 +346,7 @@ signoff-a0:
 	$(MAKE) final-checks || status=1; \
 	$(MAKE) clock-check || status=1; \
 	$(MAKE) hold-count || status=1; \
+	$(MAKE) hold-count-final || status=1; \
 	while [ ! -e $(TAIL)/b0_eco.done ] && [ ! -e $(TAIL)/b0.status ]; do sleep 30; done; \
 	$(MAKE) --no-print-directory record-a0 || status=1; \
 	if [ -n "$(RELEASE)" ]; then \
@@ -340,6 +359,7 @@ signoff-b0:
 	$(MAKE) b0-eco || status=1; \
 	touch $(TAIL)/b0_eco.done; \
 	$(MAKE) b0 || status=1; \
+	$(MAKE) hold-count-b0 || status=1; \
 	sh tests/scan/scan_shift.sh $(B0_RESULTS)/6_final.v || status=1; \
 	sh tests/xprop/xprop.sh --rtl $(B0_RTL) || status=1; \
 	$(MAKE) views-b0 || status=1; \
@@ -367,6 +387,10 @@ include grade/1g25/grade.mk
 views-b0:
 	$(MAKE) views VIEWS_DIR=$(CURDIR)/build/views_b0 VIEWS_ODB=$(B0_RESULTS)/6_final.odb \
 		VIEWS_GDS=$(B0_RESULTS)/6_final.gds VIEWS_FLOW_SDC=$(B0_RESULTS)/6_1_fill.sdc
+
+# B0's final design, with the extraction of its own final report
+hold-count-b0: | $(B0_RESULTS)/6_final.gds
+	ODB_FILE=$(B0_RESULTS)/6_final.odb HOLD_PARASITICS=$(B0_RESULTS)/6_final.spef $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/count_hold_buffers.tcl RUN_LOG_NAME_STEM=hold_count_b0
 
 views-b0-commit:
 	$(MAKE) views-commit VIEWS_DIR=$(CURDIR)/build/views_b0 VIEWS_ODB=$(B0_RESULTS)/6_final.odb \

@@ -10,8 +10,8 @@ GRADE_FILES = $(sort $(wildcard grade/1g25/*.mk grade/1g25/*.tcl) $(GRADE_PATCH)
 GRADE_FLOW = FLOW_CONFIG=$(CURDIR)/grade/1g25/config.mk FLOW_WORK=$(GRADE_WORK)/flow \
 	GRADE_RTL=$(GRADE_WORK)/rtl STAGE_KEY_EXTRA='$(GRADE_FILES)'
 
-GRADE_STAGES = synth floorplan place cts grt route eco final clock-check arrival-check hold-count \
-	final-checks power-estimate flow-checks
+GRADE_STAGES = synth floorplan place cts grt route eco final clock-check arrival-check hold-count hold-count-final \
+	final-checks power-estimate flow-checks setup-paths
 .PHONY: grade-rtl grade-files grade-files-check $(addprefix grade-,$(GRADE_STAGES))
 
 # B0's RTL with the grade's change; an empty GRADE_PATCH gives B0's RTL
