@@ -195,8 +195,8 @@ setup-paths: | $(FLOW_RESULTS)/5_1_grt.odb
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/setup_paths.tcl RUN_LOG_NAME_STEM=setup_paths_cts
 	PATHS_DB=$(FLOW_RESULTS)/5_1_grt.odb PATHS_PARA=grt PATHS_SLACK=$(PATHS_SLACK) PATHS_OUT=$(PATHS_DIR)/grt.csv \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/setup_paths.tcl RUN_LOG_NAME_STEM=setup_paths_grt
-	python3 scripts/setup_groups.py $(PATHS_DIR)/cts.csv > $(PATHS_DIR)/cts.txt
-	python3 scripts/setup_groups.py $(PATHS_DIR)/grt.csv > $(PATHS_DIR)/grt.txt
+	python3 scripts/setup_groups.py $(PATHS_DIR)/cts.csv --margin $(PATHS_SLACK) > $(PATHS_DIR)/cts.txt
+	python3 scripts/setup_groups.py $(PATHS_DIR)/grt.csv --margin $(PATHS_SLACK) > $(PATHS_DIR)/grt.txt
 	cat $(PATHS_DIR)/cts.txt $(PATHS_DIR)/grt.txt
 
 # the same in the final design, with its extracted parasitics
@@ -257,16 +257,30 @@ RELEASE ?=
 # The whole sign-off: every stage from a clean checkout to GDS, then A0's
 # views, sign-off run and own checks beside B0's change, views and sign-off
 # run. The checks all run, and the target fails at the end if any failed.
-signoff: $(MACRO_LIB) stage-key
+signoff: $(MACRO_LIB)
+	rm -rf $(TAIL)
+	mkdir -p $(TAIL)
+	($(MAKE) --no-print-directory signoff-grade > $(TAIL)/grade.log 2>&1; echo $$? > $(TAIL)/grade.status) & \
+	status=0; \
+	$(MAKE) --no-print-directory flow-early && $(MAKE) --no-print-directory flow-late || { touch $(TAIL)/a0.failed; status=1; }; \
+	[ $$status -ne 0 ] || $(MAKE) --no-print-directory signoff-tail GRADE_BRANCH=1 || status=1; \
+	wait; \
+	echo "==== the grade's branch: $(TAIL)/grade.log"; cat $(TAIL)/grade.log; \
+	[ "$$(cat $(TAIL)/grade.status 2>/dev/null)" = 0 ] || { echo "signoff: the grade's branch failed"; status=1; }; \
+	exit $$status
+
+# the stages through global route, and from there to the final database
+flow-early: $(MACRO_LIB) stage-key
 	$(call stage,synth,,1_synth.odb 1_synth.sdc 1_2_yosys.v)
 	$(call stage,floorplan,1_synth.odb 1_synth.sdc,2_floorplan.odb 2_floorplan.sdc)
 	$(call stage,place,2_floorplan.odb 2_floorplan.sdc,3_place.odb 3_place.sdc)
 	$(call stage,cts,3_place.odb 3_place.sdc,4_cts.odb 4_cts.sdc)
 	$(call stage,grt,4_cts.odb 4_cts.sdc,5_1_grt.odb 5_1_grt.sdc)
+
+flow-late: $(MACRO_LIB) stage-key
 	$(call stage,route,5_1_grt.odb 5_1_grt.sdc,5_2_route.odb 5_3_fillcell.odb)
 	$(call stage,eco,5_3_fillcell.odb 5_1_grt.sdc,5_route.odb 5_route.sdc)
 	$(call stage,final,5_route.odb 5_route.sdc,6_final.odb 6_final.gds 6_final.sdc 6_final.spef 6_final.v 6_final.def)
-	$(MAKE) signoff-tail
 
 # Stage stamps of the whole sign-off (scripts/stage.sh): a stage is kept
 # when the content of the databases that it reads, of the committed files
@@ -280,7 +294,7 @@ FLOW_INPUT_FILES = Makefile flow/config.mk $(sort $(filter-out flow/views.tcl,$(
 stage = STAGE_STAMPS=$(STAMPS) sh scripts/stage.sh $(1) "$(addprefix $(FLOW_RESULTS)/,$(2))" \
 	"$(addprefix $(FLOW_RESULTS)/,$(3))" $(MAKE) --no-print-directory $(1)
 
-.PHONY: stage-key
+.PHONY: stage-key flow-early flow-late
 stage-key:
 	mkdir -p $(STAMPS)
 	set -e; { \
@@ -308,8 +322,8 @@ release:
 # end.
 TAIL = build/tail
 signoff-tail: $(MACRO_LIB)
-	rm -rf $(TAIL)
 	mkdir -p $(TAIL)
+	rm -f $(TAIL)/b0*
 	($(MAKE) --no-print-directory signoff-b0 > $(TAIL)/b0.log 2>&1; echo $$? > $(TAIL)/b0.status) & \
 	status=0; \
 	$(MAKE) --no-print-directory signoff-a0 || status=1; \
@@ -340,6 +354,12 @@ record-a0:
 record-b0:
 	$(call record_run,signoff/txmac_b0.toml,build/signoff/txmac_b0)
 
+# Within the whole sign-off the grade routes once B0's change has routed,
+# and no sign-off run starts before the grade's routing has ended, since a
+# sign-off run beside routing would not fit in 47 GB.
+GRADE_BRANCH ?=
+wait_grade_route = $(if $(GRADE_BRANCH),while [ ! -e $(TAIL)/grade_route.done ] && [ ! -e $(TAIL)/grade.status ]; do sleep 30; done;)
+
 signoff-a0:
 	status=0; \
 	$(MAKE) views || status=1; \
@@ -348,6 +368,7 @@ signoff-a0:
 	$(MAKE) hold-count || status=1; \
 	$(MAKE) hold-count-final || status=1; \
 	while [ ! -e $(TAIL)/b0_eco.done ] && [ ! -e $(TAIL)/b0.status ]; do sleep 30; done; \
+	$(wait_grade_route) \
 	$(MAKE) --no-print-directory record-a0 || status=1; \
 	if [ -n "$(RELEASE)" ]; then \
 		signoff run signoff/txmac.toml --out build/signoff/txmac_release -j $(SIGNOFF_JOBS) --release || status=1; \
@@ -363,6 +384,7 @@ signoff-b0:
 	sh tests/scan/scan_shift.sh $(B0_RESULTS)/6_final.v || status=1; \
 	sh tests/xprop/xprop.sh --rtl $(B0_RTL) || status=1; \
 	$(MAKE) views-b0 || status=1; \
+	$(wait_grade_route) \
 	$(MAKE) --no-print-directory record-b0 || status=1; \
 	if [ -n "$(RELEASE)" ]; then \
 		signoff run signoff/txmac_b0.toml --out build/signoff/txmac_b0_release -j $(SIGNOFF_JOBS) --release || status=1; \
@@ -375,7 +397,7 @@ final-checks: | $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=check_clock_final CHECK_DB=6_final.odb CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
 	ODB_FILE=$(FLOW_RESULTS)/6_final.odb openroad -no_init -exit $(CURDIR)/scripts/check_spares.tcl || status=1; \
 	sh tests/scan/scan_shift.sh $(FLOW_RESULTS)/6_final.v || status=1; \
-	sh tests/xprop/xprop.sh || status=1; \
+	sh tests/xprop/xprop.sh $(XPROP_ARGS) || status=1; \
 	exit $$status
 
 include flow/views.mk

@@ -28,11 +28,12 @@ $(VIEWS_DIR)/txmac.v $(VIEWS_DIR)/txmac_pg.v &: $(VIEWS_ODB) flow/views.tcl
 
 # one session for each corner, which extracts its SPEF and writes the
 # Liberty model from it
-$(VIEWS_DIR)/txmac_%.lib $(VIEWS_DIR)/txmac_%.spef: $(VIEWS_ODB) flow/views.tcl constraints/txmac_func.sdc
+$(VIEWS_DIR)/txmac_%.lib $(VIEWS_DIR)/txmac_%.spef: $(VIEWS_ODB) flow/views.tcl constraints/$(VIEWS_SDC_PREFIX)func.sdc
 	$(call views_run,timing $*,$*)
 
 # the constraints of both modes as written, and the flow's own
-$(VIEWS_DIR)/txmac_%.sdc: constraints/txmac_%.sdc
+VIEWS_SDC_PREFIX ?= txmac_
+$(VIEWS_DIR)/txmac_%.sdc: constraints/$(VIEWS_SDC_PREFIX)%.sdc
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 

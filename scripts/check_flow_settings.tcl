@@ -42,7 +42,12 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr { 100.0 * $cell_area / ([$core dx] * double([$core dy])) }]
 puts [format "utilization at floorplan %.2f%% (%d spare cells)" $utilization $spare_count]
-if { abs($utilization - 48.0) > 1.0 } {
+# a speed grade takes 1.1's outline as it is, with a ceiling instead
+if { [info exists ::env(TXMAC_UTILIZATION_MAX)] } {
+  if { $utilization > $::env(TXMAC_UTILIZATION_MAX) } {
+    fail [format "utilization at floorplan is %.2f%%, over %s%%" $utilization $::env(TXMAC_UTILIZATION_MAX)]
+  }
+} elseif { abs($utilization - 48.0) > 1.0 } {
   fail [format "utilization at floorplan is %.2f%%, not 48%% within 1 point" $utilization]
 }
 if { $spare_count == 0 } {

@@ -42,7 +42,7 @@ set limit $::env(PATHS_SLACK)
 set ends [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 \
   -slack_max $limit -sort_by_slack]
 set out [open $::env(PATHS_OUT) w]
-puts $out "endpoint,startpoint,slack,arrival,launch_latency,capture_latency,skew,gating"
+puts $out "endpoint,startpoint,slack,arrival,start_arrival,capture_latency,skew,gating"
 foreach end $ends {
   set path [$end path]
   set start_path [$path start_path]
@@ -57,7 +57,7 @@ foreach end $ends {
   set target [$end target_clk_delay]
   puts $out [join [list [get_full_name $end_pin] [get_full_name [$start_path pin]] \
     [format %.1f [expr { [$end slack] * 1e12 }]] [format %.1f [expr { [$end data_arrival_time] * 1e12 }]] \
-    [format %.1f [expr { [$end source_clk_latency] * 1e12 }]] [format %.1f [expr { $target * 1e12 }]] \
+    [format %.1f [expr { [$start_path arrival] * 1e12 }]] [format %.1f [expr { $target * 1e12 }]] \
     [format %.1f [expr { [$end clk_skew] * 1e12 }]] $gating] ,]
 }
 close $out

@@ -14,5 +14,6 @@ export ABC_CLOCK_PERIOD_IN_PS = $(TXMAC_PERIOD_PS)
 export SDC_FILE = $(TXMAC_ROOT)/constraints/txmac_1g25_func.sdc
 export TXMAC_SDC = $(SDC_FILE)
 
-# 1.1's outline and pins
+# 1.1's outline and pins, with a ceiling on utilization at floorplan
 export PRE_FLOORPLAN_TCL = $(GRADE_DIR)/floorplan.tcl
+export TXMAC_UTILIZATION_MAX = 50
