@@ -65,16 +65,17 @@ grade-invariant-bad: $(GRADE_CHECKS)/b0_bad/rtl.patched
 	grep -q "DONE (FAIL" $(GRADE_CHECKS)/invariant_bad_bmc/sby_bmc.log || { echo "grade-invariant-bad: FAIL, bmc ended without a trace"; status=1; }; \
 	[ $$status -eq 0 ] && echo "grade-invariant-bad: pass, the proof fails on B0 with count + 1"; exit $$status
 
-# grade against B0 at every port of the merge unit and context store
+# grade against B0 at every port of the merge unit and context store, as one
+# induction step under B0's invariant
 grade-equiv: $(GRADE_CHECKS)/b0/rtl.patched $(GRADE_CHECKS)/grade/rtl.patched
 	sh grade/1g25/proof/equivalence.sh $(GRADE_CHECKS)/b0/rtl $(GRADE_CHECKS)/grade/rtl \
-		grade/1g25/proof/relation_grade.svh $(GRADE_CHECKS)/equiv
+		grade/1g25/proof/relation_grade.txt $(GRADE_CHECKS)/equiv
 
 grade-equiv-bad: $(GRADE_CHECKS)/b0/rtl.patched $(GRADE_CHECKS)/grade_bad/rtl.patched
 	if sh grade/1g25/proof/equivalence.sh $(GRADE_CHECKS)/b0/rtl $(GRADE_CHECKS)/grade_bad/rtl \
-		grade/1g25/proof/relation_grade.svh $(GRADE_CHECKS)/equiv_bad; then \
+		grade/1g25/proof/relation_grade.txt $(GRADE_CHECKS)/equiv_bad; then \
 		echo "grade-equiv-bad: FAIL, the broken grade passed"; exit 1; fi; \
-	grep -q "DONE (FAIL" $(GRADE_CHECKS)/equiv_bad/sby.log || { echo "grade-equiv-bad: FAIL, no counterexample"; exit 1; }; \
+	grep -q "SAT proof finished - model found: FAIL" $(GRADE_CHECKS)/equiv_bad/prove.log || { echo "grade-equiv-bad: FAIL, no counterexample"; exit 1; }; \
 	echo "grade-equiv-bad: pass, the broken grade gives a counterexample"
 
 # B0's bench on both RTLs in lockstep, ten tests at 0.8888 and 0.8 ns

@@ -1,7 +1,7 @@
 #!/bin/sh
 # usage: grade/1g25/proof/equivalence.sh B0_RTL GRADE_RTL RELATION WORK
-# Run from the repository root. RELATION is the header that names the
-# grade's count field and its carriers.
+# Run from the repository root. RELATION is the table that maps B0's
+# registers to the grade's.
 set -u
 b0_rtl=$1
 grade_rtl=$2
@@ -33,25 +33,43 @@ for side in b0 grade; do
   done
 done
 
-yosys -q -l "$work/prepare.log" -p "read_slang --single-unit --top equivalence_check $relation $sources \
+# flatten both copies
+yosys -q -l "$work/prepare.log" -p "read_slang --single-unit --top equivalence_check $proof/lemmas.svh $sources \
   $proof/icg_blackbox.sv $proof/tracked_regfile.sv $proof/equivalence.sv; \
   hierarchy -top equivalence_check; \
   setundef -anyconst */a:anyconst %ci1; setundef -anyseq */a:anyseq %ci1; \
   proc; flatten; opt_clean; write_rtlil $work/flat.il" \
   || { echo "EQUIVALENCE FAIL: yosys, see $work/prepare.log"; exit 1; }
 python3 $proof/gate_enable.py "$work/flat.il" "$work/gated.il" || { echo "EQUIVALENCE FAIL: clock gates"; exit 1; }
-python3 $proof/relate.py "$work/gated.il" "$work/equivalence.il" u_b0_merge,u_b0_context u_grade_merge,u_grade_context \
-  --skip u_b0_merge.r1_fields_q u_b0_merge.r2_fields_q u_b0_merge.r3_fields_q u_b0_merge.r4_fields_q \
-  u_b0_merge.write_data_q u_b0_merge.history_q u_b0_merge.r2_count_q u_b0_merge.r2_shift_q \
-  u_b0_context.u_bank7.u_macro.tracked_word u_b0_context.u_bank7.u_macro.rdata_out \
+yosys -q -l "$work/unmap.log" -p "read_rtlil $work/gated.il; hierarchy -top equivalence_check; delete =ICGx1_ASAP7_75t_L; dffunmap; opt_clean; write_rtlil $work/unmapped.il" \
+  || { echo "EQUIVALENCE FAIL: yosys, see $work/unmap.log"; exit 1; }
+
+# one induction step from every related state pair
+python3 $proof/relate.py "$work/unmapped.il" "$work/step.il" "$relation" \
+  u_b0_merge,u_b0_context u_grade_merge,u_grade_context \
   || { echo "EQUIVALENCE FAIL: state relation"; exit 1; }
 
-cp $proof/equivalence.sby "$work/"
-(cd "$work" && timeout 2700 sby -f equivalence.sby) > "$work/sby.log" 2>&1
-tail -n 4 "$work/sby.log"
-if grep -q "DONE (PASS" "$work/sby.log"; then
+# The step is combinational, so one SAT call decides it. The two calls
+# before it show that the assumptions leave some state pair, also with rst
+# high, where the step yields the reset values.
+timeout 840 yosys -l "$work/prove.log" -p "read_rtlil $work/step.il; opt -fast; opt_merge -share_all; opt -fast; chformal -lower; \
+  select -assert-none t:\$dff t:\$anyconst t:\$anyseq t:\$mem*; select -assert-min 1 t:\$assert; \
+  tee -o $work/assumptions.log sat -set-assumes; \
+  tee -o $work/assumptions_reset.log sat -set-assumes -set rst 1; \
+  sat -prove-asserts -set-assumes -timeout 600 -dump_vcd $work/counterexample.vcd" > "$work/prove.out" 2>&1
+status=$?
+for log in assumptions assumptions_reset; do
+  grep -q "SAT solving finished - model found" "$work/$log.log" 2>/dev/null \
+    || { echo "EQUIVALENCE FAIL: the assumptions admit no state pair ($log), see $work/prove.log"; exit 1; }
+done
+grep "SAT proof finished\|SAT solving finished\|Interrupted\|timeout" "$work/prove.log" | tail -n 2
+if [ $status -eq 0 ] && grep -q "SAT proof finished - no model found: SUCCESS" "$work/prove.log"; then
   echo "EQUIVALENCE PASS"
   exit 0
 fi
-echo "EQUIVALENCE FAIL: no PASS from sby, see $work/sby.log"
+if grep -q "SAT proof finished - model found: FAIL" "$work/prove.log"; then
+  echo "EQUIVALENCE FAIL: counterexample in $work/counterexample.vcd"
+  exit 1
+fi
+echo "EQUIVALENCE FAIL: undecided, see $work/prove.log"
 exit 1

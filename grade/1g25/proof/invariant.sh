@@ -13,8 +13,8 @@ done
 
 rm -rf "$work"
 mkdir -p "$work"
-yosys -q -l "$work/prepare.log" -p "read_slang --top invariant_check \
-  $rtl/txmac_merge.sv $rtl/txmac_crc.sv $rtl/txmac_clock_gate.sv $rtl/txmac_context.sv $rtl/txmac_regfile.sv \
+yosys -q -l "$work/prepare.log" -p "read_slang --single-unit --top invariant_check \
+  $proof/lemmas.svh $rtl/txmac_merge.sv $rtl/txmac_crc.sv $rtl/txmac_clock_gate.sv $rtl/txmac_context.sv $rtl/txmac_regfile.sv \
   $proof/icg_blackbox.sv $proof/tracked_regfile.sv $proof/invariant.sv; \
   hierarchy -top invariant_check; \
   setundef -anyconst */a:anyconst %ci1; setundef -anyseq */a:anyseq %ci1; \

@@ -139,4 +139,12 @@ module invariant_check (
     end
   end
 
+  // lemmas that the equivalence step assumes
+  always_comb begin
+    if (started_q) begin
+      assert (`LEMMA_READ_AFTER_SWEEP(u_merge, u_context));
+      assert (`LEMMA_WHOLE_GROUPS(u_merge));
+    end
+  end
+
 endmodule
