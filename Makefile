@@ -112,7 +112,7 @@ spares-check: | $(FLOW_RESULTS)/3_place.odb
 CI_FLOW_THREADS ?= 8
 CI_CHECK_THREADS ?= 6
 CI_LOGS = build/ci
-CI_PARTS = sources place flow-checks early scan
+CI_PARTS = sources grade place flow-checks early scan
 
 ci_part = echo "ci: $(1) started"; \
 	start=$$(date +%s); \
@@ -125,6 +125,7 @@ ci:
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
 	@($(call ci_part,sources,-k function-ci xprop record-lock-test NUM_CORES=$(CI_CHECK_THREADS))) & \
+	($(call ci_part,grade,-k grade-ci GRADE_CHECKS_JOBS=2 NUM_CORES=2)) & \
 	$(call ci_part,place,place-ci NUM_CORES=$(CI_FLOW_THREADS)); \
 	if [ $$status -eq 0 ]; then \
 		($(call ci_part,flow-checks,flow-checks NUM_CORES=$(CI_CHECK_THREADS))) & \
@@ -242,8 +243,9 @@ picture: | $(FLOW_RESULTS)/3_place.odb
 	klayout -zz -r scripts/layout_picture.py -rd def=build/picture/placed.def -rd out=doc/img/placed.png
 
 # the same of the routed design, with its wires on M4 to M7
+PICTURE_ROUTED ?= doc/img/routed.png
 picture-routed: | $(FLOW_RESULTS)/6_final.odb
-	klayout -zz -r scripts/layout_picture.py -rd def=$(FLOW_RESULTS)/6_final.def -rd out=doc/img/routed.png -rd wires=1
+	klayout -zz -r scripts/layout_picture.py -rd def=$(FLOW_RESULTS)/6_final.def -rd out=$(PICTURE_ROUTED) -rd wires=1
 
 # cores for each of the two sign-off runs, A0's and B0's, which run side by
 # side at the end of the whole sign-off

@@ -90,3 +90,31 @@ grade-lockstep-bad: $(GRADE_CHECKS)/b0/rtl.patched $(GRADE_CHECKS)/b0/tb.patched
 	grep -l "^LOCKSTEP MISMATCH" $(GRADE_CHECKS)/lockstep_bad/runs/*.log > /dev/null \
 		|| { echo "grade-lockstep-bad: FAIL, no lockstep mismatch reported"; exit 1; }; \
 	echo "grade-lockstep-bad: pass, the lockstep harness reports a mismatch"
+
+# slot_valid only once the context sweep is done, on B0's calendar, register
+# block and context store from reset
+.PHONY: grade-slot-sweep grade-slot-sweep-bad
+
+# broken copy: core_ready no longer waits for the context sweep
+$(GRADE_CHECKS)/b0_slot_bad/rtl.patched: $(GRADE_CHECKS)/b0/rtl.patched
+	rm -rf $(GRADE_CHECKS)/b0_slot_bad
+	mkdir -p $(GRADE_CHECKS)/b0_slot_bad
+	cp -r $(GRADE_CHECKS)/b0/rtl $(GRADE_CHECKS)/b0_slot_bad/rtl
+	sed -i 's/core_ready <= context_sweep_done \&\& stats_sweep_done;/core_ready <= stats_sweep_done;/' \
+		$(GRADE_CHECKS)/b0_slot_bad/rtl/txmac_regs.sv
+	grep -q "core_ready <= stats_sweep_done;" $(GRADE_CHECKS)/b0_slot_bad/rtl/txmac_regs.sv
+	touch $@
+
+# the cover run shows that the environment lets a slot through at all
+grade-slot-sweep: $(GRADE_CHECKS)/b0/rtl.patched
+	sh grade/1g25/proof/slot_sweep.sh $(GRADE_CHECKS)/b0/rtl $(GRADE_CHECKS)/slot_sweep prove
+	sh grade/1g25/proof/slot_sweep.sh $(GRADE_CHECKS)/b0/rtl $(GRADE_CHECKS)/slot_sweep_cover cover
+
+grade-slot-sweep-bad: $(GRADE_CHECKS)/b0_slot_bad/rtl.patched
+	status=0; \
+	if sh grade/1g25/proof/slot_sweep.sh $(GRADE_CHECKS)/b0_slot_bad/rtl $(GRADE_CHECKS)/slot_sweep_bad prove; then \
+		echo "grade-slot-sweep-bad: FAIL, the proof passed with core_ready ahead of the sweep"; status=1; fi; \
+	if sh grade/1g25/proof/slot_sweep.sh $(GRADE_CHECKS)/b0_slot_bad/rtl $(GRADE_CHECKS)/slot_sweep_bad_bmc bmc; then \
+		echo "grade-slot-sweep-bad: FAIL, no counterexample within 80 cycles"; status=1; fi; \
+	grep -q "DONE (FAIL" $(GRADE_CHECKS)/slot_sweep_bad_bmc/sby_bmc.log || { echo "grade-slot-sweep-bad: FAIL, bmc ended without a trace"; status=1; }; \
+	[ $$status -eq 0 ] && echo "grade-slot-sweep-bad: pass, the proof fails with core_ready ahead of the sweep"; exit $$status

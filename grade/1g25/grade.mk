@@ -13,7 +13,7 @@ GRADE_FLOW = FLOW_CONFIG=$(CURDIR)/grade/1g25/config.mk FLOW_WORK=$(GRADE_WORK)/
 	GRADE_RTL=$(GRADE_WORK)/rtl STAGE_KEY_EXTRA='$(GRADE_FILES)'
 
 GRADE_STAGES = synth floorplan place cts grt route eco final clock-check arrival-check hold-count hold-count-final \
-	power-estimate flow-checks setup-paths
+	power-estimate flow-checks setup-paths picture-routed
 .PHONY: grade-rtl grade-files grade-files-check grade-views grade-views-commit grade-pins $(addprefix grade-,$(GRADE_STAGES))
 
 # B0's RTL with the grade's change; an empty GRADE_PATCH gives B0's RTL
@@ -90,3 +90,12 @@ signoff-grade: $(MACRO_LIB)
 		signoff run signoff/txmac_1g25.toml --out build/signoff/txmac_1g25_release -j $(SIGNOFF_JOBS) --release || status=1; \
 	fi; \
 	exit $$status
+
+# CI: the grade's generated files, its bench at its own period, the proofs
+# and the lockstep runs against B0, each with its broken-input case
+.PHONY: grade-ci grade-function-ci
+grade-ci: grade-files-check grade-function-ci grade-invariant grade-equiv grade-lockstep \
+	grade-slot-sweep grade-invariant-bad grade-equiv-bad grade-lockstep-bad grade-slot-sweep-bad
+
+grade-function-ci: $(MACRO_LIB) grade-rtl b0-tb
+	signoff run signoff/txmac_1g25.toml --only lock,design,bench --out build/signoff/ci-grade-function -j $(NUM_CORES)

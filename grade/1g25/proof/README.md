@@ -31,16 +31,38 @@ bank 7 (context bits 511:448) may therefore be assumed to have bits 58:56
 |---|---|
 | `rst` in the first cycle | proof from reset |
 | `scan_en` low | functional mode |
-| `slot_valid` only when the context sweep is done | see below |
+| `slot_valid` only when the context sweep is done | proved by `grade-slot-sweep`, see below |
 | `pb_rsp_bytes[2:0]` is 0 when `pb_rsp_valid` is high and `pb_rsp_eop` is low | the packet buffer sends 64 bytes in every segment but the last (doc/interface.rst) |
 
-The slot assumption rests on reading the RTL and is not proved formally. In
+The slot assumption follows from a short chain of registers. In
 `txmac_calendar.sv`, `slot_valid` is `c0_valid_q` one cycle later, and
 `c0_valid_q` is at most `core_ready` one cycle later. In `txmac_regs.sv`,
 `core_ready` is `context_sweep_done && stats_sweep_done` one cycle later.
 All three registers and `sweep_done_q` of the context store are cleared by the
-same core reset, and `sweep_done_q` stays set until that reset. So a high
-`slot_valid` implies that the sweep was done three cycles before and still is.
+same core reset, and `sweep_done_q` stays set until that reset.
+
+`grade-slot-sweep` proves it on B0's calendar, register block and context
+store, which produce `slot_valid`, `core_ready` and `context_sweep_done`, with
+the macro model and clock-gate rewrite above. `rst` is assumed high in the
+first cycle and `scan_en` low in every cycle. Every other input of the three
+units is free, and so is `rst` after the first cycle. The free inputs include
+`stats_sweep_done`, the merge unit's context and skip-flag ports, and the
+register ring's access and counter ports. The reset synchronizer is left out,
+so `rst` is less constrained than in the top. The asserted property is that in
+every cycle after the first, a high `slot_valid` implies a high
+`context_sweep_done`. `smtbmc yices` in prove mode with depth 12 passes by
+k-induction, and a cover run reaches a high `slot_valid` 108 cycles after
+reset, which shows that the assumptions let slots through. The first cycle is
+left out because the calendar then holds power-up values. The merge unit reads
+`slot_valid` only into `delay_valid_q`, which `rst` clears, so that cycle has no
+effect on it.
+
+The gate on `core_ready` in the calendar is not needed for the property. Reset
+clears both calendar pages, and before `core_ready` the register block takes
+no access, so no page can be written or swapped. A copy without that gate
+passes the proof. The broken copy of `grade-slot-sweep-bad` therefore sets
+`core_ready` from `stats_sweep_done` alone, and its `bmc` run finds a slot 44
+cycles after reset, while the sweep takes 64.
 
 ## Invariant proof
 
@@ -134,6 +156,11 @@ invariant from the invariant run.
 | `grade-invariant` | PASS, k-induction | 7 s |
 | `grade-equiv` | PASS, SAT | 2 min |
 | `grade-equiv-bad` | counterexample on the grade with the preamble one lane group late | 45 s |
+| `grade-slot-sweep` | PASS, k-induction, and a slot reached at cycle 108 | 1 s, and 71 s for the cover run |
+| `grade-slot-sweep-bad` | counterexample at cycle 44 with `core_ready` ahead of the sweep | 6 s |
 
-Logs are in `build/grade_checks/equiv/prove.log` and
-`build/grade_checks/equiv_bad/prove.log`.
+Logs are in `build/grade_checks/equiv/prove.log`,
+`build/grade_checks/equiv_bad/prove.log`,
+`build/grade_checks/slot_sweep/sby_prove.log`,
+`build/grade_checks/slot_sweep_cover/sby_cover.log` and
+`build/grade_checks/slot_sweep_bad_bmc/sby_bmc.log`.
