@@ -200,9 +200,11 @@ setup-paths: | $(FLOW_RESULTS)/5_1_grt.odb
 	python3 scripts/setup_groups.py $(PATHS_DIR)/grt.csv --margin $(PATHS_SLACK) > $(PATHS_DIR)/grt.txt
 	cat $(PATHS_DIR)/cts.txt $(PATHS_DIR)/grt.txt
 
-# the same in the final design, with its extracted parasitics
+# the same in the final design, with its extracted parasitics, and the
+# input ports' hold buffers at global route and in the final design
 hold-count-final: | $(FLOW_RESULTS)/6_final.odb
 	ODB_FILE=$(FLOW_RESULTS)/6_final.odb HOLD_PARASITICS=$(FLOW_RESULTS)/6_final.spef $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/count_hold_buffers.tcl RUN_LOG_NAME_STEM=hold_count_final
+	HOLD_EARLY_DB=$(FLOW_RESULTS)/5_1_grt.odb HOLD_LATE_DB=$(FLOW_RESULTS)/6_final.odb openroad -no_init -exit scripts/hold_by_port.tcl
 
 # chains flushed on the placed netlist, and no unknown control output
 # after reset in a four-state simulation of the RTL
@@ -398,7 +400,7 @@ final-checks: | $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_flow_settings.tcl RUN_LOG_NAME_STEM=check_flow_settings_final CHECK_DB=6_final.odb || status=1; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=check_clock_final CHECK_DB=6_final.odb CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
 	ODB_FILE=$(FLOW_RESULTS)/6_final.odb openroad -no_init -exit $(CURDIR)/scripts/check_spares.tcl || status=1; \
-	sh tests/scan/scan_shift.sh $(FLOW_RESULTS)/6_final.v || status=1; \
+	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_WORK)/reports/asap7/txmac/base SCAN_OUT=$(SCAN_OUT) sh tests/scan/scan_shift.sh $(FLOW_RESULTS)/6_final.v || status=1; \
 	sh tests/xprop/xprop.sh $(XPROP_ARGS) || status=1; \
 	exit $$status
 

@@ -7,7 +7,11 @@ reading of the plan found four more faults. The plan for release 1.1
 (leaf clock gates) was reviewed once by reading, against the statement
 of work, the plan and the record of the leaf gate trials on 1.0's
 placement; its findings are DR-13 to DR-16, and DR-10 is brought up to
-date. Each row gives the failing
+date. The plan for release 1.2 (the 1.25 GHz speed grade ``txmac_1g25``)
+was reviewed once by reading, against the statement of work, the plan,
+the specification, the merge unit's RTL and the records of 1.0 and 1.1;
+its findings are DR-17 to DR-21, and its minor points are listed after
+the table. Each row gives the failing
 case, the fix now in the design, and the bench run or flow check that
 covers it. A bench run is named as the bench names it (``test=spacing``),
 and its results are in the Kirkham-TXMAC verification, Results. A check
@@ -284,6 +288,80 @@ eased.
        final netlist passes (F4), and ``electrical`` passes in S23. In the
        release run R11 the flush passes on A0's and on B0's final
        netlists, and ``electrical`` in S25 and S27.
+   * - DR-17
+     - serious
+     - Release 1.2: scaling the port budgets with the period (355 to 320,
+       445 to 400 and 400 to 360 ps) closes the block for 320 ps while the
+       packet buffer still needs 355 ps, 35 ps short at SS on the shared
+       bus, and the block's own sign-off cannot see it.
+     - The grade keeps 355, 445 and 400 ps, which leaves 418, 328 and
+       373 ps inside the block at 0.8 ns. Its constraints take them from
+       A0's unchanged and change only the period.
+     - ``ports`` and ``slack`` of ``signoff run signoff/txmac_1g25.toml``
+       (S29, S30), and the integration notes, Release 1.2, which ask chip
+       integration to confirm the budgets and the four-cycle answer at
+       1.25 GHz.
+   * - DR-18
+     - serious
+     - Release 1.2: the flow sizes the die from the synthesized area at
+       48%. The grade's netlist gives another area, so the die, all 1,258
+       pins and the supply bumps of the drop analysis move, while a die
+       goal of 25,500 to 26,000 um2 would still pass.
+     - The grade takes 1.1's die, core and rows as they are
+       (``grade/1g25/floorplan.tcl``), places its pins by 1.1's script on
+       that outline, and reports its utilization at floorplan against a
+       ceiling of 50%. Its locked die goal is 1.1's area to 1 um2.
+     - The die goal of ``signoff run`` (25,766 um2, S29); ``make grade-pins``
+       (``scripts/compare_pins.py`` on the grade's abstract against 1.1's,
+       R12: the outline and all 1,258 pins equal); utilization at floorplan 46.0% (G18, 48.0% with B0's RTL in
+       G17).
+   * - DR-19
+     - serious
+     - Release 1.2: the residue count and shift are carried in bytes
+       although the residue is a multiple of 8 bytes. Their three low bits
+       are always 0, yet three of R3's six 512-bit rotate levels and the 63
+       lane compares hang on them, and 1.1's worst paths start at
+       ``r2_count_q[0]``.
+     - The grade carries the count and the shift in 8-byte units through
+       the context, R2 and R3 (``grade/1g25/rtl.patch`` over B0's RTL).
+       No registered decode was added, since the placed paths after the
+       change did not call for one.
+     - With B0's RTL at 0.8 ns, the 78 endpoints within 30 ps of failing
+       at global route (G17, +16.7 ps) had 46 that start at
+       ``r2_count_q``. With the change (G18, +22.6 ps) none of the 35
+       such endpoints starts there, synthesis gave 51,305 cells against
+       55,935 (G18, G17), and generic synthesis of the merge unit 40,587
+       cells against 43,623.
+   * - DR-20
+     - serious
+     - Release 1.2: the locked bench is A0's and fails on B0's function,
+       and ``rtl`` and ``equiv`` compare the grade's netlist with its own
+       RTL, so a wrong lane select passes both. DR-19 rests on an
+       invariant across cycles through the context macros, which no
+       simulation proves.
+     - The multiple-of-8 invariant is proved on B0's RTL, the grade's RTL
+       is proved equivalent to B0's under it, and both RTLs run in
+       lockstep on every bench test. An undecided proof stays open.
+     - Q1 (``make grade-invariant``): k-induction proves the invariant on
+       B0's merge unit and context store, with one tracked macro word.
+       Q2 (``make grade-equiv``): one inductive step proves the grade's
+       merge unit and context store equal to B0's at every port under the
+       state relation, with the invariant assumed (PASS in 2 min 00 s).
+       Q3 (``make grade-slot-sweep``): no slot is valid before the context
+       sweep, which both proofs assume. W1 (``make grade-lockstep``): both
+       RTLs in lockstep on all ten tests of B0's bench at 0.8888 and
+       0.8 ns, every output compared every cycle and the invariant
+       asserted, no mismatch. Each has a broken copy that it fails.
+       Mutants of the grade on B0's bench: 28 of 30 and 20 of 20 (S29).
+   * - DR-21
+     - serious
+     - Release 1.2: routing costs setup (5 ps in R6, 19.9 ps in R9 before
+       the repair stage), and the repair stage adds no setup buffers, so a
+       database routed at about -10 ps from global route ends at about
+       -15 to -40 ps and uses up an attempt.
+     - The grade is routed only from a global route with at least +20 ps
+       of setup at SS and no overflow.
+     - G18: +22.6 ps at SS and no overflow before the route R12.
    * - RISK-1
      - risk
      - The insertion delay from the south-west clock pin to flops at the
@@ -340,6 +418,30 @@ eased.
        high.
      - ``test=reset_sweep`` (one-cycle core resets stepped across the
        completion of a read)
+
+Minor points of the release 1.2 review
+--------------------------------------
+
+The review also noted the following. R3 can move later by about 30 ps at
+most, and moving it adds hold at FF on the direct R2 to R3 copies. After
+DR-19 the loops were no longer the worst paths (G18), so R3 was not moved.
+The clones exist only from the tree stage, so clock-gating setup and the
+loop's skew are read there and at global route (``make setup-paths``, G17
+and G18). The path from ``r0_bytes_q`` to the data-side CRC lies outside
+the loops and may take a pipeline stage. It stood at +25.5 ps in G17 and
++28.8 ps in G18, so no stage was added. The literal 888.8 of A0's
+constraints, flow settings, design file and sign-off configuration is not
+used by the grade, whose files ``grade/1g25/generate.py`` writes from its
+one clk period, and ``make grade-files-check`` holds them to it. Every
+grade setting sits behind ``grade/1g25/config.mk``, and a grade parameter
+in the merge unit would break the first hunk of B0's RTL patch, so the
+grade's RTL is a patch of its own over B0's. The port registers must stay
+within 40 ps of the mean arrival, which moves with the loop registers
+(17.4 ps at SS in S29). The new product's PCS must confirm the 48-byte
+threshold, and the context read paths rest on the macro's typical-only
+model, so their figures are estimates. The rebuild of 1.1's tree database
+at the head with the sha1 comparison is part of the release run and has
+not been made yet.
 
 Coverage that the bench does not reach
 --------------------------------------

@@ -307,3 +307,52 @@ rebuilt both equal, as the ``rebuilt`` checks of S25 to S28 found.
 Release 1.0's came
 from R6 and B3 and passed that check in S12 and S14; they are in release
 1.0's commit. The abstract is the same in both releases.
+
+Release 1.2: the speed grade txmac_1g25
+---------------------------------------
+
+The grade ``txmac_1g25`` runs ``clk`` at 0.8 ns (1.25 GHz) with B0's
+function, and drops into 1.1's slot: its die, core, rows and all 1,258
+pins of its abstract are 1.1's (``make grade-pins`` on R12). Its views
+are made by ``make grade-views`` into ``build/views_1g25``, and its
+abstract and Liberty at SS and FF, written at 0.8 ns, are committed in
+``flow/views/1g25``. The figures below are of the routed attempt R12 and
+its sign-off run S29.
+
+======  =============  ===============  ============  =============
+corner  insertion max  insertion min    skew          mean arrival
+======  =============  ===============  ============  =============
+SS      308.5 ps       239.7 ps         68.8 ps       285.2 ps
+TT      238.5 ps       191.9 ps         46.6 ps       223.5 ps
+FF      208.5 ps       167.1 ps         41.4 ps       190.7 ps
+======  =============  ===============  ============  =============
+
+The port budgets stay 355, 445 and 400 ps and count from the mean
+arrival, which leaves 418, 328 and 373 ps inside the block. Every port
+register lies within 17.4 ps of the mean arrival at SS, 10.6 ps at TT
+and 12.5 ps at FF (limit 40 ps). The worst clock pin slew is 39.6 ps at
+TT.
+
+==================================  ====================  =====
+figure                              grade                 run
+==================================  ====================  =====
+power on the workload               74.7 mW               S29
+power in the macros, 2.23 mW each   30.7 mW               S29
+power in the clock network          11.2 mW               S29
+leakage                             1.8 mW                S29
+static drop inside the block, VDD   1.55% (10.8 mV)       S29
+static drop inside the block, VSS   1.49% (10.4 mV)       S29
+==================================  ====================  =====
+
+These are estimates on the typical-only macro model. The drop uses 1.1's
+bump feed points, since the grid and outline are unchanged.
+
+Chip integration must confirm three things for the new product. The
+packet buffer and the PCS must still meet their outside parts of the
+355, 445 and 400 ps budgets at 1.25 GHz, because the block was closed for
+those delays and not for shorter ones. The packet buffer must still
+answer a fetch in exactly four cycles, now 3.2 ns. The fetch-skip
+threshold of 48 bytes must suit the new PCS's marker spacing. The
+grade's equivalence to B0 also rests on the interface's rule that every
+good segment but the last carries 64 bytes, which the packet buffer must
+keep.

@@ -226,6 +226,32 @@ K1     R11 final database         hold buffers                                  
        and SPEF                                                                                between trees 1,090, inputs 1,976
 CI14   34a1550, .ci/run           CI                                                           passed in 6 min 55 s, empty HOME,
                                                                                                machine otherwise idle
+CI15   fd4c2df, .ci/run           CI                                                           passed in 7 min 47 s, empty HOME
+P10    B0's RTL at 0.8 ns,        placement     -22.7                                          56,664 instances; 48.0% at
+       1.1's outline                                                                           floorplan (baseline)
+C29    P10                        clock tree    +13.9     0         +5.2                       3,386 hold buffers; SS insertion,
+                                                                                               skew 326.8, 63.8 ps
+G17    C29                        global route  +16.7     0                   0                3,751 hold buffers; 46 of 78
+                                                                                               endpoints below 30 ps start at
+                                                                                               r2_count_q
+P11    grade RTL (d17df4b)        placement     +34.9                                          52,083 instances; 46.0% at
+                                                                                               floorplan; 51,305 cells synthesized
+C30    P11                        clock tree    +13.7     0         +5.2                       3,490 hold buffers; SS insertion,
+                                                                                               skew 318.6, 56.5 ps
+G18    C30                        global route  +22.6     0                   0                4,000 hold buffers, 58,206
+                                                                                               instances; routed as R12
+R12    G18                        route         +22.1     0         +6.2                0      35 min route at +22.2 ps; 340 hold
+                                                                                               buffers added; clean
+S29    R12 at dfa9d6a             sign-off      +22.1     0         +6.2                0      29 checks pass, record fails (no
+                                                                                               row yet); 74.68 mW (estimate)
+S30    R12, recorded              sign-off                                                     see runs/grade_1g25.rst
+K2     R12 final database         hold buffers                                                 4,340: macro 848, scan 880,
+       and SPEF                                                                                between trees 868, other 1,744
+Q1     5b84f4f                    proof                                                        grade-invariant: PASS, 7 s
+Q2     5b84f4f                    proof                                                        grade-equiv: PASS, 2 min 0 s
+Q3     dfa9d6a                    proof                                                        grade-slot-sweep: PASS, 72 s
+W1     0a0ce31                    lockstep                                                     20 of 20 runs, no mismatch,
+                                                                                               invariant asserted
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
@@ -243,6 +269,7 @@ Records of the runs that decided something:
 * `Closure from a clean rebuild <closure_rebuild.rst>`_ (C9 to G7, the rebuilds R5 and R6, T1, C17 to C19)
 * `Release 1.0 <release.rst>`_ (S15, S16, X2, B4, the release runs R7 and R8, S19 to S22)
 * `Release 1.1: leaf clock gates <release_1_1.rst>`_ (C20 to C28, G14, G16, F3, the routed trial R9 with E5, F4, S23, B5 and S24, the release runs R10 and R11 with S25 to S28 and K1)
+* `Release 1.2: the speed grade txmac_1g25 <grade_1g25.rst>`_ (P10 to G18, the attempt R12 with S29, S30 and K2, the proofs Q1 to Q3, the lockstep runs W1)
 
 I1 is ``scripts/check_ir.tcl`` on a placement of the flow's hooks in
 ``build/flow_fp/real``, with every cell at an activity of 0.5, 2 mW per

@@ -68,7 +68,7 @@ GRADE_THREADS ?= 8
 .PHONY: signoff-grade record-grade grade-final-checks
 
 grade-final-checks: grade-rtl
-	$(MAKE) --no-print-directory final-checks $(GRADE_FLOW) XPROP_ARGS='--rtl $(GRADE_WORK)/rtl'
+	$(MAKE) --no-print-directory final-checks $(GRADE_FLOW) XPROP_ARGS='--rtl $(GRADE_WORK)/rtl' SCAN_OUT=$(CURDIR)/build/own_sims/scan_1g25
 
 record-grade: grade-rtl b0-tb
 	$(call record_run,signoff/txmac_1g25.toml,build/signoff/txmac_1g25)

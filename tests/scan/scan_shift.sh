@@ -30,7 +30,7 @@ if [ "${1:-}" = "--break" ]; then
 fi
 netlist=${1:-}
 
-out=$root/build/own_sims/scan/${breaking:-good}
+out=${SCAN_OUT:-$root/build/own_sims/scan/${breaking:-good}}
 mkdir -p "$out" || fail "cannot create $out"
 start=$(date +%s)
 

@@ -1,0 +1,200 @@
+Release 1.2: the speed grade txmac_1g25
+========================================
+
+The grade is B0's function at 1.25 GHz (0.8 ns) in 1.1's die, rows and
+pins. It is built by ``make grade-STAGE`` from B0's RTL with one more patch
+(``grade/1g25/rtl.patch``), 1.1's outline (``grade/1g25/floorplan.tcl``)
+and constraints that ``grade/1g25/generate.py`` writes from the clk period
+of ``signoff/txmac_1g25.limits.toml``. A0's and B0's files are not
+changed by any grade setting. This record gives the baseline with B0's RTL
+as it stands, the one change made at its cause, the routed attempt R12
+and its sign-off runs, the proofs, and the grade against 1.1's A0.
+
+Every run below used this checkout's flow at 8 threads for synthesis to
+global route and for the final stage, 12 for detailed routing and 14 for
+the repair stage. Figures after the tree use the clock stage's placement
+estimate, clock wires on M5, and those at global route its global routes;
+both read the mode SDC with the tree built. Paths are grouped by
+``make setup-paths`` (``scripts/setup_paths.tcl`` and
+``scripts/setup_groups.py``), hold buffers by class by
+``scripts/count_hold_buffers.tcl``, input ports' hold buffers by
+``scripts/hold_by_port.tcl``, and insertion and skew by
+``scripts/check_clock.tcl``. Power and drop figures rest on the
+macros' typical-only model and are estimates.
+
+Baseline
+--------
+
+B0's RTL at 0.8 ns on 1.1's floorplan (P10, C29, G17, in
+``build/1g25_baseline``, ``make grade-grt GRADE_PATCH=``). Synthesis gave
+55,935 cells and the floorplan 48.0% utilization. At placement, with ideal
+clocks, setup was -22.7 ps. After the tree and its repair it was
++13.9 ps, and at global route +16.7 ps with no overflow and no failing
+endpoint, since both stages repair setup with a 25 ps margin. The list of
+causes is therefore the endpoints left within 30 ps of failing::
+
+    G17, endpoints below 30 ps by start and end register
+    start                       end                          count   worst   summed
+    u_merge.r2_count_q          u_merge.r3_residue_q            28    16.7    702.6
+    u_merge.r2_count_q          u_merge.r3_word_data_q          18    18.8    452.4
+    u_merge.r0_bytes_q          u_merge.u_crc.r1_remainder_q     8    25.5    215.4
+    u_merge.u_crc.r4_partial_q  u_merge.context_write_data       7    26.1    196.5
+    u_merge.r2_tail_lane_q      u_merge.r3_residue_q             5    26.5    143.5
+    pb_rsp_valid                u_merge.u_r0_gate clones         8    25.7    225.2
+
+Of the 78 endpoints, 66 lie in the merge unit and 46 start at
+``r2_count_q``. Their launch clock arrives 63 to 77 ps after the capture
+clock at R3 (``clk_skew`` of the worst 20 paths), so skew adds to the
+loop's delay rather than helping it. The clock-gating setup at the clones
+is the R0 gate's enable from ``pb_rsp_valid``, +25.7 ps at worst on
+``u_r0_gate.u_icg_leaf_6``. Global routing used 27.5% of the resources,
+44.7% on M2 and 39.5% on M3, with no overflow on any layer. OpenROAD's
+picture of the congestion map could not be written on this machine
+(``save_image`` gave GUI-0078 offscreen and under Xvfb), so the per-layer
+usage table of the global route log stands in for it.
+
+The change: count and shift in 8-byte units
+-------------------------------------------
+
+The residue is a multiple of 8 bytes in every reachable state, so the
+grade carries the residue count and the R3 shift in 8-byte units through
+the context, R2 and R3 (DR-19). The context keeps its width: the count
+field's upper three bits hold the units and its lower three are written
+0. Three of R3's six rotate levels and the byte-wise lane compares go.
+Generic synthesis of the merge unit fell from 43,623 to 40,587 cells, and
+the grade's synthesis gave 51,305 cells against 55,935. No registered
+decode and no pipeline stage was added, and no clock offset or Vt setting
+was changed, because the paths after the change did not call for them.
+
+With the change (P11, C30, G18 in ``build/1g25``), setup at placement was
++34.9 ps (57.6 ps better than P10), +13.7 ps after the tree and +22.6 ps
+at global route with no overflow, which meets the bar for routing of at
+least +20 ps. No endpoint within 30 ps starts at ``r2_count_q`` any more::
+
+    G18, endpoints below 30 ps by start and end unit
+    start               end        count   worst   summed
+    u_merge             u_merge       27    22.6    748.3
+    u_core_reset_sync   u_merge        6    28.7    174.5
+    u_stats             u_stats        2    25.1     50.4
+
+The worst path at global route is the CRC's ``r4_partial_q`` into
+``context_write_data`` (+22.6 ps), and ``r2_shift_q`` to R3 is at +28.4
+ps. The loops are no longer the worst paths, so R3 was not moved later,
+and the hold on the R2 to R3 copies is unchanged in kind. The clock-gating
+setup at the clones is the R7 gate's enable from the core reset
+synchronizer, +28.7 ps.
+
+Attempt R12
+-----------
+
+G18 was routed by the flow's own stages. Detailed routing took 35 min and
+left setup at +22.2 ps at SS before the repair stage, 0.4 ps under global
+route. The repair stage inserted 340 hold buffers (and 2 buffers for
+slew), routed them clean in one round, and ended at +22.1 ps setup,
++13.2 ps hold at SS and +6.2 ps at FF. It is the only routed attempt.
+
+S29 is ``signoff run signoff/txmac_1g25.toml`` on R12 with the grade's
+views committed (``make grade-views-commit``): 29 checks passed, frozen,
+antenna, levels and faults were not applicable, and ``record`` failed
+because ``runs/signoff.csv`` had no row of the grade yet. S30 is the
+recorded run (``make record-grade``) on the same database. The release
+bars have not been run on the grade.
+
+Proofs
+------
+
+The invariant and the equivalence are proved on the merge unit and the
+context store, whose RTL is the only file that differs between B0 and
+the grade. ``grade/1g25/proof/README.md`` gives the model and every
+assumption.
+
+====  =========================  ====================================================  ========  ========
+run   target                     what it proves                                        result    time
+====  =========================  ====================================================  ========  ========
+Q1    ``grade-invariant``        B0's residue counts have three low bits 0 from        PASS      7 s
+                                 reset (k-induction, one tracked macro word)
+Q2    ``grade-equiv``            one step keeps the state relation and equal ports,    PASS      2 min 0 s
+                                 with the invariant assumed
+Q3    ``grade-slot-sweep``       no slot is valid before the context sweep ends        PASS      72 s
+W1    ``grade-lockstep``         grade and B0 in lockstep, ten tests of B0's bench     20 of 20  2 min 41 s
+                                 at 0.8888 and 0.8 ns, the invariant asserted          passed
+====  =========================  ====================================================  ========  ========
+
+Each target has a broken copy that it must fail, and does:
+``grade-invariant-bad`` (B0 writes count + 1), ``grade-equiv-bad`` and
+``grade-lockstep-bad`` (the preamble one lane group late in the grade),
+and ``grade-slot-sweep-bad`` (core ready not waiting for the sweep).
+The proofs assume functional mode and the interface's rule that every
+good segment but the last carries 64 bytes. They do not cover the whole
+top, and the statistics unit and the ring are outside Q3's model.
+
+Against 1.1
+-----------
+
+1.1's figures are A0's of the release run R11 (S25, K1) and, at the
+tree and global route, of C25 and G16.
+
+==============================  ===============================  ===============================
+figure                          1.1 A0                           grade (run)
+==============================  ===============================  ===============================
+period                          0.8888 ns                        0.8 ns
+synthesized cells               56,324 (S25)                     51,292 (S29)
+instances after the tree        67,324 (C25)                     57,474 (C30)
+setup after the tree            +43.3 ps (C25)                   +13.7 ps (C30)
+hold buffers after the tree     3,278 (C25)                      3,490 (C30)
+instances at global route       67,933 (G16)                     58,206 (G18)
+hold buffers at global route    3,814 (G16)                      4,000 (G18)
+setup at global route           +25.2 ps (G16)                   +22.6 ps (G18)
+setup routed, before repair     +5.3 ps (R9)                     +22.2 ps (R12)
+hold buffers added in repair    597 (R9)                         340 (R12)
+instances, final                68,535 (R11)                     63,845 (R12)
+placed cells, final             64,743 (S25)                     60,053 (S29)
+hold buffers, final             4,411 (K1)                       4,340 (K2)
+  macro inputs                  411                              848
+  scan shift                    933                              880
+  between gated trees           1,090                            868
+  same tree                     1                                0
+  other (input ports and rest)  1,976                            1,744
+setup at SS                     +20.8 ps (S25)                   +22.1 ps (S29)
+hold at SS, TT, FF              +18.2, +13.6, +6.3 ps (S25)      +16.2, +11.7, +6.2 ps (S29)
+insertion, skew SS              311.0, 71.0 ps (R11)             308.5, 68.8 ps (R12)
+insertion, skew TT              249.0, 57.2 ps (R11)             238.5, 46.6 ps (R12)
+insertion, skew FF              218.3, 51.8 ps (R11)             208.5, 41.4 ps (R12)
+worst clock pin slew at TT      51.4 ps (S25)                    39.6 ps (S29)
+port registers from the mean    24.3 ps (S25)                    17.4 ps at SS (S29)
+SLVT share                      6.8% (R11)                       6.8%, 3,995 of 59,072 (R12)
+utilization at floorplan        48.23% (R11)                     46.19% (R12)
+workload power                  70.64 mW (S25)                   74.68 mW (S29)
+  clock network                 10.73 mW                         11.24 mW
+  macros                        27.76 mW (2 mW each)             30.75 mW (2.23 mW each)
+  leakage                       not recorded in 1.1              1.82 mW
+static drop VDD, VSS            1.39%, 1.34% (S25)               1.55%, 1.49% (S29)
+spares                          2.40% of 68,535, 19.13 um        2.58% of 63,845, 19.13 um (R12)
+line rate, latency              403.91 Gb/s, 7 cycles (S25)      404.31 Gb/s, 7 cycles (S29)
+coverage, mutants               98.9%, 98.4%; 28/30, 20/20       98.9%, 98.4%; 28/30, 20/20 (S29)
+==============================  ===============================  ===============================
+
+K2 is ``make grade-hold-count-final`` on R12's final database with its
+SPEF. The grade has 3% fewer hold buffers and 7% fewer placed cells than
+1.1, so neither rise needs a cause. Macro input buffers doubled (411 to
+848): the macros' clock lead over their write registers, balanced for
+888.8 ps, now meets a shorter cycle, and this was not traced further. The
+power rises with the clock (the macros' 2.23 mW each, and the clock
+network), on the same workload.
+
+The SS skew of 68.8 ps is 11.2 ps under the limit of 80 ps, and the worst
+clock pin slew at TT 39.6 ps is 20.4 ps under 60 ps. The input ports'
+hold buffers (``scripts/hold_by_port.tcl``, buffers on chains that start
+at an input port) went from 1,062 after the tree to 1,225 at global route
+and 1,302 in the final design. The 77 that the final design adds all come
+from the repair stage's hold repair on the extracted routed design
+(``flow/eco.tcl``): 54 on ``pb_rsp_data``, 13 on ``scan_in``, 5 on
+``ring_in_data``, 3 on ``pb_rsp_bytes`` and one each on
+``pb_rsp_channel`` and ``pb_rsp_eop``.
+
+Not run
+-------
+
+The release bars (``--release``) have not been run on the grade, and no
+release run from a clean clone has built it. The baseline was not routed.
+A0's and B0's databases were not rebuilt at this head within this record.

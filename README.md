@@ -38,6 +38,18 @@ final design instead of 9,699 (K1), 64,743 placed cells instead of
 69,885, and draws 70.64 mW on the workload (S25) instead of 72.4 mW
 (S12), both estimates on the macros' typical-only model. See `runs/release_1_1.rst`.
 
+Release 1.2 adds the speed grade `txmac_1g25`: B0's function at 1.25 GHz
+(0.8 ns) in 1.1's die, rows and pins, with the residue count and shift
+carried in 8-byte units (`grade/1g25/`). Its one routed attempt R12 met
+0.8 ns at +22.1 ps, and every check of `signoff/txmac_1g25.toml` passed
+in S29 but `record`, which needs the grade's rows in `runs/signoff.csv`
+(recorded run S30). The grade's RTL is proved equal to B0's at the merge
+unit and context store under a proved invariant (Q1, Q2, Q3) and runs in
+lockstep with it on every bench test (W1). Release 1.2 is not made yet:
+no release run from a clean clone has built A0, B0 and the grade
+together, and the release bars have not been run on the grade. See
+`runs/grade_1g25.rst`.
+
 ![routed layout](doc/img/routed.png)
 
 ## Targets and results
@@ -58,33 +70,39 @@ S27 are the whole recorded sign-off runs of its A0 and B0, S26 and S28 the
 same with the release bars, and K1 the hold buffers of R11's final
 database by class. The picture above is R11's routed design.
 
-| target | limit | 1.0 A0 | 1.0 B0 | 1.1 A0 | 1.1 B0 |
-|---|---|---|---|---|---|
-| core clock, setup at SS with OCV | 0.8888 ns, slack >= 0 | met: +22.0 ps (S12) | +21.9 ps (S13) | +20.8 ps (S25) | +20.8 ps (S27) |
-| hold at SS, TT and FF | slack >= 0 | +12.5, +10.0, +5.9 ps, both modes (S12) | +12.6, +10.3, +5.8 ps (S13) | +18.2, +13.6, +6.3 ps, both modes (S25) | +18.5, +13.8, +6.3 ps (S27) |
-| ring clock | 100 MHz, asynchronous | timed; crossings 7 of 7 (S12) | crossings pass (S13) | crossings 7 of 7 (S25) | crossings 7 of 7 (S27) |
-| modes | `func`, `shift` at 100 MHz | both timed at SS, TT, FF; `sdc`, `constrained`, `exceptions` pass (S12) | the same (S13) | the same (S25) | the same (S27) |
-| port budgets | 355, 445, 400 ps; ring 5 ns | met; port registers within 16.6 ps of the mean arrival (S12) | met; 16.7 ps (S13) | met; 24.3 ps (S25) | met; 24.3 ps (S27) |
-| clock insertion, skew | <= 350 ps, <= 80 ps | 323.7/52.3 ps SS, 256.0/39.7 TT, 221.9/37.4 FF, macros counted (R6) | tree unchanged (`frozen`, S13) | 311.0/71.0 ps SS, 249.0/57.2 TT, 218.3/51.8 FF, macros counted (R11) | tree unchanged (`frozen`, S27) |
-| clock slew | 60 ps (sign-off) | 40.4 ps at TT (S12) | 40.4 ps (S13) | 51.4 ps at TT (S25) | 51.4 ps (S27) |
-| data slew, capacitance | Liberty limits | met (S12) | met (S13) | met, `electrical` on the routed design (S25) | met (S27) |
-| SLVT share | <= 32% of cells | 6.2% (R6) | no cell changed (S13) | 6.8% (R11) | no cell changed (S27) |
-| outline, utilization | 1.6:1, 48% at floorplan | 1.600, 48.23%; die 25,766 um2, core 24,041 um2 (R6, S12) | unchanged (S13) | 1.600, 48.23%; outline and 1,258 pins of the abstract equal to 1.0's (R11, `scripts/compare_pins.py`) | unchanged; abstract equal to 1.0's (R11) |
-| pin sides, clock pin | west, east, south; clk at the south-west | `scripts/check_flow_settings.tcl` on the final database (R6) | unchanged (S13) | `scripts/check_flow_settings.tcl` on the final database; pins equal to 1.0's (R11) | unchanged (S27) |
-| routing layers | signals M1 to M7 | M2 to M7; `routing`, LVS pass; DRC clean on the 55 of 273 windows run; route clean (S12, E4) | the same; ECO route clean (S13, B3) | the same; route clean (S25, R11) | the same; ECO route clean (S27, R11) |
-| static IR drop | <= 3% per rail | VDD 1.45%, VSS 1.27% (S12, estimate) | 1.45%, 1.27% (S13, estimate) | VDD 1.39%, VSS 1.34% (S25, estimate) | 1.39%, 1.34% (S27, estimate) |
-| power | below 72.4 mW for 1.1 | 72.4 mW, 27.8 in the macros, 11.5 in the clock network (S12, estimate) | 72.3 mW (S13, estimate) | 70.64 mW, 27.8 in the macros, 10.7 in the clock network (S25, estimate) | 70.54 mW (S27, estimate) |
-| spare cells | >= 2%, within 30 um | 2.23% of 73,677, 19.13 um (R6) | 1 + 24 used, at most 30 each (B3) | 2.40% of 68,535, 19.13 um (R11) | 1 + 24 used, at most 30 each (R11) |
-| latency | <= 11 cycles | 7 (S12) | 7 (S13) | 7 (S25) | 7 (S27) |
-| throughput | >= 400 Gb/s | 403.91 Gb/s (S12) | 403.89 Gb/s (S13) | 403.91 Gb/s (S25) | 403.89 Gb/s (S27) |
-| size | about 68,000 placed cells; 1.1 at most 66,000 | 69,885 (S12); 61,975 at placement (P9) | 69,885, none added, moved or resized (S13) | 64,743 (S25) | 64,743, none added, moved or resized (S27) |
-| hold buffers | 1.1 at most 5,500 | 9,699 (R6) | as A0 | 4,411 (K1, `scripts/count_hold_buffers.tcl` on the final database) | as A0 |
-| coverage | 90% of lines and branches | 98.9%, 98.4% (S12) | 98.9%, 98.4% (S13) | 98.9%, 98.4% (S25) | 98.9%, 98.4% (S27) |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (S12, M1) | 27 of 30, 20 of 20; 28 of 30 with the case added after the release (S13, S18) | 28 of 30, 20 of 20 (S25) | 28 of 30, 20 of 20 (S27) |
-| gate-level bench | every run on both netlists | 20 of 20 (S12) | 20 of 20 (S13) | 20 of 20 (S25) | 20 of 20 (S27) |
-| equivalence | final = synthesized = RTL | `equiv`, `rtl` pass; 32 of 10,768 registers rest on random runs (S12) | pass against B0's RTL (S13) | `equiv`, `rtl` pass (S25) | pass against B0's RTL (S27) |
-| scan chains | flushed end to end | 32 chains, 10,801 flops (R6) | 32 chains, 7 rewired flops in chain 9 (F2) | 32 chains, 10,801 flops, with the clones (R11) | 32 chains on B0's final netlist (R11) |
-| reset | no unknown control output after reset | none, four-state (R6) | none on B0's RTL (X2) | none, four-state (R11) | none on B0's RTL (R11) |
+The grade: R12 is the routed attempt, with the RTL patch and flow files of d17df4b, on global
+route G18 (`build/1g25`), S29 and S30 its sign-off runs, and K2 its
+final-design hold buffers by class (`runs/grade_1g25.rst`). Its picture is
+`doc/img/routed_1g25.png`. Figures of the grade that differ from 1.1's in
+kind are the period (0.8 ns) and the macros' power (2.23 mW each).
+
+| target | limit | 1.0 A0 | 1.0 B0 | 1.1 A0 | 1.1 B0 | grade `txmac_1g25` |
+|---|---|---|---|---|---|---|
+| core clock, setup at SS with OCV | 0.8888 ns, slack >= 0 | met: +22.0 ps (S12) | +21.9 ps (S13) | +20.8 ps (S25) | +20.8 ps (S27) | 0.8000 ns: +22.1 ps (S29) |
+| hold at SS, TT and FF | slack >= 0 | +12.5, +10.0, +5.9 ps, both modes (S12) | +12.6, +10.3, +5.8 ps (S13) | +18.2, +13.6, +6.3 ps, both modes (S25) | +18.5, +13.8, +6.3 ps (S27) | +16.2, +11.7, +6.2 ps, both modes (S29) |
+| ring clock | 100 MHz, asynchronous | timed; crossings 7 of 7 (S12) | crossings pass (S13) | crossings 7 of 7 (S25) | crossings 7 of 7 (S27) | crossings 7 of 7 (S29) |
+| modes | `func`, `shift` at 100 MHz | both timed at SS, TT, FF; `sdc`, `constrained`, `exceptions` pass (S12) | the same (S13) | the same (S25) | the same (S27) | the same (S29) |
+| port budgets | 355, 445, 400 ps; ring 5 ns | met; port registers within 16.6 ps of the mean arrival (S12) | met; 16.7 ps (S13) | met; 24.3 ps (S25) | met; 24.3 ps (S27) | the same delays, met; 17.4 ps (S29) |
+| clock insertion, skew | <= 350 ps, <= 80 ps | 323.7/52.3 ps SS, 256.0/39.7 TT, 221.9/37.4 FF, macros counted (R6) | tree unchanged (`frozen`, S13) | 311.0/71.0 ps SS, 249.0/57.2 TT, 218.3/51.8 FF, macros counted (R11) | tree unchanged (`frozen`, S27) | 308.5/68.8 ps SS, 238.5/46.6 TT, 208.5/41.4 FF (R12) |
+| clock slew | 60 ps (sign-off) | 40.4 ps at TT (S12) | 40.4 ps (S13) | 51.4 ps at TT (S25) | 51.4 ps (S27) | 39.6 ps (S29) |
+| data slew, capacitance | Liberty limits | met (S12) | met (S13) | met, `electrical` on the routed design (S25) | met (S27) | met (S29) |
+| SLVT share | <= 32% of cells | 6.2% (R6) | no cell changed (S13) | 6.8% (R11) | no cell changed (S27) | 6.8% (R12) |
+| outline, utilization | 1.6:1, 48% at floorplan | 1.600, 48.23%; die 25,766 um2, core 24,041 um2 (R6, S12) | unchanged (S13) | 1.600, 48.23%; outline and 1,258 pins of the abstract equal to 1.0's (R11, `scripts/compare_pins.py`) | unchanged; abstract equal to 1.0's (R11) | 1.1's outline, rows and 1,258 pins (`make grade-pins`); 46.19% at floorplan, at most 50% (R12) |
+| pin sides, clock pin | west, east, south; clk at the south-west | `scripts/check_flow_settings.tcl` on the final database (R6) | unchanged (S13) | `scripts/check_flow_settings.tcl` on the final database; pins equal to 1.0's (R11) | unchanged (S27) | as 1.1 (R12) |
+| routing layers | signals M1 to M7 | M2 to M7; `routing`, LVS pass; DRC clean on the 55 of 273 windows run; route clean (S12, E4) | the same; ECO route clean (S13, B3) | the same; route clean (S25, R11) | the same; ECO route clean (S27, R11) | the same; route clean (S29, R12) |
+| static IR drop | <= 3% per rail | VDD 1.45%, VSS 1.27% (S12, estimate) | 1.45%, 1.27% (S13, estimate) | VDD 1.39%, VSS 1.34% (S25, estimate) | 1.39%, 1.34% (S27, estimate) | 1.55%, 1.49% with 2.23 mW macros (S29, estimate) |
+| power | below 72.4 mW for 1.1 | 72.4 mW, 27.8 in the macros, 11.5 in the clock network (S12, estimate) | 72.3 mW (S13, estimate) | 70.64 mW, 27.8 in the macros, 10.7 in the clock network (S25, estimate) | 70.54 mW (S27, estimate) | 74.68 mW, 30.7 in the macros, 11.2 in the clock network (S29, estimate) |
+| spare cells | >= 2%, within 30 um | 2.23% of 73,677, 19.13 um (R6) | 1 + 24 used, at most 30 each (B3) | 2.40% of 68,535, 19.13 um (R11) | 1 + 24 used, at most 30 each (R11) | 2.58% of 63,845, 19.13 um (R12) |
+| latency | <= 11 cycles | 7 (S12) | 7 (S13) | 7 (S25) | 7 (S27) | 7 (S29) |
+| throughput | >= 400 Gb/s | 403.91 Gb/s (S12) | 403.89 Gb/s (S13) | 403.91 Gb/s (S25) | 403.89 Gb/s (S27) | 404.31 Gb/s, bench at 0.8 ns (S29) |
+| size | about 68,000 placed cells; 1.1 at most 66,000 | 69,885 (S12); 61,975 at placement (P9) | 69,885, none added, moved or resized (S13) | 64,743 (S25) | 64,743, none added, moved or resized (S27) | 60,053 (S29) |
+| hold buffers | 1.1 at most 5,500 | 9,699 (R6) | as A0 | 4,411 (K1, `scripts/count_hold_buffers.tcl` on the final database) | as A0 | 4,340 (K2) |
+| coverage | 90% of lines and branches | 98.9%, 98.4% (S12) | 98.9%, 98.4% (S13) | 98.9%, 98.4% (S25) | 98.9%, 98.4% (S27) | 98.9%, 98.4% (S29) |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (S12, M1) | 27 of 30, 20 of 20; 28 of 30 with the case added after the release (S13, S18) | 28 of 30, 20 of 20 (S25) | 28 of 30, 20 of 20 (S27) | 28 of 30, 20 of 20 on B0's bench (S29) |
+| gate-level bench | every run on both netlists | 20 of 20 (S12) | 20 of 20 (S13) | 20 of 20 (S25) | 20 of 20 (S27) | 20 of 20 (S29) |
+| equivalence | final = synthesized = RTL | `equiv`, `rtl` pass; 32 of 10,768 registers rest on random runs (S12) | pass against B0's RTL (S13) | `equiv`, `rtl` pass (S25) | pass against B0's RTL (S27) | `equiv`, `rtl` pass (S29); equal to B0's RTL under the proved invariant (Q1, Q2) and in lockstep (W1) |
+| scan chains | flushed end to end | 32 chains, 10,801 flops (R6) | 32 chains, 7 rewired flops in chain 9 (F2) | 32 chains, 10,801 flops, with the clones (R11) | 32 chains on B0's final netlist (R11) | 32 chains on the grade's final netlist (R12) |
+| reset | no unknown control output after reset | none, four-state (R6) | none on B0's RTL (X2) | none, four-state (R11) | none on B0's RTL (R11) | none on the grade's RTL (R12) |
 
 ## Status
 
@@ -152,6 +170,7 @@ mutant that B0 had left beyond A0's two (M3, S18).
 |---|---|---|---|
 | 1.0 | ae7bdda | a fresh clone of the commit with an empty build folder; `make release` there stops at the sign-off runs, since it passes `--record` beside `--release`, so run `signoff run signoff/txmac.toml --release` and `signoff run signoff/txmac_b0.toml --release` after it, as R8 did (`runs/release.rst`) | signed off: S19 (A0), S20 (B0) |
 | 1.0 at the head | main | `make release TXMAC_LEAF_GATES=0`, with release 1.0's views of ae7bdda in `flow/views` (the committed ones are 1.1's, which its `rebuilt` check would not find equal). Since ae7bdda the flow's files have changed only in the option's branches of the clock stage's scripts, and the tree stage on 1.0's placement still writes 1.0's tree database (C26 and, at 84af0cf, C28: sha1 `c85b625f`); B0's bench gained the `skip_close` case (M3), and each recorded run holds the lock on `runs/signoff.csv` | not run whole at the head |
+| 1.2 (grade `txmac_1g25` beside 1.1's A0 and B0) | none yet | `make release` from a fresh clone, which builds A0, B0 and the grade | the grade signed off at the head apart from `record` (S29, S30); no release run yet |
 | 1.1 | 132e584 | a fresh clone of the commit with an empty build folder and an empty HOME, then `make release`, with `TXMAC_LEAF_GATES` at its default of 1; the committed views of A0 and B0 that its `rebuilt` checks compare are R9's and B5's, which R11 rebuilt equal | signed off: S25 and S26 (A0), S27 and S28 (B0), in the release run R11 (`runs/release_1_1.rst`) |
 
 ## Layout of the repository
@@ -168,6 +187,7 @@ mutant that B0 had left beyond A0's two (M3, S18).
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | OpenROAD-flow-scripts configuration and the floorplan, macro, pin, grid, scan and spare-cell hooks |
 | `scripts/` | project checks: flow settings and SLVT share, spares, insertion, skew and clock pin slew, hold buffers by class, port and macro clock arrival (the two clock scripts share one session per corner, `scripts/clock_session.tcl`), workload power estimate before routing, outline and pin comparison of two revisions, cells by unit, IR trial and feed points, layout picture |
+| `grade/1g25/` | the 1.25 GHz speed grade: its RTL patch over B0's, flow settings and outline, the generator of its constraints and design file, the proofs against B0 (`proof/`) and the lockstep harness (`lockstep/`) |
 | `eco/b0/` | the metal-only B0 change: RTL and bench patches, spare-cell gate lists, the ECO script, the B0 netlist and the base-layer XOR |
 | `signoff/` | sign-off configuration; `txmac.limits.toml` is the locked specification |
 | `doc/` | specification, interface, integration notes, design review, verification plan |
@@ -177,8 +197,9 @@ mutant that B0 had left beyond A0's two (M3, S18).
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD,
-Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout (for the
-layout picture only), Python 3, Tcl and GNU make. Nothing else is
+Yosys with `read_slang`, SymbiYosys with Yices (the grade's proofs),
+Verilator 5, Icarus Verilog, KLayout (for the layout picture only),
+Python 3, Tcl and GNU make. Nothing else is
 installed by the project. The `build/` folder holds every product and is
 never committed.
 
@@ -187,7 +208,7 @@ never committed.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff run` of lock, design, bench, mutants and coverage and the four-state reset check, beside the flow through placement; then side by side the flow, SLVT and spare checks, `signoff run --early` on the placed database, and the scan flush. Global placement runs without its timing- and routability-driven passes here. Threads: `CI_FLOW_THREADS` (8) and `CI_CHECK_THREADS` (6) |
-| `make signoff` | the whole sign-off from a clean checkout: every stage to GDS with the post-route repair, then two branches side by side. A0's: the views, the own checks on the final database (`make final-checks`), the clock report after the tree, the hold buffer count, and `signoff run --record` on A0 once B0's routing has ended. B0's: the B0 change (`make b0`), the four-state check of B0's RTL, B0's views and `signoff run --record` on B0. `SIGNOFF_JOBS` (7) cores for each sign-off run; B0's output is in `build/tail/b0.log` |
+| `make signoff` | the whole sign-off from a clean checkout: every stage to GDS with the post-route repair, then two branches side by side. A0's: the views, the own checks on the final database (`make final-checks`), the clock report after the tree, the hold buffer count, and `signoff run --record` on A0 once B0's routing has ended. B0's: the B0 change (`make b0`), the four-state check of B0's RTL, B0's views and `signoff run --record` on B0. The grade's branch runs its stages through global route beside A0's, routes after B0's change, then its views, pin comparison, own checks and recorded run; no sign-off run starts before the grade's routing has ended. `SIGNOFF_JOBS` (7) cores for each sign-off run; B0's output is in `build/tail/b0.log`, the grade's in `build/tail/grade.log` |
 | `make release` | `make signoff`, then `signoff run --release` on each configuration after its recorded run (`build/signoff/txmac_release`, `build/signoff/txmac_b0_release`), since the command refuses `--record` beside `--release` |
 | `make stage-key` | the key of the committed flow files, tools and settings under `build/flow/stamps`, which `make signoff` writes first. Each of its flow stages runs through `scripts/stage.sh`, which keeps a stage whose input databases and key have the same content as when it last ended well, so a stopped `make signoff` or `make release` goes on from its last whole stage |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | one flow stage each, from the saved database of the stage before; `eco` is the post-route repair |
@@ -205,5 +226,9 @@ never committed.
 | `make record-a0`, `make record-b0` | the recorded sign-off run of A0 or B0 alone, under the lock that keeps the two from rewriting `runs/signoff.csv` at once; `make record-lock-test` shows the lock at work with a stand-in command (`tests/record/record_lock.sh`, in CI) |
 | `make ir-sources` | the bump feed points of `signoff/txmac_power.toml` from the floorplan's grid |
 | `make picture`, `make picture-routed` | `doc/img/placed.png` and `doc/img/routed.png` |
+| `make grade-STAGE` | any flow stage or check above (`synth` to `final`, `clock-check`, `hold-count`, `hold-count-final`, `setup-paths`, `picture-routed` and more) on the grade, under `build/1g25`; `make grade-final-checks`, `grade-views`, `grade-pins` (its abstract against A0's) and `record-grade` |
+| `make setup-paths` | setup endpoints within `PATHS_SLACK` ps of failing after the tree and at global route, grouped by start and end unit and register, with the clock-gating checks and the clock skew of the worst paths |
+| `make hold-count-final` | hold buffers by class in the final design, and the input ports' hold buffers at global route and in the final design (`scripts/hold_by_port.tcl`); `make signoff` runs it on A0, B0 (`hold-count-b0`) and the grade |
+| `make grade-ci` | the grade's part of CI: its generated files against `grade/1g25/generate.py`, its bench at 0.8 ns, the invariant, equivalence and slot proofs, the lockstep runs, and each one's broken case |
 
 `make ci` is what continuous integration runs (`.ci/run`).
