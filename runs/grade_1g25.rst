@@ -97,8 +97,13 @@ S29 is ``signoff run signoff/txmac_1g25.toml`` on R12 with the grade's
 views committed (``make grade-views-commit``): 29 checks passed, frozen,
 antenna, levels and faults were not applicable, and ``record`` failed
 because ``runs/signoff.csv`` had no row of the grade yet. S30 is the
-recorded run (``make record-grade``) on the same database. The release
-bars have not been run on the grade.
+recorded run (``make record-grade``) on the same database, which wrote
+the grade's 15 rows::
+
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS txmac_1g25: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The release bars have not been run on the grade.
 
 Proofs
 ------

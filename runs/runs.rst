@@ -244,7 +244,8 @@ R12    G18                        route         +22.1     0         +6.2        
                                                                                                buffers added; clean
 S29    R12 at dfa9d6a             sign-off      +22.1     0         +6.2                0      29 checks pass, record fails (no
                                                                                                row yet); 74.68 mW (estimate)
-S30    R12, recorded              sign-off                                                     see runs/grade_1g25.rst
+S30    R12, recorded              sign-off      +22.1     0         +6.2                0      SIGNOFF PASS, 29 checks; the grade's
+                                                                                               rows in runs/signoff.csv
 K2     R12 final database         hold buffers                                                 4,340: macro 848, scan 880,
        and SPEF                                                                                between trees 868, other 1,744
 Q1     5b84f4f                    proof                                                        grade-invariant: PASS, 7 s
