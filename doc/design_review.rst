@@ -439,9 +439,9 @@ grade's RTL is a patch of its own over B0's. The port registers must stay
 within 40 ps of the mean arrival, which moves with the loop registers
 (17.4 ps at SS in S29). The new product's PCS must confirm the 48-byte
 threshold, and the context read paths rest on the macro's typical-only
-model, so their figures are estimates. The rebuild of 1.1's tree database
-at the head with the sha1 comparison is part of the release run and has
-not been made yet.
+model, so their figures are estimates. A0 rebuilt at the head (R13) wrote 1.1's
+placement, tree, final netlist and DEF with R11's sha1, and the release
+run will repeat that comparison.
 
 Coverage that the bench does not reach
 --------------------------------------

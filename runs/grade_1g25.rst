@@ -197,9 +197,52 @@ from the repair stage's hold repair on the extracted routed design
 ``ring_in_data``, 3 on ``pb_rsp_bytes`` and one each on
 ``pb_rsp_channel`` and ``pb_rsp_eop``.
 
+Release 1.1 at the head
+-----------------------
+
+R13 is ``make flow-early`` and ``make flow-late`` on A0 in this checkout
+(its first stages at 5b84f4f, its last at 9804730), with no flow file,
+RTL or A0 constraint changed since 132e584. It wrote R11's databases to
+the byte::
+
+    3_place.odb  7f2f9639    4_cts.odb   dda0b0f0
+    6_final.v    df61dba3    6_final.def ce9ed936
+
+K3 is ``make hold-count-final`` on R13, which now counts the final
+design as a step of ``make signoff``: 4,411 hold buffers with the same
+classes as K1 (macro 411, scan 933, between trees 1,090, same tree 1,
+other 1,976). B0 was not rebuilt at the head, and no sign-off run was
+made on R13.
+
+The worst clock pin slew of 1.1 at TT, 51.4 ps
+(``scripts/check_clock.tcl`` on R13 with its SPEF), is at
+``u_stats.low_value_q[138]``, on the leaf net
+``clknet_leaf_11_u_stats.low_clk``. Its driver is the tree's leaf buffer
+``clkbuf_leaf_11_u_stats.low_clk`` (BUFx16f), with 20 loads spread over
+32.9 by 12.7 um (``scripts/clock_pin_driver.tcl``). The statistics
+unit's gates stay whole in 1.1 (``TXMAC_LEAF_GATES_KEEP``), so the tree
+builder clusters the registers behind ``u_low_gate`` into leaves of its
+own, and this one spans a third of the unit. In 1.0 the worst pin was
+40.4 ps on a spare flop. The grade's worst pin at TT is 39.6 ps, on a
+BUFx12 leaf of the statistics unit's history gate with 20 loads over
+33.7 by 14.6 um. The same register, ``u_stats.low_value_q[138]``, sits
+on a leaf of 21.3 by 6.8 um there.
+
+In 1.1 the input-port class grows in the repair stage, from 1,639 at
+global route (G16) to 1,976 (K1). ``scripts/hold_by_port.tcl`` on R13
+counts 1,191 buffers on chains from input ports at global route and
+1,560 in the final design. All 369 that it adds come from the repair
+stage's hold repair (``repair_timing -hold`` in ``flow/eco.tcl``) on
+the extracted routed design: 313 on ``pb_rsp_data``, 32 on ``scan_in``,
+8 each on ``pb_rsp_bytes`` and ``pb_rsp_channel``, 4 on
+``ring_in_data``, 2 on ``pb_rsp_error`` and one each on ``pb_rsp_sop``
+and ``pb_rsp_eop``. The class count and the port count differ because
+the class follows a chain's endpoints, and a port's chain can reach
+other kinds of endpoint too.
+
 Not run
 -------
 
 The release bars (``--release``) have not been run on the grade, and no
-release run from a clean clone has built it. The baseline was not routed.
-A0's and B0's databases were not rebuilt at this head within this record.
+release run from a clean clone has built A0, B0 and the grade together.
+The baseline was not routed, and B0 was not rebuilt at the head.

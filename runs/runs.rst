@@ -253,6 +253,12 @@ Q2     5b84f4f                    proof                                         
 Q3     dfa9d6a                    proof                                                        grade-slot-sweep: PASS, 72 s
 W1     0a0ce31                    lockstep                                                     20 of 20 runs, no mismatch,
                                                                                                invariant asserted
+CI16   9804730, .ci/run           CI                                                           passed in 13 min 50 s, empty HOME,
+                                                                                               beside R13's detailed route
+R13    A0 at the head (5b84f4f    release 1.1                                           0      3_place, 4_cts, 6_final.v and
+       to 9804730)                rebuild                                                      6_final.def equal to R11's (sha1)
+K3     R13 final database         hold buffers                                                 4,411, classes as K1
+       and SPEF
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
@@ -270,7 +276,7 @@ Records of the runs that decided something:
 * `Closure from a clean rebuild <closure_rebuild.rst>`_ (C9 to G7, the rebuilds R5 and R6, T1, C17 to C19)
 * `Release 1.0 <release.rst>`_ (S15, S16, X2, B4, the release runs R7 and R8, S19 to S22)
 * `Release 1.1: leaf clock gates <release_1_1.rst>`_ (C20 to C28, G14, G16, F3, the routed trial R9 with E5, F4, S23, B5 and S24, the release runs R10 and R11 with S25 to S28 and K1)
-* `Release 1.2: the speed grade txmac_1g25 <grade_1g25.rst>`_ (P10 to G18, the attempt R12 with S29, S30 and K2, the proofs Q1 to Q3, the lockstep runs W1)
+* `Release 1.2: the speed grade txmac_1g25 <grade_1g25.rst>`_ (P10 to G18, the attempt R12 with S29, S30 and K2, the proofs Q1 to Q3, the lockstep runs W1, 1.1 at the head R13 with K3)
 
 I1 is ``scripts/check_ir.tcl`` on a placement of the flow's hooks in
 ``build/flow_fp/real``, with every cell at an activity of 0.5, 2 mW per

@@ -152,7 +152,12 @@ final netlist passing (R11). Setup is 1.2 ps under 1.0's (+20.8 against
 the slow corner rose from 52.3 to 71.0 ps (limit 80), because the macros
 lead their write registers and the clones under the region trees are the
 latest sinks. The input port class grew in the repair stage from 1,639 to
-1,976 hold buffers, where 1.0's grew from 1,829 to 2,291.
+1,976 hold buffers, where 1.0's grew from 1,829 to 2,291. The repair
+stage's hold repair adds them, 313 of the 369 on chains from input ports
+on `pb_rsp_data`, and the worst clock pin slew of 51.4 ps at TT is on a
+20-load leaf of the statistics unit's low gate, driven by a BUFx16f over
+32.9 by 12.7 um (R13, `runs/grade_1g25.rst`). A0 rebuilt at the head
+(R13) wrote R11's databases to the byte.
 
 The DRC deck runs on 55 of the die's 273 windows in each sign-off run.
 
