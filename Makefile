@@ -124,7 +124,7 @@ ci_part = echo "ci: $(1) started"; \
 ci:
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
-	@($(call ci_part,sources,-k function-ci xprop record-lock-test NUM_CORES=$(CI_CHECK_THREADS))) & \
+	@($(call ci_part,sources,-k function-ci xprop record-lock-test views-rule-check NUM_CORES=$(CI_CHECK_THREADS))) & \
 	($(call ci_part,grade,-k grade-ci GRADE_CHECKS_JOBS=2 NUM_CORES=2)) & \
 	$(call ci_part,place,place-ci NUM_CORES=$(CI_FLOW_THREADS)); \
 	if [ $$status -eq 0 ]; then \

@@ -9,6 +9,11 @@ VIEWS_THREADS ?= 4
 # estimated from placement
 VIEWS_PARASITICS ?= extracted
 
+# the prefix of the mode SDC files: txmac_ for A0 and B0, txmac_1g25_ for
+# the grade. It is set here, above the rules, since make expands a rule's
+# prerequisites where it reads the rule.
+VIEWS_SDC_PREFIX ?= txmac_
+
 views_run = $(ORFS) run NUM_CORES=$(VIEWS_THREADS) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(2) \
 	VIEWS_STEP='$(1)' VIEWS_PARASITICS=$(VIEWS_PARASITICS) VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_DIR=$(abspath $(VIEWS_DIR))
 
@@ -32,7 +37,6 @@ $(VIEWS_DIR)/txmac_%.lib $(VIEWS_DIR)/txmac_%.spef: $(VIEWS_ODB) flow/views.tcl 
 	$(call views_run,timing $*,$*)
 
 # the constraints of both modes as written, and the flow's own
-VIEWS_SDC_PREFIX ?= txmac_
 $(VIEWS_DIR)/txmac_%.sdc: constraints/$(VIEWS_SDC_PREFIX)%.sdc
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
@@ -53,3 +57,9 @@ COMMITTED_VIEWS ?= $(CURDIR)/flow/views/a0
 views-commit: $(addprefix $(VIEWS_DIR)/txmac, .lef _slow.lib _fast.lib)
 	mkdir -p $(COMMITTED_VIEWS)
 	cp $^ $(COMMITTED_VIEWS)/
+
+# The rules above resolved for A0's and the grade's prefix, with the flow
+# stood in (tests/views/views_rules.sh)
+.PHONY: views-rule-check
+views-rule-check:
+	sh tests/views/views_rules.sh
