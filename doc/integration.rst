@@ -317,7 +317,11 @@ pins of its abstract are 1.1's (``make grade-pins`` on R12). Its views
 are made by ``make grade-views`` into ``build/views_1g25``, and its
 abstract and Liberty at SS and FF, written at 0.8 ns, are committed in
 ``flow/views/1g25``. The figures below are of the routed attempt R12 and
-its sign-off run S29.
+its sign-off run S29. The release run R14, from a fresh clone of 0732bea,
+rebuilt R12's final netlist and DEF byte for byte, wrote views equal to
+the committed ones (``rebuilt`` in S35), and its sign-off runs S35 and
+S36 gave the same figures. Release 1.2 itself is not made yet (the
+README, Releases): A0's and B0's views had no make rule in R14.
 
 ======  =============  ===============  ============  =============
 corner  insertion max  insertion min    skew          mean arrival

@@ -103,7 +103,8 @@ the grade's 15 rows::
     N/A   record       15 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS txmac_1g25: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The release bars have not been run on the grade.
+The release bars were first run on the grade in the release run R14
+(S36, ``runs/release_1_2.rst``).
 
 Proofs
 ------
@@ -243,6 +244,7 @@ other kinds of endpoint too.
 Not run
 -------
 
-The release bars (``--release``) have not been run on the grade, and no
-release run from a clean clone has built A0, B0 and the grade together.
-The baseline was not routed, and B0 was not rebuilt at the head.
+The baseline was not routed. The release run R14 (``runs/release_1_2.rst``)
+ran the release bars on the grade (S36) and rebuilt A0, B0 and the grade
+together from a fresh clone; release 1.2 was not made, since A0's and
+B0's sign-off runs in it failed ``rebuilt``.

@@ -259,6 +259,30 @@ R13    A0 at the head (5b84f4f    release 1.1                                   
        to 9804730)                rebuild                                                      6_final.def equal to R11's (sha1)
 K3     R13 final database         hold buffers                                                 4,411, classes as K1
        and SPEF
+CI17   0732bea, .ci/run           CI                                                           passed in 11 min 51 s, empty HOME
+R14    0732bea, clean clone,      release                                     0         0      A0 and grade rebuilt to R11 and R12
+       make release                                                                            (sha1); grade S35, S36 pass; A0, B0
+                                                                                               fail rebuilt only (no views rule)
+S31    R14, A0 recorded           sign-off      +20.8     0         +6.3                0      SIGNOFF FAIL: 28 pass, rebuilt fails
+                                                                                               (no timing views); rows unchanged
+S32    R14, A0 --release          sign-off      +20.8     0         +6.3                0      SIGNOFF FAIL: 29 pass, rebuilt fails
+S33    R14, B0 recorded           sign-off      +20.8     0         +6.3                0      SIGNOFF FAIL: 29 pass, rebuilt fails
+                                                                                               (no timing views); rows unchanged
+S34    R14, B0 --release          sign-off      +20.8     0         +6.3                0      SIGNOFF FAIL: 30 pass, rebuilt fails;
+                                                                                               record 17 of 17
+S35    R14, grade recorded        sign-off      +22.1     0         +6.2                0      SIGNOFF PASS, 29 checks; rows equal
+                                                                                               to S30's; 74.68 mW (estimate)
+S36    R14, grade --release       sign-off      +22.1     0         +6.2                0      SIGNOFF PASS, 30 checks; record
+                                                                                               17 of 17
+K4     R14 final database         hold buffers                                                 4,411, classes as K1 (A0)
+       and SPEF
+K5     R14, B0's final database   hold buffers                                                 4,411, classes as K1 (B0)
+K6     R14, the grade's final     hold buffers                                                 4,340, classes as K2
+       database and SPEF
+S37    R14, A0 --release, views   sign-off      +20.8     0         +6.3                0      SIGNOFF PASS, 30 checks; rebuilt
+       by 59c7e0a, by hand
+S38    R14, B0 --release, views   sign-off      +20.8     0         +6.3                0      SIGNOFF PASS, 31 checks; rebuilt
+       by 59c7e0a, by hand
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:

@@ -41,16 +41,20 @@ final design instead of 9,699 (K1), 64,743 placed cells instead of
 Release 1.2 adds the speed grade `txmac_1g25`: B0's function at 1.25 GHz
 (0.8 ns) in 1.1's die, rows and pins, with the residue count and shift
 carried in 8-byte units (`grade/1g25/`). Its one routed attempt R12 met
-0.8 ns at +22.1 ps, and the recorded run of `signoff/txmac_1g25.toml`
-on it gave SIGNOFF PASS (S30, 29 checks passed on both modes and every
-corner; frozen, antenna, levels and faults not applicable). S29, the
-same run before the grade's rows were in `runs/signoff.csv`, failed only
-`record`. The grade's RTL is proved equal to B0's at the merge
+0.8 ns at +22.1 ps. The grade's RTL is proved equal to B0's at the merge
 unit and context store under a proved invariant (Q1, Q2, Q3) and runs in
-lockstep with it on every bench test (W1). Release 1.2 is not made yet:
-no release run from a clean clone has built A0, B0 and the grade
-together, and the release bars have not been run on the grade. See
-`runs/grade_1g25.rst`.
+lockstep with it on every bench test (W1). Release 1.2 is not made yet.
+Its release run R14 (`make release` from a fresh clone of 0732bea, empty
+build folder and HOME) rebuilt A0 and the grade to R11's and R12's
+netlists and DEFs byte for byte, and the grade gave SIGNOFF PASS in its
+recorded run and with the release bars (S35, S36). A0's and B0's four
+sign-off runs (S31 to S34) failed `rebuilt` alone: their timing views were
+not written, because `flow/views.mk` set the SDC prefix below the rule
+that reads it. 59c7e0a fixes the rule and adds `make views-rule-check` to
+CI; on R14's databases, with views written by the fixed rule, A0 and B0
+gave SIGNOFF PASS with the release bars (S37, S38, run by hand, not a release run).
+A release run of a commit with the fix is still to be made. See
+`runs/release_1_2.rst` and `runs/grade_1g25.rst`.
 
 ![routed layout](doc/img/routed.png)
 
@@ -177,7 +181,7 @@ mutant that B0 had left beyond A0's two (M3, S18).
 |---|---|---|---|
 | 1.0 | ae7bdda | a fresh clone of the commit with an empty build folder; `make release` there stops at the sign-off runs, since it passes `--record` beside `--release`, so run `signoff run signoff/txmac.toml --release` and `signoff run signoff/txmac_b0.toml --release` after it, as R8 did (`runs/release.rst`) | signed off: S19 (A0), S20 (B0) |
 | 1.0 at the head | main | `make release TXMAC_LEAF_GATES=0`, with release 1.0's views of ae7bdda in `flow/views` (the committed ones are 1.1's, which its `rebuilt` check would not find equal). Since ae7bdda the flow's files have changed only in the option's branches of the clock stage's scripts, and the tree stage on 1.0's placement still writes 1.0's tree database (C26 and, at 84af0cf, C28: sha1 `c85b625f`); B0's bench gained the `skip_close` case (M3), and each recorded run holds the lock on `runs/signoff.csv` | not run whole at the head |
-| 1.2 (grade `txmac_1g25` beside 1.1's A0 and B0) | none yet | `make release` from a fresh clone, which builds A0, B0 and the grade | the grade's routed attempt R12 signed off at the head (S30); release bars not run, no release run yet |
+| 1.2 (grade `txmac_1g25` beside 1.1's A0 and B0) | none yet | `make release` from a fresh clone of a commit at or after 59c7e0a, with an empty build folder and an empty HOME, which builds A0, B0 and the grade | release run R14 of 0732bea: grade SIGNOFF PASS in S35 and S36; A0 and B0 failed `rebuilt` (S31 to S34, views without a rule), fixed in 59c7e0a; not made (`runs/release_1_2.rst`) |
 | 1.1 | 132e584 | a fresh clone of the commit with an empty build folder and an empty HOME, then `make release`, with `TXMAC_LEAF_GATES` at its default of 1; the committed views of A0 and B0 that its `rebuilt` checks compare are R9's and B5's, which R11 rebuilt equal | signed off: S25 and S26 (A0), S27 and S28 (B0), in the release run R11 (`runs/release_1_1.rst`) |
 
 ## Layout of the repository
