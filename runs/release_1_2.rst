@@ -216,7 +216,7 @@ Not done
 
 Release 1.2 is not made. The next release run is ``make release`` from a
 fresh clone of a commit at or after 59c7e0a, with an empty build folder
-and an empty HOME; R14's timeline puts it at about 4 h 10 min on this
+and an empty HOME; R14's timeline puts it at about 4 h 20 min on this
 machine. The proofs and the lockstep runs of the grade were not part of
-R14; CI17 ran them at 0732bea (Q1 to Q3 and W1 passing) and CI18 at the
-head.
+R14; CI's grade part ran their targets (those of Q1 to Q3 and W1, with
+their broken cases) and passed in CI17 at 0732bea and in CI18 at 06ba19b.

@@ -283,6 +283,8 @@ S37    R14, A0 --release, views   sign-off      +20.8     0         +6.3        
        by 59c7e0a, by hand
 S38    R14, B0 --release, views   sign-off      +20.8     0         +6.3                0      SIGNOFF PASS, 31 checks; rebuilt
        by 59c7e0a, by hand
+CI18   06ba19b, .ci/run           CI                                                           passed in 15 min 5 s, empty HOME;
+                                                                                               views-rule-check in it
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
