@@ -182,11 +182,36 @@ coverage, mutants               98.9%, 98.4%; 28/30, 20/20       98.9%, 98.4%; 2
 
 K2 is ``make grade-hold-count-final`` on R12's final database with its
 SPEF. The grade has 3% fewer hold buffers and 7% fewer placed cells than
-1.1, so neither rise needs a cause. Macro input buffers doubled (411 to
-848): the macros' clock lead over their write registers, balanced for
-888.8 ps, now meets a shorter cycle, and this was not traced further. The
-power rises with the clock (the macros' 2.23 mW each, and the clock
-network), on the same workload.
+1.1, so neither rise needs a cause. The power rises with the clock (the
+macros' 2.23 mW each, and the clock network), on the same workload.
+
+Macro input buffers doubled (411 to 848). Run T3 traced them
+(``sh scripts/trace_macro_hold.sh``, a report on release run R14's final
+databases of A0 and the grade with their SPEF, at SS and FF; R14's A0 and
+grade equal R11's and R12's, see the record of release 1.2). In both, 97%
+of them sit on the write data inputs (``wdata_in``) of the context store's
+eight banks and the statistics macros: 389 of 411 in A0, 820 of 848 in the
+grade. The paths have one form in both: a scan flop's QN, then a NOR2x1
+within 10 um of the pin for 527 of the about 830 pins, then the pin; 286 of
+A0's buffers and 557 of the grade's sit between the flop and the NOR2,
+the rest between the NOR2 and the pin. The cells and the pins are the
+same; what moved is the clock. At FF the macros' clock comes before the
+write data registers' by 15.6 ps on average over A0's chains and by
+13.0 ps over the grade's, and the change is in three banks::
+
+    bank    A0 chains   lead at FF (mean)   grade chains   lead at FF (mean)
+    3       31          -17.2 ps            113            -4.4 ps
+    4        6          -21.1 ps             85            -3.7 ps
+    6        5          -24.2 ps             63            -11.4 ps
+    7       12          -24.7 ps             93            -22.5 ps
+    0       96          -12.3 ps            118            -13.9 ps
+    1, 2, 5 165         -15 to -23 ps       171            -15 to -19 ps
+
+With the clock of banks 3, 4 and 6 arriving 10 to 17 ps later against
+their write data registers, 219 more chains there need a buffer. The lead
+is the clock tree's: the macros hang on the register tree after it is
+built (``clk_macro_root_*``). Which branch moved for banks 3, 4 and 6 was
+not traced, nor why bank 7 has 81 more chains at a like lead.
 
 The SS skew of 68.8 ps is 11.2 ps under the limit of 80 ps, and the worst
 clock pin slew at TT 39.6 ps is 20.4 ps under 60 ps. The input ports'

@@ -207,8 +207,10 @@ The margins that the review of 1.1 asked for: SS skew 68.8 ps is 11.2 ps
 under the limit (1.1: 9.0 ps), and the worst clock pin slew at TT,
 39.6 ps, is 20.4 ps under it (1.1: 8.6 ps). The grade has 71 fewer hold
 buffers (1.6%) and 4,690 fewer placed cells (7.2%) than 1.1's A0, so no
-rise needs a cause; its macro-input class doubled (411 to 848), which the
-grade's record notes and did not trace. The SLVT share is counted on R12's
+rise needs a cause; its macro-input class doubled (411 to 848), which run
+T3 traced after R14 to the clock of three context store banks arriving 10
+to 17 ps later against their write data registers than in A0 (the grade's
+record). The SLVT share is counted on R12's
 final database, which R14's equals in netlist and DEF.
 
 Not done

@@ -285,6 +285,9 @@ S38    R14, B0 --release, views   sign-off      +20.8     0         +6.3        
        by 59c7e0a, by hand
 CI18   06ba19b, .ci/run           CI                                                           passed in 15 min 5 s, empty HOME;
                                                                                                views-rule-check in it
+T3     R14's A0 and grade final   macro hold                                                   macro-input buffers on wdata_in:
+       databases and SPEF         buffers                                                      389 (A0), 820 (grade); banks 3, 4, 6
+                                                                                               clocked 10 to 17 ps later at FF
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
@@ -302,7 +305,7 @@ Records of the runs that decided something:
 * `Closure from a clean rebuild <closure_rebuild.rst>`_ (C9 to G7, the rebuilds R5 and R6, T1, C17 to C19)
 * `Release 1.0 <release.rst>`_ (S15, S16, X2, B4, the release runs R7 and R8, S19 to S22)
 * `Release 1.1: leaf clock gates <release_1_1.rst>`_ (C20 to C28, G14, G16, F3, the routed trial R9 with E5, F4, S23, B5 and S24, the release runs R10 and R11 with S25 to S28 and K1)
-* `Release 1.2: the speed grade txmac_1g25 <grade_1g25.rst>`_ (P10 to G18, the attempt R12 with S29, S30 and K2, the proofs Q1 to Q3, the lockstep runs W1, 1.1 at the head R13 with K3)
+* `Release 1.2: the speed grade txmac_1g25 <grade_1g25.rst>`_ (P10 to G18, the attempt R12 with S29, S30 and K2, the proofs Q1 to Q3, the lockstep runs W1, 1.1 at the head R13 with K3, the macro hold trace T3)
 
 I1 is ``scripts/check_ir.tcl`` on a placement of the flow's hooks in
 ``build/flow_fp/real``, with every cell at an activity of 0.5, 2 mW per

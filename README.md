@@ -197,7 +197,7 @@ mutant that B0 had left beyond A0's two (M3, S18).
 | `tests/cases/` | inputs that the project's own checks are seen to fail on |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | OpenROAD-flow-scripts configuration and the floorplan, macro, pin, grid, scan and spare-cell hooks |
-| `scripts/` | project checks: flow settings and SLVT share, spares, insertion, skew and clock pin slew, hold buffers by class, port and macro clock arrival (the two clock scripts share one session per corner, `scripts/clock_session.tcl`), workload power estimate before routing, outline and pin comparison of two revisions, cells by unit, IR trial and feed points, layout picture |
+| `scripts/` | project checks: flow settings and SLVT share, spares, insertion, skew and clock pin slew, hold buffers by class, the macro-input hold buffers by pin, macro and clock lead (`scripts/trace_macro_hold.sh`, a report run by hand on A0's and the grade's final databases), port and macro clock arrival (the two clock scripts share one session per corner, `scripts/clock_session.tcl`), workload power estimate before routing, outline and pin comparison of two revisions, cells by unit, IR trial and feed points, layout picture |
 | `grade/1g25/` | the 1.25 GHz speed grade: its RTL patch over B0's, flow settings and outline, the generator of its constraints and design file, the proofs against B0 (`proof/`) and the lockstep harness (`lockstep/`) |
 | `eco/b0/` | the metal-only B0 change: RTL and bench patches, spare-cell gate lists, the ECO script, the B0 netlist and the base-layer XOR |
 | `signoff/` | sign-off configuration; `txmac.limits.toml` is the locked specification |
@@ -240,6 +240,7 @@ never committed.
 | `make grade-STAGE` | any flow stage or check above (`synth` to `final`, `clock-check`, `hold-count`, `hold-count-final`, `setup-paths`, `picture-routed` and more) on the grade, under `build/1g25`; `make grade-final-checks`, `grade-views`, `grade-pins` (its abstract against A0's) and `record-grade` |
 | `make setup-paths` | setup endpoints within `PATHS_SLACK` ps of failing after the tree and at global route, grouped by start and end unit and register, with the clock-gating checks and the clock skew of the worst paths |
 | `make hold-count-final` | hold buffers by class in the final design, and the input ports' hold buffers at global route and in the final design (`scripts/hold_by_port.tcl`); `make signoff` runs it on A0, B0 (`hold-count-b0`) and the grade |
+| `sh scripts/trace_macro_hold.sh [BUILD]` | a report, not part of `make signoff`: where the macro-input hold buffers of A0's and the grade's final databases sit (pin, macro, launching register, the macro's clock lead at SS and FF), with each one's SPEF, under `BUILD/trace_macro_hold`; run T3 |
 | `make grade-ci` | the grade's part of CI: its generated files against `grade/1g25/generate.py`, its bench at 0.8 ns, the invariant, equivalence and slot proofs, the lockstep runs, and each one's broken case |
 
 `make ci` is what continuous integration runs (`.ci/run`).
