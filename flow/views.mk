@@ -14,7 +14,12 @@ VIEWS_PARASITICS ?= extracted
 # prerequisites where it reads the rule.
 VIEWS_SDC_PREFIX ?= txmac_
 
-views_run = $(ORFS) run NUM_CORES=$(VIEWS_THREADS) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(2) \
+# The logs are named after the views' folder (views_ for A0, views_b0_ for
+# B0), so that A0's and B0's views, written side by side into the same log
+# folder, keep their own logs.
+VIEWS_LOG_PREFIX ?= $(notdir $(VIEWS_DIR))_
+
+views_run = $(ORFS) run NUM_CORES=$(VIEWS_THREADS) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=$(VIEWS_LOG_PREFIX)$(2) \
 	VIEWS_STEP='$(1)' VIEWS_PARASITICS=$(VIEWS_PARASITICS) VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_DIR=$(abspath $(VIEWS_DIR))
 
 .PHONY: views

@@ -6,7 +6,8 @@
 # (A0 and B0) and with the grade's, and must stop with "No rule" for a
 # prefix whose constraints do not exist. The copies that make writes (GDS
 # and the three SDC files) must be there afterwards. The views themselves
-# are not written: 'make views' writes them from a routed database.
+# are not written: 'make views' writes them from a routed database. Each
+# OpenROAD session's log must be named after the views' folder.
 # Usage: sh tests/views/views_rules.sh [makefile]
 set -u
 makefile=${1:-Makefile}
@@ -38,8 +39,13 @@ for case in default grade; do
 		for file in txmac.gds txmac_func.sdc txmac_shift.sdc txmac_flow.sdc; do
 			[ -f "$dir/$case/$file" ] || missing="$missing $file"
 		done
+		# each OpenROAD session logs under the views' folder name, so that
+		# A0's and B0's views, written side by side, keep their own logs
+		for stem in abstract netlist slow fast; do
+			grep -q "RUN_LOG_NAME_STEM=${case}_$stem " "$dir/$case.log" || missing="$missing log:${case}_$stem"
+		done
 		if [ -z "$missing" ]; then
-			echo "views-rules: $case prefix: every view has a rule"
+			echo "views-rules: $case prefix: every view has a rule and a log of its own"
 		else
 			echo "views-rules: FAIL: $case prefix: not written:$missing"
 			status=1
