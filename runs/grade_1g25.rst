@@ -173,7 +173,7 @@ utilization at floorplan        48.23% (R11)                     46.19% (R12)
 workload power                  70.64 mW (S25)                   74.68 mW (S29)
   clock network                 10.73 mW                         11.24 mW
   macros                        27.76 mW (2 mW each)             30.75 mW (2.23 mW each)
-  leakage                       not recorded in 1.1              1.82 mW
+  leakage                       1.83 mW (S37)                    1.82 mW
 static drop VDD, VSS            1.39%, 1.34% (S25)               1.55%, 1.49% (S29)
 spares                          2.40% of 68,535, 19.13 um        2.58% of 63,845, 19.13 um (R12)
 line rate, latency              403.91 Gb/s, 7 cycles (S25)      404.31 Gb/s, 7 cycles (S29)
@@ -181,7 +181,9 @@ coverage, mutants               98.9%, 98.4%; 28/30, 20/20       98.9%, 98.4%; 2
 ==============================  ===============================  ===============================
 
 K2 is ``make grade-hold-count-final`` on R12's final database with its
-SPEF. The grade has 3% fewer hold buffers and 7% fewer placed cells than
+SPEF. 1.1's leakage, which S25's record left out, is S37's, a sign-off run
+on R14's rebuild of A0, which is R11's to the byte (the record of the
+release run). The grade has 3% fewer hold buffers and 7% fewer placed cells than
 1.1, so neither rise needs a cause. The power rises with the clock (the
 macros' 2.23 mW each, and the clock network), on the same workload.
 

@@ -195,7 +195,7 @@ and K1, which R14's S31 and K4 repeat) and the statement of work's bar::
     placed cells                  rise of 10% needs     64,743 (S25)           60,053 (S35)
                                   a cause
     workload power (estimate)     reported              70.64 mW (S25)         74.68 mW (S35)
-      clock network, leakage                            10.73 mW, not recorded 11.24 mW, 1.82 mW
+      clock network, leakage                            10.73 mW, 1.83 mW      11.24 mW, 1.82 mW
       macros                                            27.76 mW               30.75 mW
     mutants, control mutants      85%, 70%              28/30, 20/20 (S25)     28/30, 20/20 (S35)
     coverage, lines, branches     90%                   98.9%, 98.4% (S25)     98.9%, 98.4% (S35)
@@ -203,7 +203,8 @@ and K1, which R14's S31 and K4 repeat) and the statement of work's bar::
     scan flush, 32 chains         pass                  pass (R11)             pass on the grade's final netlist (R14)
     four-state check              pass                  pass (R11)             pass on the grade's RTL (R14)
 
-The margins that the review of 1.1 asked for: SS skew 68.8 ps is 11.2 ps
+1.1's leakage, 1.83 mW, is S37's (above), on R14's A0, which is R11's
+to the byte; S25's record left it out. The margins that the review of 1.1 asked for: SS skew 68.8 ps is 11.2 ps
 under the limit (1.1: 9.0 ps), and the worst clock pin slew at TT,
 39.6 ps, is 20.4 ps under it (1.1: 8.6 ps). The grade has 71 fewer hold
 buffers (1.6%) and 4,690 fewer placed cells (7.2%) than 1.1's A0, so no
@@ -212,6 +213,24 @@ T3 traced after R14 to the clock of three context store banks arriving 10
 to 17 ps later against their write data registers than in A0 (the grade's
 record). The SLVT share is counted on R12's
 final database, which R14's equals in netlist and DEF.
+
+Release run R15, stopped by the machine
+---------------------------------------
+
+R15 was ``make release`` from a fresh clone of dae2bff, made as R14 was.
+It started at 04:43:31 and was stopped at about 07:30, before any
+sign-off run had ended, when the machine was shut down; its build folder
+and log did not survive, so it gave no verdict. The figures below were
+read from its results while it ran and are not used elsewhere in the
+records. A0's stages ended at 04:45:34 (synthesis), 04:47:02
+(floorplan), 05:00:47 (placement), 05:10:02 (clock tree), 05:19:17
+(global route), 05:59:10 (detailed route), 06:22:37 (repair stage) and
+06:23:04 (final stage), and its ``3_place.odb``, ``4_cts.odb``,
+``6_final.v`` and ``6_final.def`` were R11's to the byte. A0's views
+(06:27 to 06:31) and B0's (06:57 to 07:00) were the committed ones; B0's
+final netlist and DEF were R14's. A0's final hold count was 4,411 in K1's
+classes. The grade's placement and clock tree databases were R12's, and
+its detailed route ended at 07:24:30.
 
 Not done
 --------

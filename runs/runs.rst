@@ -288,6 +288,8 @@ CI18   06ba19b, .ci/run           CI                                            
 T3     R14's A0 and grade final   macro hold                                                   macro-input buffers on wdata_in:
        databases and SPEF         buffers                                                      389 (A0), 820 (grade); banks 3, 4, 6
                                                                                                clocked 10 to 17 ps later at FF
+R15    dae2bff, clean clone,      release                                                      stopped at about 07:30 by the
+       make release                                                                            machine's shutdown; no verdict
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
@@ -306,6 +308,7 @@ Records of the runs that decided something:
 * `Release 1.0 <release.rst>`_ (S15, S16, X2, B4, the release runs R7 and R8, S19 to S22)
 * `Release 1.1: leaf clock gates <release_1_1.rst>`_ (C20 to C28, G14, G16, F3, the routed trial R9 with E5, F4, S23, B5 and S24, the release runs R10 and R11 with S25 to S28 and K1)
 * `Release 1.2: the speed grade txmac_1g25 <grade_1g25.rst>`_ (P10 to G18, the attempt R12 with S29, S30 and K2, the proofs Q1 to Q3, the lockstep runs W1, 1.1 at the head R13 with K3, the macro hold trace T3)
+* `Release 1.2: the release run <release_1_2.rst>`_ (R14 with S31 to S38 and K4 to K6, the stopped run R15)
 
 I1 is ``scripts/check_ir.tcl`` on a placement of the flow's hooks in
 ``build/flow_fp/real``, with every cell at an activity of 0.5, 2 mW per
