@@ -320,8 +320,10 @@ abstract and Liberty at SS and FF, written at 0.8 ns, are committed in
 its sign-off run S29. The release run R14, from a fresh clone of 0732bea,
 rebuilt R12's final netlist and DEF byte for byte, wrote views equal to
 the committed ones (``rebuilt`` in S35), and its sign-off runs S35 and
-S36 gave the same figures. Release 1.2 itself is not made yet (the
-README, Releases): A0's and B0's views had no make rule in R14.
+S36 gave the same figures. Release 1.2 is commit 5481382 (the README,
+Releases): its release run R16 rebuilt the same netlist, DEF and views,
+and its sign-off runs S43 and S44 gave SIGNOFF PASS with the same
+figures.
 
 ======  =============  ===============  ============  =============
 corner  insertion max  insertion min    skew          mean arrival

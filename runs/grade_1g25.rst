@@ -273,5 +273,7 @@ Not run
 
 The baseline was not routed. The release run R14 (``runs/release_1_2.rst``)
 ran the release bars on the grade (S36) and rebuilt A0, B0 and the grade
-together from a fresh clone; release 1.2 was not made, since A0's and
-B0's sign-off runs in it failed ``rebuilt``.
+together from a fresh clone; release 1.2 was not made there, since A0's
+and B0's sign-off runs in it failed ``rebuilt``. The release run R16 of
+5481382 made it: all six sign-off runs gave SIGNOFF PASS (S39 to S44),
+with the grade's figures above unchanged (the record of release 1.2).

@@ -1,16 +1,117 @@
-Release 1.2: the release run R14
-================================
+Release 1.2: the release runs R14 to R16
+========================================
 
-Release 1.2 is to add the speed grade ``txmac_1g25`` beside release 1.1's
+Release 1.2 adds the speed grade ``txmac_1g25`` beside release 1.1's
 A0 and B0, built and signed off together by ``make release`` from a fresh
-clone with an empty build folder and an empty HOME. This record gives the
-release run R14 of commit 0732bea, the fault that it found in the rules
-that write A0's and B0's timing views, the fix (59c7e0a), and the
-sign-off runs made by hand on R14's databases after the fix. Release 1.2
-is not made: R14 built every database and the grade gave SIGNOFF PASS
-with and without the release bars, but A0's and B0's sign-off runs failed
-``rebuilt``, because their timing views were not written. A release run
-of the commit that carries the fix has not been made.
+clone with an empty build folder and an empty HOME. Release 1.2 is commit
+5481382, made by the release run R16: A0, B0 and the grade gave SIGNOFF
+PASS in their recorded runs and with the release bars, every database
+came out as in R14, and every own check passed. This record gives R16
+first, then the release run R14 of commit 0732bea, the fault that it found
+in the rules that write A0's and B0's timing views, the fix (59c7e0a),
+the sign-off runs made by hand on R14's databases after the fix, and the
+release run R15, which the machine's shutdown stopped.
+
+Release run R16
+---------------
+
+R16 is ``make release`` from a fresh clone of 5481382 in ``/tmp``, with
+its build folder a link to an empty folder under ``/var/cache`` and an
+empty HOME, at the Makefile's thread counts, by the command given under
+R14 below. No step was run by hand. It started at 08:02:43 and ended at
+11:27:20 with status 0, in 3 h 24 min 37 s. Times are the results' and
+reports' file times, and a sign-off run's start is the time of the first
+file in its folder::
+
+    step                                       ended      took
+    synthesis, A0 / grade                      08:04:17 / 08:04:08
+    floorplan, A0 / grade                      08:05:24 / 08:05:12
+    placement, A0 / grade                      08:15:40 / 08:14:45
+    clock tree, A0 / grade                     08:21:52 / 08:20:26
+    global route, A0 / grade                   08:29:23 / 08:28:05
+    A0 detailed route                          08:59:03   29 min 40 s
+    A0 repair stage                            09:15:25   16 min 22 s
+    A0 final stage (GDS at 09:19:18)           09:15:44
+    B0's change (GDS at 09:36:58)              09:33:25   about 18 min
+    grade detailed route                       10:02:26   about 29 min
+    grade repair stage                         10:18:00   15 min 34 s
+    grade final stage (GDS at 10:21:31)        10:18:19
+    S39, A0 recorded                           10:37:26   10:21:34 on, 15 min 52 s
+    S40, A0 with the release bars              10:54:17   10:37:31 on, 16 min 46 s
+    S41, B0 recorded (after S39's lock)        10:54:46   10:37:31 on, 17 min 15 s
+    S42, B0 with the release bars              11:11:30   10:54:54 on, 16 min 36 s
+    S43, grade recorded (after S41's lock)     11:11:12   10:54:54 on, 16 min 18 s
+    S44, grade with the release bars           11:27:16   11:11:17 on, 15 min 59 s
+
+R16 took 54 minutes less than R14, which shared its last half hour with
+the runs S37 and S38; no other run shared the machine with R16. A0's
+views were written from 09:19 to 09:21, B0's from 09:40 to 09:43 and the
+grade's from 10:21 to 10:23.
+
+What R16 rebuilt, against R14 and the committed views:
+
+* A0: ``3_place.odb`` ``7f2f9639``, ``4_cts.odb`` ``dda0b0f0``,
+  ``6_final.v`` ``df61dba3``, ``6_final.def`` ``ce9ed936``, R11's to the
+  byte.
+* B0: final netlist ``df730e00`` and DEF ``767f42d5``, R14's.
+* The grade: ``3_place.odb`` ``afa2ed73``, ``4_cts.odb`` ``474f173b``,
+  ``6_final.v`` ``03b8beec``, ``6_final.def`` ``f4a15b46``, R12's.
+* The abstracts and the Liberty models at SS and FF of A0, B0 and the
+  grade equal the committed ones in ``flow/views/a0``, ``flow/views/b0``
+  and ``flow/views/1g25`` byte for byte (``cmp``).
+* ``runs/signoff.csv`` came out of the recorded runs unchanged (``git
+  diff`` in the clone empty), and the clone's working tree was clean.
+
+Hold buffers in the final design by class (``make hold-count-final``,
+``hold-count-b0``, ``grade-hold-count-final``, steps of R16)::
+
+    run   design   total   macro   scan   between trees   same tree   other
+    K7    A0       4,411   411     933    1,090           1           1,976
+    K8    B0       4,411   411     933    1,090           1           1,976
+    K9    grade    4,340   848     880    868             0           1,744
+
+K7 and K8 equal K1, K4 and K5; K9 equals K2 and K6. The same steps
+counted 3,278 at the tree stage and 3,814 at global route on A0, and
+3,490 and 4,000 on the grade.
+
+The own checks in R16 all passed, as listed for R14 below: on A0 the flow
+settings, the clock report (insertion 311.0, 249.0 and 218.3 ps and skew
+71.0, 57.2 and 51.8 ps at SS, TT and FF), the spares, the scan flush of
+the final netlist through 32 chains and the four-state check; on B0 the
+base-layer comparison, the scan flush of B0's final netlist and the
+four-state check of B0's RTL; on the grade ``make grade-pins``, the clock
+report (insertion 308.5, 238.5 and 208.5 ps, skew 68.8, 46.6 and 41.4 ps)
+and ``make grade-final-checks``.
+
+Verdicts, from R16's log::
+
+    S39  SIGNOFF PASS txmac: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    S40  SIGNOFF PASS txmac: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    S41  SIGNOFF PASS txmac_b0: 29 passed; not applicable: lock, antenna, levels, faults, record
+    S42  SIGNOFF PASS txmac_b0: 30 passed; not applicable: lock, antenna, levels, faults
+    S43  SIGNOFF PASS txmac_1g25: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    S44  SIGNOFF PASS txmac_1g25: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+``record`` compared 17 of 17 figures in S40, S42 and S44, and the
+recorded runs wrote the values that were there. ``lock`` was not
+applicable in R16's six runs, as the command reported, because the clone
+in ``/tmp`` had no copy of the locked limits where the command looks for
+it; R14's clone had one, and ``lock`` passed there. S45, S46 and S47 are
+``signoff run signoff/CONFIG.toml --only lock`` in R16's clone once the
+locked limits were in place, for A0, B0 and the grade: each gave
+``PASS lock`` (3 of 3, 2 of 2 and 3 of 3 items).
+
+Every figure that the README and the grade's record give from R14, S25
+to S28 and R12 came out the same in R16, to the digits given (S39 to
+S44, K7 to K9): for the grade setup +22.1 ps at SS, hold +16.2, +11.7
+and +6.2 ps at SS, TT and FF, port registers 17.4 ps from the mean at
+SS, worst clock pin slew 39.6 ps at TT, static drop 1.55% (estimate),
+60,053 placed cells, 74.68 mW on the workload with 11.24 mW in the clock
+network, 30.75 mW in the macros and 1.82 mW of leakage (estimates),
+404.31 Gb/s at a latency of 7 cycles, mutants 28 of 30 and control
+mutants 20 of 20, coverage 98.9% of lines and 98.4% of branches; for A0
+setup +20.8 ps, hold +18.2, +13.6 and +6.3 ps, 64,743 placed cells and
+70.64 mW (estimate) with 1.83 mW of leakage (S39, S40).
 
 Release run R14
 ---------------
@@ -232,12 +333,10 @@ final netlist and DEF were R14's. A0's final hold count was 4,411 in K1's
 classes. The grade's placement and clock tree databases were R12's, and
 its detailed route ended at 07:24:30.
 
-Not done
---------
+Proofs and lockstep runs
+------------------------
 
-Release 1.2 is not made. The next release run is ``make release`` from a
-fresh clone of a commit at or after 59c7e0a, with an empty build folder
-and an empty HOME; R14's timeline puts it at about 4 h 20 min on this
-machine. The proofs and the lockstep runs of the grade were not part of
-R14; CI's grade part ran their targets (those of Q1 to Q3 and W1, with
-their broken cases) and passed in CI17 at 0732bea and in CI18 at 06ba19b.
+The proofs and the lockstep runs of the grade are not steps of ``make
+release``; they ran as listed in the grade's record (Q1 to Q3, W1) and in
+CI's grade part, which ran their targets with their broken cases and
+passed in CI17 at 0732bea and CI18 at 06ba19b.

@@ -290,6 +290,30 @@ T3     R14's A0 and grade final   macro hold                                    
                                                                                                clocked 10 to 17 ps later at FF
 R15    dae2bff, clean clone,      release                                                      stopped at about 07:30 by the
        make release                                                                            machine's shutdown; no verdict
+R16    5481382, clean clone,      release                                     0         0      A0, B0 and grade rebuilt to R11, R14
+       make release                                                                            and R12 (sha1); all six runs pass;
+                                                                                               3 h 24 min 37 s
+S39    R16, A0 recorded           sign-off      +20.8     0         +6.3                0      SIGNOFF PASS, 28 checks; rows
+                                                                                               unchanged
+S40    R16, A0 --release          sign-off      +20.8     0         +6.3                0      SIGNOFF PASS, 29 checks; record
+                                                                                               17 of 17; leakage 1.83 mW
+S41    R16, B0 recorded           sign-off      +20.8     0         +6.3                0      SIGNOFF PASS, 29 checks; rows
+                                                                                               unchanged
+S42    R16, B0 --release          sign-off      +20.8     0         +6.3                0      SIGNOFF PASS, 30 checks; record 17
+S43    R16, grade recorded        sign-off      +22.1     0         +6.2                0      SIGNOFF PASS, 28 checks; rows
+                                                                                               unchanged; 74.68 mW (estimate)
+S44    R16, grade --release       sign-off      +22.1     0         +6.2                0      SIGNOFF PASS, 29 checks; record 17
+K7     R16 final database         hold buffers                                                 4,411, classes as K1 (A0)
+       and SPEF
+K8     R16, B0's final database   hold buffers                                                 4,411, classes as K1 (B0)
+K9     R16, the grade's final     hold buffers                                                 4,340, classes as K2
+       database and SPEF
+S45    R16's clone, A0,           lock                                                         PASS lock, 3 of 3 items
+       --only lock
+S46    R16's clone, B0,           lock                                                         PASS lock, 2 of 2 items
+       --only lock
+S47    R16's clone, grade,        lock                                                         PASS lock, 3 of 3 items
+       --only lock
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
@@ -308,7 +332,7 @@ Records of the runs that decided something:
 * `Release 1.0 <release.rst>`_ (S15, S16, X2, B4, the release runs R7 and R8, S19 to S22)
 * `Release 1.1: leaf clock gates <release_1_1.rst>`_ (C20 to C28, G14, G16, F3, the routed trial R9 with E5, F4, S23, B5 and S24, the release runs R10 and R11 with S25 to S28 and K1)
 * `Release 1.2: the speed grade txmac_1g25 <grade_1g25.rst>`_ (P10 to G18, the attempt R12 with S29, S30 and K2, the proofs Q1 to Q3, the lockstep runs W1, 1.1 at the head R13 with K3, the macro hold trace T3)
-* `Release 1.2: the release run <release_1_2.rst>`_ (R14 with S31 to S38 and K4 to K6, the stopped run R15)
+* `Release 1.2: the release run <release_1_2.rst>`_ (R14 with S31 to S38 and K4 to K6, the stopped run R15, the release run R16 with S39 to S47 and K7 to K9)
 
 I1 is ``scripts/check_ir.tcl`` on a placement of the flow's hooks in
 ``build/flow_fp/real``, with every cell at an activity of 0.5, 2 mW per

@@ -38,23 +38,23 @@ final design instead of 9,699 (K1), 64,743 placed cells instead of
 69,885, and draws 70.64 mW on the workload (S25) instead of 72.4 mW
 (S12), both estimates on the macros' typical-only model. See `runs/release_1_1.rst`.
 
-Release 1.2 adds the speed grade `txmac_1g25`: B0's function at 1.25 GHz
+Release 1.2 is commit 5481382: the speed grade `txmac_1g25` beside 1.1's
+A0 and B0, which stay as released. The grade is B0's function at 1.25 GHz
 (0.8 ns) in 1.1's die, rows and pins, with the residue count and shift
 carried in 8-byte units (`grade/1g25/`). Its one routed attempt R12 met
 0.8 ns at +22.1 ps. The grade's RTL is proved equal to B0's at the merge
 unit and context store under a proved invariant (Q1, Q2, Q3) and runs in
-lockstep with it on every bench test (W1). Release 1.2 is not made yet.
-Its release run R14 (`make release` from a fresh clone of 0732bea, empty
-build folder and HOME) rebuilt A0 and the grade to R11's and R12's
-netlists and DEFs byte for byte, and the grade gave SIGNOFF PASS in its
-recorded run and with the release bars (S35, S36). A0's and B0's four
-sign-off runs (S31 to S34) failed `rebuilt` alone: their timing views were
-not written, because `flow/views.mk` set the SDC prefix below the rule
-that reads it. 59c7e0a fixes the rule and adds `make views-rule-check` to
-CI; on R14's databases, with views written by the fixed rule, A0 and B0
-gave SIGNOFF PASS with the release bars (S37, S38, run by hand, not a release run).
-A release run of a commit with the fix is still to be made. See
-`runs/release_1_2.rst` and `runs/grade_1g25.rst`.
+lockstep with it on every bench test (W1). `make release` from a fresh
+clone of 5481382, with an empty build folder and an empty HOME and no
+step run by hand (R16, 3 h 25 min), gave SIGNOFF PASS for A0, B0 and the
+grade in their recorded runs (S39, S41, S43) and with the release bars
+(S40, S42, S44). It rebuilt A0 to R11's databases and the grade to R12's
+byte for byte, B0 to R14's, and views equal to the committed ones, and
+every figure in the table below came out the same. The release runs
+before it: R14 (0732bea) failed A0's and B0's `rebuilt`, since their
+timing views had no make rule (fixed in 59c7e0a), and R15 was stopped by
+the machine's shutdown. See `runs/release_1_2.rst` and
+`runs/grade_1g25.rst`.
 
 ![routed layout](doc/img/routed.png)
 
@@ -80,7 +80,9 @@ The grade: R12 is the routed attempt, with the RTL patch and flow files of d17df
 route G18 (`build/1g25`), S29 and S30 its sign-off runs, and K2 its
 final-design hold buffers by class (`runs/grade_1g25.rst`). Its picture is
 `doc/img/routed_1g25.png`. Figures of the grade that differ from 1.1's in
-kind are the period (0.8 ns) and the macros' power (2.23 mW each).
+kind are the period (0.8 ns) and the macros' power (2.23 mW each). The release run R16 of release 1.2 gave every
+figure of the 1.1 and grade columns again (S39 to S44, K7 to K9,
+`runs/release_1_2.rst`).
 
 | target | limit | 1.0 A0 | 1.0 B0 | 1.1 A0 | 1.1 B0 | grade `txmac_1g25` |
 |---|---|---|---|---|---|---|
@@ -181,7 +183,7 @@ mutant that B0 had left beyond A0's two (M3, S18).
 |---|---|---|---|
 | 1.0 | ae7bdda | a fresh clone of the commit with an empty build folder; `make release` there stops at the sign-off runs, since it passes `--record` beside `--release`, so run `signoff run signoff/txmac.toml --release` and `signoff run signoff/txmac_b0.toml --release` after it, as R8 did (`runs/release.rst`) | signed off: S19 (A0), S20 (B0) |
 | 1.0 at the head | main | `make release TXMAC_LEAF_GATES=0`, with release 1.0's views of ae7bdda in `flow/views` (the committed ones are 1.1's, which its `rebuilt` check would not find equal). Since ae7bdda the flow's files have changed only in the option's branches of the clock stage's scripts, and the tree stage on 1.0's placement still writes 1.0's tree database (C26 and, at 84af0cf, C28: sha1 `c85b625f`); B0's bench gained the `skip_close` case (M3), and each recorded run holds the lock on `runs/signoff.csv` | not run whole at the head |
-| 1.2 (grade `txmac_1g25` beside 1.1's A0 and B0) | none yet | `make release` from a fresh clone of a commit at or after 59c7e0a, with an empty build folder and an empty HOME, which builds A0, B0 and the grade | release run R14 of 0732bea: grade SIGNOFF PASS in S35 and S36; A0 and B0 failed `rebuilt` (S31 to S34, views without a rule), fixed in 59c7e0a; not made (`runs/release_1_2.rst`) |
+| 1.2 (grade `txmac_1g25` beside 1.1's A0 and B0) | 5481382 | a fresh clone of the commit with an empty build folder and an empty HOME, then `make release`, which builds A0, B0 and the grade and signs off all three; the committed views of A0, B0 and the grade that the `rebuilt` checks compare are rebuilt equal | signed off: S39 and S40 (A0), S41 and S42 (B0), S43 and S44 (grade), in the release run R16 (`runs/release_1_2.rst`) |
 | 1.1 | 132e584 | a fresh clone of the commit with an empty build folder and an empty HOME, then `make release`, with `TXMAC_LEAF_GATES` at its default of 1; the committed views of A0 and B0 that its `rebuilt` checks compare are R9's and B5's, which R11 rebuilt equal | signed off: S25 and S26 (A0), S27 and S28 (B0), in the release run R11 (`runs/release_1_1.rst`) |
 
 ## Layout of the repository
