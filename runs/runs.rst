@@ -314,6 +314,7 @@ S46    R16's clone, B0,           lock                                          
        --only lock
 S47    R16's clone, grade,        lock                                                         PASS lock, 3 of 3 items
        --only lock
+CI19   7ba04f5, .ci/run           CI                                                           passed in 9 min 42 s, empty HOME
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
