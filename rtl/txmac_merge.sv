@@ -951,7 +951,7 @@ module txmac_merge (
     if (rst) begin
       channel_open_q <= '0;
     end else if (r2_valid_q) begin
-      channel_open_q[r2_channel_q] <= (r2_fields_q.state != IDLE) || (r2_fields_q.count != 6'd0);
+      channel_open_q[r2_channel_q] <= (r2_fields_q.state == FRAME) || (r2_fields_q.count != 6'd0);
     end
   end
 

@@ -21,6 +21,7 @@ module txmac_ring (
 
   typedef enum logic [2:0] {
     IDLE,
+    HOLD,
     WAIT_ACKNOWLEDGE,
     CHECK,
     DRAIN,
@@ -49,6 +50,7 @@ module txmac_ring (
   logic        take_write;
   logic        take_data;
   logic        start;
+  logic        defer;
   logic        forward;
   logic [31:0] forward_data;
 
@@ -56,6 +58,12 @@ module txmac_ring (
   logic        packet_open_q;
   logic [1:0]  packet_left_q;
   logic        collect_q;
+  logic        defer_q;
+
+  // request held while an earlier handshake completes
+  logic        stage_write_q;
+  logic [15:0] stage_address_q;
+  logic [31:0] stage_data_q;
 
   // access
   state_t      state_q;
@@ -85,11 +93,15 @@ module txmac_ring (
   assign beat_hops = ring_in_data[29:24];
   assign beat_request = beat_type == TYPE_READ || beat_type == TYPE_WRITE;
   assign beat_ours = first_beat && beat_request && beat_hops == 6'd0;
-  assign node_free = state_q == IDLE && handshake_idle;
+  assign node_free = state_q == IDLE;
   assign take_read = beat_ours && node_free && beat_type == TYPE_READ;
   assign take_write = beat_ours && node_free && beat_type == TYPE_WRITE;
   assign take_data = beat && !ring_in_first && collect_q;
   assign start = take_read || take_data;
+
+  // after a ring reset the handshake of the access it cut may still be busy,
+  // so the request waits in HOLD and the core keeps seeing the old fields
+  assign defer = take_read ? !handshake_idle : defer_q;
 
   assign forward = (first_beat && !beat_ours) || (beat && !ring_in_first && !collect_q && packet_open_q && packet_left_q != 2'd0);
 
@@ -106,9 +118,11 @@ module txmac_ring (
       packet_open_q <= 1'b0;
       packet_left_q <= '0;
       collect_q <= 1'b0;
+      defer_q <= 1'b0;
     end else if (first_beat) begin
       packet_open_q <= !beat_ours;
       collect_q <= take_write;
+      defer_q <= !handshake_idle;
       case (beat_type)
         TYPE_READ: packet_left_q <= 2'd0;
         TYPE_WRITE: packet_left_q <= 2'd1;
@@ -127,11 +141,25 @@ module txmac_ring (
   // held request
   always_ff @(posedge ring_clk) begin
     if (take_read || take_write) begin
+      stage_write_q <= beat_type == TYPE_WRITE;
+      stage_address_q <= ring_in_data[15:0];
+      stage_data_q <= '0;
+    end else if (take_data) begin
+      stage_data_q <= ring_in_data;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if ((take_read || take_write) && handshake_idle) begin
       access_write <= beat_type == TYPE_WRITE;
       access_address <= ring_in_data[15:0];
       access_write_data <= '0;
-    end else if (take_data) begin
+    end else if (take_data && !defer_q) begin
       access_write_data <= ring_in_data;
+    end else if (state_q == HOLD && handshake_idle) begin
+      access_write <= stage_write_q;
+      access_address <= stage_address_q;
+      access_write_data <= stage_data_q;
     end
   end
 
@@ -140,7 +168,9 @@ module txmac_ring (
   always_ff @(posedge ring_clk) begin
     if (!ready_seen || acknowledge_seen) begin
       request_q <= 1'b0;
-    end else if (start && state_q == IDLE) begin
+    end else if (start && state_q == IDLE && !defer) begin
+      request_q <= 1'b1;
+    end else if (state_q == HOLD && handshake_idle && !lost_q) begin
       request_q <= 1'b1;
     end
   end
@@ -160,10 +190,22 @@ module txmac_ring (
         IDLE: begin
           lost_q <= !ready_seen;
           respond_beat_q <= '0;
-          if (start && ready_seen) begin
+          if (start && defer) begin
+            state_q <= HOLD;
+          end else if (start && ready_seen) begin
             state_q <= WAIT_ACKNOWLEDGE;
           end else if (start) begin
             state_q <= RESPOND;
+          end
+        end
+        HOLD: begin
+          if (!ready_seen) begin
+            lost_q <= 1'b1;
+          end
+          if (handshake_idle && (lost_q || !ready_seen)) begin
+            state_q <= RESPOND;
+          end else if (handshake_idle) begin
+            state_q <= WAIT_ACKNOWLEDGE;
           end
         end
         WAIT_ACKNOWLEDGE: begin

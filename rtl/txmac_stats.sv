@@ -33,11 +33,26 @@ module txmac_stats (
   logic                         read_pending_q;
   logic [5:0]                   read_channel_q;
   logic [1:0]                   read_kind_q;
+  logic [3:0]                   read_wait_q;
+  logic                         read_forced;
   logic [LANES-1:0]             read_issue;
 
+  // update displaced by a read
+  logic [LANES-1:0]             held_valid_q;
+  logic [LANES-1:0][5:0]        held_channel_q;
+  logic [LANES-1:0][5:0]        held_age_q;
+  logic [13:0]                  held_octets_q;
+  logic [LANES-1:0]             held_stale;
+  logic [LANES-1:0]             held_use;
+  logic [LANES-1:0]             held_merge;
+  logic [LANES-1:0]             held_load;
+
   // address stage
+  logic [LANES-1:0]             address_update;
   logic [LANES-1:0]             address_read;
   logic [LANES-1:0][5:0]        address_channel;
+  logic [LANES-1:0][1:0]        address_count;
+  logic [14:0]                  address_octets;
   logic [LANES-1:0]             address_match2;
   logic [LANES-1:0]             address_match3;
   logic [LANES-1:0]             address_match4;
@@ -46,7 +61,8 @@ module txmac_stats (
   logic [LANES-1:0]             lookup_update_q;
   logic [LANES-1:0]             lookup_read_q;
   logic [LANES-1:0][5:0]        lookup_channel_q;
-  logic [13:0]                  lookup_octets_q;
+  logic [LANES-1:0][1:0]        lookup_count_q;
+  logic [14:0]                  lookup_octets_q;
   logic [LANES-1:0]             lookup_match2_q;
   logic [LANES-1:0]             lookup_match3_q;
   logic [LANES-1:0]             lookup_match4_q;
@@ -58,12 +74,13 @@ module txmac_stats (
   logic [LANES-1:0]             low_update_q;
   logic [LANES-1:0]             low_read_q;
   logic [LANES-1:0][5:0]        low_channel_q;
-  logic [13:0]                  low_octets_q;
+  logic [LANES-1:0][1:0]        low_count_q;
+  logic [14:0]                  low_octets_q;
   logic [LANES-1:0]             low_match1_q;
   logic [LANES-1:0]             low_match2_q;
   logic [LANES-1:0][63:0]       low_value_q;
   logic [LANES-1:0][31:0]       low_old;
-  logic [LANES-1:0][13:0]       low_increment;
+  logic [LANES-1:0][14:0]       low_increment;
   logic [LANES-1:0][31:0]       low_result;
   logic [LANES-1:0]             low_carry;
   logic [LANES-1:0][31:0]       high_select;
@@ -129,10 +146,50 @@ module txmac_stats (
     event_octets_q <= stat_octets;
   end
 
-  // a read takes the first cycle its lane has no update
+  // A read takes the first cycle in which its lane has no update, or after
+  // 15 cycles the port itself, and the update it displaces is held. The held
+  // update goes in the next free cycle or merges with the next update of its
+  // channel, which the calendar brings within a round. One left over from
+  // before a page swap is exchanged for the next update after 63 cycles.
+  assign read_forced = &read_wait_q;
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      read_issue[lane] = read_pending_q && read_kind_q == 2'(lane) && !event_update_q[lane];
+      read_issue[lane] = read_pending_q && read_kind_q == 2'(lane) && !held_valid_q[lane] &&
+                         (!event_update_q[lane] || read_forced);
+      held_stale[lane] = &held_age_q[lane];
+      held_use[lane] = held_valid_q[lane] && (!event_update_q[lane] || held_stale[lane]);
+      held_merge[lane] = held_valid_q[lane] && event_update_q[lane] && !held_stale[lane] &&
+                         held_channel_q[lane] == event_channel_q;
+      held_load[lane] = event_update_q[lane] && (read_issue[lane] || held_use[lane]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid_q <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (held_load[lane]) begin
+          held_valid_q[lane] <= 1'b1;
+        end else if (held_use[lane] || held_merge[lane]) begin
+          held_valid_q[lane] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (held_load[lane]) begin
+        held_channel_q[lane] <= event_channel_q;
+        held_age_q[lane] <= '0;
+      end else if (!held_stale[lane]) begin
+        held_age_q[lane] <= held_age_q[lane] + 1'b1;
+      end
+    end
+    if (held_load[1]) begin
+      held_octets_q <= event_octets_q;
     end
   end
 
@@ -150,17 +207,32 @@ module txmac_stats (
     if (counter_read_request) begin
       read_channel_q <= counter_read_channel;
       read_kind_q <= counter_read_kind;
+      read_wait_q <= '0;
+    end else if (!read_forced) begin
+      read_wait_q <= read_wait_q + 1'b1;
     end
   end
 
   // address stage
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      address_read[lane] = event_update_q[lane] || read_issue[lane];
-      address_channel[lane] = event_update_q[lane] ? event_channel_q : read_channel_q;
+      address_update[lane] = (event_update_q[lane] && !read_issue[lane]) || held_valid_q[lane];
+      address_read[lane] = address_update[lane] || read_issue[lane];
+      address_channel[lane] = read_issue[lane] ? read_channel_q :
+                              held_use[lane] ? held_channel_q[lane] : event_channel_q;
+      address_count[lane] = held_merge[lane] ? 2'd2 : 2'd1;
       address_match2[lane] = low_update_q[lane] && low_channel_q[lane] == address_channel[lane];
       address_match3[lane] = high_update_q[lane] && high_channel_q[lane] == address_channel[lane];
       address_match4[lane] = write_update_q[lane] && write_channel_q[lane] == address_channel[lane];
+    end
+  end
+
+  always_comb begin
+    address_octets = {1'b0, event_octets_q};
+    if (held_use[1]) begin
+      address_octets = {1'b0, held_octets_q};
+    end else if (held_merge[1]) begin
+      address_octets = {1'b0, event_octets_q} + {1'b0, held_octets_q};
     end
   end
 
@@ -169,14 +241,15 @@ module txmac_stats (
       lookup_update_q <= '0;
       lookup_read_q <= '0;
     end else begin
-      lookup_update_q <= event_update_q;
+      lookup_update_q <= address_update;
       lookup_read_q <= read_issue;
     end
   end
 
   always_ff @(posedge clk) begin
     lookup_channel_q <= address_channel;
-    lookup_octets_q <= event_octets_q;
+    lookup_count_q <= address_count;
+    lookup_octets_q <= address_octets;
     lookup_match2_q <= address_match2;
     lookup_match3_q <= address_match3;
     lookup_match4_q <= address_match4;
@@ -273,6 +346,7 @@ module txmac_stats (
 
   always_ff @(posedge clk) begin
     low_channel_q <= lookup_channel_q;
+    low_count_q <= lookup_count_q;
     low_octets_q <= lookup_octets_q;
     low_match1_q <= lookup_match1;
     low_match2_q <= lookup_match2_q;
@@ -280,13 +354,13 @@ module txmac_stats (
 
   // low add stage: distance 1 loops on the low half, distance 2 on the high half
   for (genvar lane = 0; lane < LANES; lane++) begin : g_low
-    logic [13:0] increment;
+    logic [14:0] increment;
     logic [32:0] sum;
 
     assign low_old[lane] = low_match1_q[lane] ? high_low_q[lane] : low_value_q[lane][31:0];
-    assign increment = lane == 1 ? low_octets_q : 14'd1;
-    assign low_increment[lane] = low_update_q[lane] ? increment : 14'd0;
-    assign sum = {1'b0, low_old[lane]} + {19'd0, low_increment[lane]};
+    assign increment = lane == 1 ? low_octets_q : {13'd0, low_count_q[lane]};
+    assign low_increment[lane] = low_update_q[lane] ? increment : 15'd0;
+    assign sum = {1'b0, low_old[lane]} + {18'd0, low_increment[lane]};
     assign low_result[lane] = sum[31:0];
     assign low_carry[lane] = sum[32];
     assign high_select[lane] = low_match2_q[lane] ? write_value_q[lane][63:32] : low_value_q[lane][63:32];

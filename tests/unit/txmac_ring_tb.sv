@@ -569,26 +569,36 @@ module txmac_ring_tb;
     check(!access_request && !access_acknowledge, "handshake back to idle");
     read_expect(16'h0109, 2'd0, 64'h49);
 
-    // ring reset during an access, next request at once: dropped while the handshake ends
-    out_beats.delete();
-    out_cycles.delete();
-    send_beat(1'b1, header(2'd0, 6'd0, 16'h1014));
-    while (!access_request) begin
-      ring_step(1);
+    // ring reset during an access, next request at once: held until the handshake ends
+    for (int write = 0; write < 2; write++) begin
+      out_beats.delete();
+      out_cycles.delete();
+      send_beat(1'b1, header(2'd0, 6'd0, 16'h1014));
+      while (!access_request) begin
+        ring_step(1);
+      end
+      ring_rst_n = 1'b0;
+      ring_step(2);
+      ring_rst_n = 1'b1;
+      while (ring_rst) begin
+        ring_step(1);
+      end
+      check(access_request || u_ring.acknowledge_seen, "handshake of the cut access still busy");
+      out_beats.delete();
+      out_cycles.delete();
+      send_beat(1'b1, header(2'(write), 6'd0, write == 1 ? 16'h010a : 16'h0000));
+      if (write == 1) begin
+        send_beat(1'b0, 32'h4a);
+      end
+      wait_response(seen, beat0, data, 256);
+      check(seen, "request during the handshake of a cut access answered");
+      check(beat0[17:16] == 2'd0 && beat0[15:0] == (write == 1 ? 16'h010a : 16'h0000),
+            $sformatf("response header %h after a cut access", beat0));
+      check(data == (write == 1 ? 64'd0 : 64'(CAL_SLOTS)), $sformatf("response data %h after a cut access", data));
+      if (write == 1) begin
+        read_expect(16'h010a, 2'd0, 64'h4a);
+      end
     end
-    ring_rst_n = 1'b0;
-    ring_step(2);
-    ring_rst_n = 1'b1;
-    while (ring_rst) begin
-      ring_step(1);
-    end
-    start_cycle = ring_cycle;
-    if (access_request || u_ring.acknowledge_seen) begin
-      send_beat(1'b1, header(2'd0, 6'd0, 16'h0000));
-      ring_step(40);
-      check(out_beats.size() == 0, "request during the handshake of a cut access dropped");
-    end
-    read_expect(16'h0000, 2'd0, 64'(CAL_SLOTS));
 
     $display("ring and regs: %0d checks, %0d errors", checks, errors);
     if (errors == 0) begin

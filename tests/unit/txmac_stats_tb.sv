@@ -31,6 +31,20 @@ module txmac_stats_tb;
 
   always #5 clk = !clk;
 
+  // 15 cycles of waiting, two calendar rounds and more for a held update, the pipeline
+  localparam int SATURATED_READ_CYCLES = 130;
+
+  // cases of the held update that the saturation runs must reach
+  int merges;
+  int exchanges;
+  int drains;
+
+  always @(posedge clk) begin
+    merges <= merges + $countones(dut.held_merge);
+    exchanges <= exchanges + $countones(dut.held_use & dut.event_update_q);
+    drains <= drains + $countones(dut.held_use & ~dut.event_update_q);
+  end
+
   int          cycle;
   int          errors;
   int          checks;
@@ -99,6 +113,64 @@ module txmac_stats_tb;
     stat_valid = 1'b0;
   endtask
 
+  // a value that the counter held between the request and now
+  function automatic bit current(input int kind, input int channel, input longint unsigned value,
+                                 input int request_cycle);
+    bit found;
+    found = value == 0 && (history[kind][channel].size() == 0 || history_cycle[kind][channel][0] >= request_cycle);
+    for (int i = 0; i < history[kind][channel].size(); i++) begin
+      if (history[kind][channel][i] == value && history_cycle[kind][channel][i] < cycle) begin
+        // the value must still have been current at the request
+        if (i + 1 >= history[kind][channel].size() || history_cycle[kind][channel][i + 1] >= request_cycle - 1) begin
+          found = 1'b1;
+        end
+      end
+    end
+    return found;
+  endfunction
+
+  // an update in every cycle, the channel repeating with the 40 slots of a
+  // calendar round, and a read every read_every cycles; from cycle switch on
+  // the channels are those from next_first on, as after a page swap
+  task automatic saturate(input int kind, input int first, input int count, input int cycles,
+                          input int read_every, input int read_first, input int read_count,
+                          input int switch = 0, input int next_first = 0);
+    int request_cycle;
+    int read_kind;
+    int read_channel;
+    bit waiting;
+    waiting = 1'b0;
+    for (int i = 0; i < cycles || waiting; i++) begin
+      stat_valid = i < cycles;
+      stat_kind = 2'(kind);
+      stat_channel = 6'((switch > 0 && i >= switch ? next_first : first) + (cycle % 40) % count);
+      stat_octets = 14'(64 + $urandom % 9541);
+      model_event();
+      if (!waiting && i < cycles && i % read_every == 0) begin
+        counter_read_request = 1'b1;
+        read_kind = kind == 0 ? $urandom % 2 : kind;
+        read_channel = read_first + $urandom % read_count;
+        counter_read_kind = 2'(read_kind);
+        counter_read_channel = 6'(read_channel);
+        request_cycle = cycle;
+        waiting = 1'b1;
+      end
+      step(1);
+      counter_read_request = 1'b0;
+      if (waiting && (counter_read_done || cycle - request_cycle > SATURATED_READ_CYCLES)) begin
+        waiting = 1'b0;
+        check(counter_read_done, "read under traffic done");
+        check(cycle - request_cycle <= SATURATED_READ_CYCLES,
+              $sformatf("read under traffic took %0d cycles", cycle - request_cycle));
+        check(current(read_kind, read_channel, counter_read_data, request_cycle),
+              $sformatf("read kind %0d channel %0d under traffic returned %0d, model %0d", read_kind,
+                        read_channel, counter_read_data, model[read_kind][read_channel]));
+        reads++;
+      end
+    end
+    stat_valid = 1'b0;
+  endtask
+
   // read one counter while traffic runs, and check it against the history
   task automatic read_check(input int kind, input int channel, input int channels, input int percent);
     int request_cycle;
@@ -118,16 +190,8 @@ module txmac_stats_tb;
     end
     check(counter_read_done, "read done");
     value = counter_read_data;
-    found = value == 0 && (history[kind][channel].size() == 0 || history_cycle[kind][channel][0] >= request_cycle);
-    for (int i = 0; i < history[kind][channel].size(); i++) begin
-      if (history[kind][channel][i] == value && history_cycle[kind][channel][i] < cycle) begin
-        // the value must still have been current at the request
-        if (i + 1 >= history[kind][channel].size() || history_cycle[kind][channel][i + 1] >= request_cycle - 1) begin
-          found = 1'b1;
-        end
-      end
-    end
-    check(found, $sformatf("read kind %0d channel %0d returned %0d, model %0d", kind, channel, value, model[kind][channel]));
+    check(current(kind, channel, value, request_cycle),
+          $sformatf("read kind %0d channel %0d returned %0d, model %0d", kind, channel, value, model[kind][channel]));
     reads++;
   endtask
 
@@ -164,6 +228,9 @@ module txmac_stats_tb;
   initial begin
     errors = 0;
     checks = 0;
+    merges = 0;
+    exchanges = 0;
+    drains = 0;
     reads = 0;
     cycle = 0;
     rst = 1'b1;
@@ -322,6 +389,36 @@ module txmac_stats_tb;
       check(value == model[1][c], $sformatf("octets channel %0d: %0d, model %0d", c, value, model[1][c]));
     end
 
+    // a read under an update in every cycle takes the port after waiting,
+    // one channel, five in turn, and for another kind's store
+    saturate(2, 12, 1, 1500, 150, 11, 3);
+    saturate(2, 12, 5, 1500, 150, 10, 8);
+    saturate(0, 40, 6, 1500, 120, 38, 10);
+    saturate(3, 0, 40, 1500, 130, 0, 64);
+
+    // a held update whose channel leaves the calendar, as across a page swap
+    // and one that a free cycle drains
+    saturate(2, 20, 6, 20, 100, 20, 9);
+    saturate(0, 30, 6, 20, 100, 30, 9);
+
+    for (int switch = 16; switch < 24; switch++) begin
+      saturate(2, 50, 4, 400, 100, 50, 9, switch, 54);
+      saturate(0, 0, 4, 400, 100, 0, 9, switch, 4);
+    end
+
+    check(merges > 0 && exchanges > 0 && drains > 0,
+          $sformatf("held updates: %0d merged, %0d exchanged, %0d drained", merges, exchanges, drains));
+
+    // drain and compare every counter
+    step(10);
+    for (int k = 0; k < 4; k++) begin
+      for (int c = 0; c < 64; c++) begin
+        quiet_read(k, c, value, latency);
+        check(value == model[k][c], $sformatf("after saturation kind %0d channel %0d: %0d, model %0d", k, c,
+                                              value, model[k][c]));
+      end
+    end
+
     // reset in mid-traffic, then every counter reads zero
     for (int i = 0; i < 20; i++) begin
       traffic(4, 100);
@@ -342,7 +439,8 @@ module txmac_stats_tb;
       end
     end
 
-    $display("stats: %0d checks, %0d reads in traffic, %0d errors", checks, reads, errors);
+    $display("stats: %0d checks, %0d reads in traffic, held updates %0d merged, %0d exchanged, %0d drained, %0d errors",
+             checks, reads, merges, exchanges, drains, errors);
     if (errors == 0) begin
       $display("PASS txmac_stats_tb");
     end else begin
