@@ -179,7 +179,9 @@ module txmac #(
     .context_sweep_done    (context_sweep_done)
   );
 
-  txmac_stats u_stats (
+  txmac_stats #(
+    .CAL_SLOTS (CAL_SLOTS)
+  ) u_stats (
     .clk                  (clk),
     .rst                  (rst),
     .scan_en              (scan_en),

@@ -1,4 +1,6 @@
-module txmac_stats (
+module txmac_stats #(
+  parameter int CAL_SLOTS = 40
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
@@ -19,6 +21,7 @@ module txmac_stats (
 
   // lanes: 0 good frames, 1 good octets, 2 aborted frames, 3 underruns
   localparam int LANES = 4;
+  localparam int AGE_BITS = $clog2(CAL_SLOTS + 1);
 
   // init sweep
   logic [6:0]                   sweep_address_q;
@@ -40,7 +43,7 @@ module txmac_stats (
   // update displaced by a read
   logic [LANES-1:0]             held_valid_q;
   logic [LANES-1:0][5:0]        held_channel_q;
-  logic [LANES-1:0][5:0]        held_age_q;
+  logic [LANES-1:0][AGE_BITS-1:0] held_age_q;
   logic [13:0]                  held_octets_q;
   logic [LANES-1:0]             held_stale;
   logic [LANES-1:0]             held_use;
@@ -149,15 +152,15 @@ module txmac_stats (
   // A read takes the first cycle in which its lane has no update, or after
   // 15 cycles the port itself, and the update it displaces is held. The held
   // update goes in the next free cycle or merges with the next update of its
-  // channel, which the calendar brings within a round. One left over from
-  // before a page swap is exchanged for the next update after 63 cycles.
+  // channel, which its slot brings one round later. One that a page swap
+  // left is then exchanged for the next update, which drains a round later.
   assign read_forced = &read_wait_q;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       read_issue[lane] = read_pending_q && read_kind_q == 2'(lane) && !held_valid_q[lane] &&
                          (!event_update_q[lane] || read_forced);
-      held_stale[lane] = &held_age_q[lane];
+      held_stale[lane] = held_age_q[lane] == AGE_BITS'(CAL_SLOTS);
       held_use[lane] = held_valid_q[lane] && (!event_update_q[lane] || held_stale[lane]);
       held_merge[lane] = held_valid_q[lane] && event_update_q[lane] && !held_stale[lane] &&
                          held_channel_q[lane] == event_channel_q;

@@ -31,8 +31,10 @@ module txmac_stats_tb;
 
   always #5 clk = !clk;
 
-  // 15 cycles of waiting, two calendar rounds and more for a held update, the pipeline
-  localparam int SATURATED_READ_CYCLES = 130;
+  // 15 cycles of waiting or two calendar rounds and one cycle for a held
+  // update, then the pipeline
+  localparam int SATURATED_READ_CYCLES = 2 * 40 + 8;
+  int slowest_read;
 
   // cases of the held update that the saturation runs must reach
   int merges;
@@ -160,6 +162,7 @@ module txmac_stats_tb;
       if (waiting && (counter_read_done || cycle - request_cycle > SATURATED_READ_CYCLES)) begin
         waiting = 1'b0;
         check(counter_read_done, "read under traffic done");
+        slowest_read = cycle - request_cycle > slowest_read ? cycle - request_cycle : slowest_read;
         check(cycle - request_cycle <= SATURATED_READ_CYCLES,
               $sformatf("read under traffic took %0d cycles", cycle - request_cycle));
         check(current(read_kind, read_channel, counter_read_data, request_cycle),
@@ -229,6 +232,7 @@ module txmac_stats_tb;
     errors = 0;
     checks = 0;
     merges = 0;
+    slowest_read = 0;
     exchanges = 0;
     drains = 0;
     reads = 0;
@@ -406,6 +410,12 @@ module txmac_stats_tb;
       saturate(0, 0, 4, 400, 100, 0, 9, switch, 4);
     end
 
+    // reads back to back, each finding the update that the one before held
+    saturate(2, 24, 6, 1500, 1, 24, 9);
+    for (int switch = 30; switch < 600; switch += 97) begin
+      saturate(0, 10, 5, 800, 1, 10, 11, switch, 15);
+    end
+
     check(merges > 0 && exchanges > 0 && drains > 0,
           $sformatf("held updates: %0d merged, %0d exchanged, %0d drained", merges, exchanges, drains));
 
@@ -439,8 +449,8 @@ module txmac_stats_tb;
       end
     end
 
-    $display("stats: %0d checks, %0d reads in traffic, held updates %0d merged, %0d exchanged, %0d drained, %0d errors",
-             checks, reads, merges, exchanges, drains, errors);
+    $display("stats: %0d checks, %0d reads in traffic, held updates %0d merged, %0d exchanged, %0d drained, slowest read under saturation %0d cycles, %0d errors",
+             checks, reads, merges, exchanges, drains, slowest_read, errors);
     if (errors == 0) begin
       $display("PASS txmac_stats_tb");
     end else begin
