@@ -48,7 +48,9 @@
       "+test=core_reset",
       "+test=reset_sweep",
       "+test=ring",
-      "+test=errors"
+      "+test=errors",
+      "+test=open_after_abort",
+      "+test=counter_read_busy"
     ]
   },
   "spec": "doc/spec.rst",

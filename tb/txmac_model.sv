@@ -235,7 +235,7 @@ package txmac_model_pkg;
     endfunction
 
     function bit channel_open(int channel);
-      return state[channel] != STATE_IDLE || residue_count[channel] != 0;
+      return state[channel] == STATE_FRAME || residue_count[channel] != 0;
     endfunction
 
     function bit [63:0] open_bits();

@@ -1049,6 +1049,27 @@ module txmac_tb;
     wait (own_state == OWN_IDLE && tx_queue.size() == 0 && !access_pending);
   endtask
 
+  function automatic void arm_access(bit write, bit [15:0] address, bit allow_silence);
+    access_pending = 1;
+    access_done = 0;
+    access_allow_silence = allow_silence;
+    acc_values.delete();
+    acc_reset_hit = 0;
+    acc_address = address;
+    acc_armed = !write;
+  endfunction
+
+  task automatic await_answer(output bit answered, output bit [1:0] status,
+                              output bit [63:0] value);
+    wait (access_done);
+    answered = access_answered;
+    status = access_status;
+    value = access_value;
+    acc_armed = 0;
+    access_pending = 0;
+    access_done = 0;
+  endtask
+
   // one register access from the controller; immediate puts the first beat on the ring
   // in the next ring cycle without waiting for quiet
   task automatic register_access(input bit write, input bit [15:0] address, input bit [31:0] data,
@@ -1057,25 +1078,13 @@ module txmac_tb;
                                  output bit [63:0] value);
     if (!immediate)
       ring_quiet();
-    access_pending = 1;
-    access_done = 0;
-    access_allow_silence = allow_silence;
-    acc_values.delete();
-    acc_reset_hit = 0;
-    acc_address = address;
-    acc_armed = !write;
+    arm_access(write, address, allow_silence);
     if (!immediate)
       @(posedge ring_clk);
     tx_queue.push_back({1'b1, 1'b1, ring_header(write ? RING_WRITE : RING_READ, 0, 0, address)});
     if (write)
       tx_queue.push_back({1'b1, 1'b0, data});
-    wait (access_done);
-    answered = access_answered;
-    status = access_status;
-    value = access_value;
-    acc_armed = 0;
-    access_pending = 0;
-    access_done = 0;
+    await_answer(answered, status, value);
   endtask
 
   function automatic string choose(bit condition, string when_set, string when_clear);
@@ -2128,7 +2137,6 @@ module txmac_tb;
     bit answered;
     bit [1:0] status;
     bit [63:0] value;
-    int tries;
 
     start_run();
     plan_book('{30, 31}, '{model.cal_slots / 2, model.cal_slots / 2});
@@ -2220,7 +2228,7 @@ module txmac_tb;
              {1'b1, 1'b1, ring_header(RING_READ, 6, 0, 16'h0001)}});
 
     // ring reset with an own write in flight: the write takes effect and its answer is
-    // lost; the next access may meet the handshake still returning to idle
+    // lost; the next access is answered, after the handshake has returned to idle
     fork
       register_access(1, ADDRESS_INACTIVE + 16, 32'h5E, 1, 0, answered, status, value);
     join_none
@@ -2230,13 +2238,13 @@ module txmac_tb;
     if (answered)
       fail("a response crossed a ring reset");
     after_ring_reset();
-    tries = 0;
-    do begin
-      register_access(0, ADDRESS_INACTIVE + 16, 0, 1, 1, answered, status, value);
-      tries++;
-    end while (!answered && tries < 3);
-    $display("run ring: read after a reset that cut a write %s at the first try",
-             choose(tries == 1, "answered", "unanswered"));
+    register_access(0, ADDRESS_INACTIVE + 16, 0, 0, 1, answered, status, value);
+    if (!answered || status != STATUS_GOOD)
+      fail($sformatf("read after a reset that cut a write answered %0b with status %0d", answered,
+                     status));
+
+    // reads cut by one-cycle ring resets, each followed by a write in the first cycle after
+    ring_reset_access();
 
     // long ring reset while the core carries traffic
     pulse_ring_reset(60);
@@ -2324,6 +2332,191 @@ module txmac_tb;
     finish_run();
   endtask
 
+  // a read cut by a one-cycle ring reset, then a write in the first cycle after it
+  //
+  // The write's beats are queued before the cut read has ended, so the controller is
+  // armed for the write only once that read has ended.
+  task automatic ring_reset_access();
+    bit answered;
+    bit [1:0] status;
+    bit [63:0] value;
+    bit cut_answered;
+    bit [1:0] cut_status;
+    bit [63:0] cut_value;
+    bit [15:0] address;
+    bit [6:0] entry;
+    int tries;
+    int answers;
+
+    tries = 0;
+    answers = 0;
+    for (int position = 0; position < 3; position++) begin
+      for (int phase = 0; phase < 6; phase++) begin
+        address = ADDRESS_INACTIVE + 16'(tries % model.cal_slots);
+        entry = {1'b1, 6'(tries + 1)};
+        ring_cycles(phase);
+        fork
+          register_access(0, ADDRESS_SLOTS, 0, 1, 0, cut_answered, cut_status, cut_value);
+        join_none
+        wait (own_state == OWN_WAIT);
+        // ring_rst_n moves 1 ns after an edge, so that the pulse cannot race the edge
+        // that samples it
+        repeat (position) @(posedge ring_clk);
+        #1;
+        ring_rst_n = 0;
+        @(posedge ring_clk);
+        #1;
+        ring_rst_n = 1;
+        after_ring_reset();
+        tx_queue.push_back({1'b1, 1'b1, ring_header(RING_WRITE, 0, 0, address)});
+        tx_queue.push_back({1'b1, 1'b0, 32'(entry)});
+        wait (!access_pending);
+        if (cut_answered)
+          fail("a response crossed a ring reset");
+        arm_access(1, address, 0);
+        await_answer(answered, status, value);
+        if (answered && status == STATUS_GOOD)
+          answers++;
+        else
+          fail($sformatf("write of %04h in the first ring cycle after a ring reset first sampled at take + %0d answered %0b with status %0d",
+                         address, position + 1, answered, status));
+        expect_register(address, 64'(entry));
+        tries++;
+      end
+    end
+    $display("run %s: %0d of %0d writes in the first cycle after a ring reset answered good",
+             test_name, answers, tries);
+  endtask
+
+  task automatic run_ring_reset_access();
+    start_run();
+    ring_reset_access();
+    finish_run();
+  endtask
+
+  // channels left in DROP with an empty residue: 13 after a segment without SOP, 22
+  // after a bad SOP segment, 45 after an underrun, 59 after a bad segment in a frame
+  task automatic run_open_after_abort();
+    int channels [$] = '{13, 22, 45, 59};
+    bit [63:0] low;
+    bit [63:0] high;
+    bit [63:0] open;
+
+    start_run();
+    plan_clear();
+    for (int s = 0; s < model.cal_slots; s++)
+      plan[s] = {1'b1, 6'(channels[s % 4])};
+    foreach (channels[i])
+      offer_script(channels[i], '{200});
+    source[13].fault_per_mille[FAULT_HEADLESS] = 1000;
+    source[22].fault_per_mille[FAULT_ERROR] = 1000;
+    for (int i = 0; i < 3; i++)
+      source[channels[i]].fault_per_mille[FAULT_UNDERRUN] = 1000;
+
+    // channel 59: the second segment is bad, and the third never comes
+    fork
+      begin
+        while (source[59].offset == 0)
+          @(posedge clk);
+        source[59].fault_per_mille[FAULT_ERROR] = 1000;
+        while (source[59].offset == 64)
+          @(posedge clk);
+        source[59].fault_per_mille[FAULT_ERROR] = 0;
+        source[59].fault_per_mille[FAULT_UNDERRUN] = 1000;
+      end
+    join_none
+    program_calendar();
+
+    core_cycles(2000);
+    foreach (channels[i])
+      if (model.state[channels[i]] != STATE_DROP || model.residue_count[channels[i]] != 0)
+        fail($sformatf("channel %0d is in state %0d with residue %0d, not in DROP and empty",
+                       channels[i], model.state[channels[i]], model.residue_count[channels[i]]));
+    read_register(ADDRESS_OPEN_LOW, low);
+    read_register(ADDRESS_OPEN_HIGH, high);
+    open = {high[31:0], low[31:0]};
+    foreach (channels[i])
+      if (open[channels[i]])
+        fail($sformatf("channel %0d reads open in DROP with an empty residue", channels[i]));
+    if (model.counter[13][COUNT_ABORTED] != 1 || model.counter[22][COUNT_ABORTED] != 1 ||
+        model.counter[45][COUNT_UNDERRUN] != 1 || model.counter[59][COUNT_ABORTED] != 1)
+      fail("the faults did not abort one frame on each channel");
+
+    // rest of each frame
+    foreach (channels[i])
+      for (int k = 0; k < FAULT_KINDS; k++)
+        source[channels[i]].fault_per_mille[k] = 0;
+    drain_all();
+    expect_register(ADDRESS_OPEN_LOW, 0);
+    expect_register(ADDRESS_OPEN_HIGH, 0);
+    check_counters(channels);
+    foreach (channels[i])
+      check_outcomes(channels[i]);
+    finish_run();
+  endtask
+
+  // segments of one byte without SOP and with the error bit, 17 line bytes a slot
+  function automatic void offer_aborts(int channel);
+    offer(channel, 0.0, OFFER_CONTRACT, 1, 1);
+    source[channel].fault_per_mille[FAULT_HEADLESS] = 1000;
+    source[channel].fault_per_mille[FAULT_ERROR] = 1000;
+  endfunction
+
+  task automatic read_every_counter(int channel);
+    bit [63:0] value;
+    for (int k = 0; k < 4; k++)
+      read_register(counter_address(channel, k), value);
+  endtask
+
+  // an aborted frame in every slot, so the aborted-frame store is updated in every
+  // cycle, first for channel 20 alone and then for five channels in turn
+  task automatic run_counter_read_busy();
+    int rotation [$] = '{24, 25, 26, 27, 28};
+    bit [63:0] value;
+
+    start_run();
+
+    // channel 20 in every slot
+    plan_book('{20}, '{model.cal_slots});
+    program_calendar();
+    offer_aborts(20);
+    core_cycles(500);
+    read_register(counter_address(21, COUNT_ABORTED), value);
+    read_register(ADDRESS_SLOTS, value);
+    for (int i = 0; i < 4; i++)
+      read_register(counter_address(20, COUNT_ABORTED), value);
+    read_every_counter(20);
+    read_every_counter(21);
+    drain_all();
+    $display("run counter_read_busy: channel 20 aborted %0d frames",
+             model.counter[20][COUNT_ABORTED]);
+    check_counters('{20, 21});
+    check_outcomes(20);
+
+    // five channels in turn
+    plan_book(rotation, '{2 * model.cal_slots / 5, model.cal_slots / 5, model.cal_slots / 5,
+                          model.cal_slots / 10, model.cal_slots / 10});
+    program_calendar();
+    foreach (rotation[i])
+      offer_aborts(rotation[i]);
+    core_cycles(500);
+    read_register(counter_address(29, COUNT_ABORTED), value);
+    for (int pass = 0; pass < 2; pass++)
+      foreach (rotation[i])
+        read_register(counter_address(rotation[i], COUNT_ABORTED), value);
+    read_every_counter(24);
+    read_every_counter(29);
+    read_register(ADDRESS_SLOTS, value);
+    drain_all();
+    check_counters('{20, 21, 24, 25, 26, 27, 28, 29});
+    foreach (rotation[i])
+      check_outcomes(rotation[i]);
+    foreach (active_channels[i])
+      if (source[active_channels[i]].contract_breaks != 0)
+        fail($sformatf("channel %0d broke the pacing contract", active_channels[i]));
+    finish_run();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -2351,6 +2544,9 @@ module txmac_tb;
       "reset_sweep": run_reset_sweep();
       "ring": run_ring();
       "errors": run_errors();
+      "ring_reset_access": run_ring_reset_access();
+      "open_after_abort": run_open_after_abort();
+      "counter_read_busy": run_counter_read_busy();
       default: begin
         $display("unknown test %s", test_name);
         $display("BENCH FAIL (unknown test)");

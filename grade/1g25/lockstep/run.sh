@@ -8,7 +8,7 @@ grade_rtl=$2
 bench=$3
 work=$4
 jobs=${5:-4}
-tests="workload min_frames spacing skip_close overflow swap core_reset reset_sweep ring errors"
+tests="workload min_frames spacing skip_close overflow swap core_reset reset_sweep ring errors open_after_abort counter_read_busy"
 periods="0.8888 0.8"
 
 for folder in "$b0_rtl" "$grade_rtl" "$bench"; do
@@ -54,5 +54,6 @@ for period in $periods; do
     printf "%-12s %-7s %-6s %s\n" "$test" "$period" "$result" "${cycles:-none}"
   done
 done
-[ $status -eq 0 ] && echo "LOCKSTEP PASS: 20 runs" || echo "LOCKSTEP FAIL"
+runs=$(( $(echo $tests | wc -w) * $(echo $periods | wc -w) ))
+[ $status -eq 0 ] && echo "LOCKSTEP PASS: $runs runs" || echo "LOCKSTEP FAIL"
 exit $status
