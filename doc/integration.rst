@@ -135,10 +135,13 @@ ports           ``rst_n`` alone                                        ``ring_rs
 ==============  =====================================================  =========================================
 
 After core reset the init sweep takes 64 cycles, both calendar pages are
-empty, and an access that the reset caught is answered with status 1 and
-never replayed. After ring reset the node resumes at the next first beat,
-and a core-side access in flight is completed (a write takes effect) and
-its answer discarded.
+empty, and an access that the reset caught is never replayed. It is
+answered with status 1, unless the reset came within four ``ring_clk``
+cycles of the end of its response header and found it performed
+(Kirkham-TXMAC interface, Ring protocol). After ring reset the node
+resumes at the next first beat, and a core-side access in flight is
+completed (a write takes effect) and its answer discarded. A request that
+meets that handshake still busy waits for it and is then answered.
 
 Registers and ring
 ------------------

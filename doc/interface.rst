@@ -124,8 +124,8 @@ For the entry of each cycle:
 Core reset makes every entry of both pages invalid and selects page 0 as
 active. After core reset ends, the core becomes ready once the init sweep
 has cleared every context and counter (64 cycles). The slot counter starts
-at 0 in the first ready cycle. No request is presented while the core is
-not ready.
+at 0 in the first ready cycle, the one that starts at edge *e'* + 68 of
+``clk``. No request is presented while the core is not ready.
 
 Fetch-skip flag
 ^^^^^^^^^^^^^^^
@@ -289,7 +289,8 @@ Registers are 32 bits and addressed by a 16-bit word address. Counters are
 address                access  contents
 =====================  ======  =====================================================================
 0x0000                 R       ``CAL_SLOTS`` in bits 7:0
-0x0001                 W       bit 0: request a page swap at the next round boundary (write 1)
+0x0001                 W       bit 0: request a page swap at the next round boundary (write 1);
+                               reads 0
 0x0002                 R/W1C   bit 0 swap pending (R), bit 1 slot write refused (sticky),
                                bit 2 response tag mismatch (sticky), bit 3 active page (R)
 0x0003                 R       reserved, reads 0 in A0 (B0: see below)
@@ -301,9 +302,9 @@ address                access  contents
                                2 aborted frames, 3 underruns
 =====================  ======  =====================================================================
 
-A channel is open when its state is not IDLE or its residue is not 0. A
+A channel is open when its state is FRAME or its residue is not 0. A
 write to a read-only register is ignored with good status. Any address not
-in the table returns error status 2 and has no effect. Slot addresses from
+in the table returns error status 2 with read data 0 and has no effect. Slot addresses from
 ``CAL_SLOTS`` to 0xFF within a page are not in the table. A sticky bit
 that is set in the cycle in which a write clears it stays set.
 
@@ -323,15 +324,25 @@ a channel, the packet buffer must end the channel's traffic at a frame
 boundary, and the channel must keep its slots until its open bit reads 0.
 An empty response or a skipped slot drains it.
 
-Counter reads. A counter read returns the counter's value at one cycle
-between the core's receipt of the request and its acknowledge. Counter
-updates have priority on the counter store, and a read is served in the
-first cycle in which no update needs that counter's read port.
+Register reads. A read returns the register's value at one cycle between
+the core's receipt of the request and its acknowledge. The slot of cycle
+*n* shows in the counters, the open bits, the tag mismatch bit and the
+underrun register by cycle *n* + 9.
+
+Counter reads. Counter updates have priority on the counter store, and a
+read is served in the first cycle in which no update needs that counter's
+read port. A read that has waited 15 cycles takes the port, and the update
+that it displaces is applied within two rounds and a cycle, before any
+later read of that counter store is served. A counter read is therefore
+acknowledged within 2 ``CAL_SLOTS`` + 12 cycles (92 at 40 slots) of the
+core's receipt of the request, whatever the traffic.
 
 Ring protocol
 -------------
 
 A packet is one to three beats. The first beat carries ``ring_in_first``.
+Idle cycles may separate the beats of a packet, and each beat is forwarded
+one cycle after it arrives.
 
 ==============  =======================================================
 beat 0 bits     meaning
@@ -345,13 +356,16 @@ beat 0 bits     meaning
 
 A read request is one beat. A write request has a second beat with the
 data. A response has three beats: the header, then read data bits 31:0,
-then bits 63:32 (0 for a 32-bit register and for a write).
+then bits 63:32 (0 for a 32-bit register and for a write). The node sends
+them in consecutive ``ring_clk`` cycles. A response header carries hop
+count 0 and the request's address.
 
 A node forwards each beat to ``ring_out`` one ``ring_clk`` cycle after it
 arrives, with the hop count of a request decremented, unless the request
 arrives with a hop count of 0. Such a request is taken by the node and not
 forwarded, and the node later sends its response. Responses and reserved
-packets are forwarded unchanged. A beat without ``ring_in_first`` that does
+packets are forwarded unchanged, a reserved packet, like a response, as
+its first beat and at most two more. A beat without ``ring_in_first`` that does
 not continue a packet is dropped, and so is a request whose beats are
 broken by a new first beat.
 
@@ -363,14 +377,16 @@ the node arrives while the node's own access is in flight, it is dropped
 and gets no response.
 
 Access. A request taken while the ring side sees the core as not ready is
-answered at once with status 1. Otherwise it crosses to the core through a
-four-phase request and acknowledge handshake and is performed there. After
-it has captured the acknowledge and the read data, the ring side waits
-three more ``ring_clk`` cycles and answers with status 0
-only if the core stayed ready throughout the access. If the core's ready
-level falls at any time during the access, the answer is status 1 and the
-read data is 0. A write that is answered with status 1 may or may not have
-taken effect.
+answered at once with status 1, whatever its address. Otherwise it crosses
+to the core through a four-phase request and acknowledge handshake and is
+performed there. After it has captured the acknowledge and the read data,
+the ring side waits three more ``ring_clk`` cycles and answers with status
+0 if it has seen the core ready throughout. If core reset takes
+effect more than four ``ring_clk`` cycles before the end of the response
+header, the answer is status 1 and the read data is 0. A core reset that
+takes effect later finds the access performed, and the answer may be
+status 0. A write that is answered with status 1 may or may not have taken
+effect.
 
 Reset of one domain
 -------------------
@@ -380,15 +396,18 @@ no request is presented, every response is ignored, ``pcs_valid`` is low,
 and ring accesses to core registers are answered with status 1. Core reset
 clears both calendar pages, every skip flag, the status bits, and through
 the sweep every context and counter. An access in flight when core reset
-takes effect is answered with status 1, and it is never performed again
-after the reset.
+takes effect gets status 1 unless the reset comes within four ``ring_clk``
+cycles of the end of its response header (Access, under `Ring
+protocol`_), and it is never performed again after the reset.
 
 Ring reset alone. From edge *e* + 2 to edge *e'* + 1 of ``ring_clk``,
 ``ring_out_valid`` is low and arriving beats are neither taken nor
 forwarded. After ring reset ends, the node waits for the next first beat
 and drops the rest of a packet that was cut. A core-side access in flight
-is completed in the core (a write takes effect), its answer is discarded,
-and the handshake returns to idle before the next access is taken.
+is completed in the core (a write takes effect) and its answer is
+discarded. A request for the node that arrives before that handshake has
+returned to idle, even in the first cycle after the reset, is taken and
+waits until it has. It is then performed and answered like any other.
 
 Scan
 ----

@@ -523,11 +523,21 @@ synchronized ``core_ready`` stayed high. A core reset that corrupts the
 held data also drops ``core_ready`` on the same ``clk`` edge, and the
 synchronizer shows the fall no later than the second ``ring_clk`` edge
 after the capture. After a core reset, the register block takes no request
-until it has seen ``access_request`` low.
+until it has seen ``access_request`` low. The handshake has no ring reset, so
+that an access cut by a ring reset still completes in the core. A request
+that the node takes before that handshake has returned to idle is kept in
+a stage register, since the core may still be sampling the cut access's
+held fields, and it is raised from the stage once the handshake is idle.
 
 Counter reads are atomic over 64 bits. Updates have priority on each
 counter bank's read port, and a read takes the first cycle in which its
-bank has no update. Calendar writes go only to the inactive page, and a
+bank has no update, or the port itself after 15 cycles (Kirkham-TXMAC
+interface, Registers). The update that it displaces is held and goes into
+the bank in the next free cycle, or merges with the next update of its
+channel, which its slot brings a round later. One that a page swap left
+without its slot is exchanged for the next update once a round has
+passed, and that one drains a round later, so the bank is clear of held
+updates within two rounds and a cycle, and a read waits for that. Calendar writes go only to the inactive page, and a
 swap takes effect at the next round boundary. Removing a channel from the
 calendar strands whatever its context still holds, so the interface
 requires the packet buffer to end the channel's traffic at a frame

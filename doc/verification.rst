@@ -212,10 +212,15 @@ Runs
      - requests for other nodes, responses and reserved packets, stray and
        broken packets, a request while the node's access is in flight,
        one-beat packets every cycle across the node's response, ring resets
-       in mid-packet and during a write, a long ring reset under traffic
+       in mid-packet and during a write, 18 reads cut by a one-cycle ring
+       reset first sampled one to three cycles after the take, at six ring
+       phases, each followed by a slot write whose header arrives in the
+       first cycle after the reset, a long ring reset under traffic
      - forwarding and hop counts, dropped beats, the beats lost while the
-       node sends, the write taken and its answer lost, an access in the
-       first cycle after the ring resets, core traffic throughout
+       node sends, the write taken and its answer lost, the access after
+       each ring reset answered with status 0 (the one after the cut write
+       arrives in the second cycle after the reset), each slot write
+       answered good and read back, core traffic throughout
      - DR-5, SR-2, Ring protocol, Reset of one domain
    * - ``errors``
      - underruns, ``pb_rsp_error``, wrongly tagged responses, SOP inside a
@@ -227,6 +232,26 @@ Runs
        residue and deficit is printed), the sticky tag bit set and cleared
        by writing 1
      - DR-12, Appended bytes, Overflow
+   * - ``open_after_abort``
+     - four channels in every fourth slot, each left in DROP by one fault
+       (a good segment without SOP or EOP, a bad SOP segment without EOP,
+       an underrun, a bad segment without EOP inside a frame) and then
+       given only empty responses for 2,000 cycles; then whole frames
+     - the model's state DROP with an empty residue, both open registers
+       against the model and each channel's bit at 0, the aborted and
+       underrun counts, the open bits at 0 after the drain, frame account
+       and counters
+     - Registers, Removing a channel, Framing
+   * - ``counter_read_busy``
+     - one channel in all 40 slots and then five channels in rotation,
+       every fetch answered with a bad one-byte EOP segment, so that the
+       aborted-frame store is updated in every cycle; counter reads of an
+       idle and of the busy channels, a read of 0x0000, all under the
+       traffic
+     - every access answered within the bench's bound, each read within
+       its window of model values, every counter of the channels exact
+       after the traffic, no breach of the contract, frame account
+     - Counter reads, Ring protocol
 
 At a threshold of 56 a skip inside a frame needs two or more blind slots.
 With one blind slot (spacings 5 to 8) the flag is set only on a residue of
@@ -267,22 +292,20 @@ mutants are listed under `Known gaps`_.
 Assumptions
 -----------
 
-Where the interface leaves a value open, the bench takes the following.
+Where the interface leaves a value open, or states it more closely than
+the bench judges it, the bench takes the following.
 
-* The hop count of a response header is 0 and its address field repeats
-  the request's.
-* A read of the write-only address 0x0001 is not made.
-* The length of a reserved packet is not relied on: a reserved beat is
-  always followed by a new first beat.
 * A response comes within 40 ``ring_clk`` cycles of the request's last
   beat. The ring side sees a fall of core readiness within 5 ``ring_clk``
   cycles, so an access during which the core was in reset for longer than
   that before the response must be answered with status 1.
-* The first ready cycle after core reset is not stated, so the slot counter's
-  phase is taken from the first request after the first swap.
-* The access that follows a ring reset that cut an access may find the
-  handshake still returning to idle. It may go unanswered, and the
-  controller then repeats it after 256 ``ring_clk`` cycles.
+* The slot counter's phase is taken from the first request after the first
+  swap, not from the first ready cycle.
+* A read is judged against every value that the model held during the
+  access (`Checks in every run`_), not against the cycle by which a slot
+  shows in the registers.
+* A reserved beat is always followed by a new first beat, and the
+  write-only address 0x0001 is never read.
 
 Known gaps
 ----------
@@ -354,6 +377,22 @@ These are not reached by the bench.
   The delay between an underrun and the register's update is not checked,
   because the interface states none.
 * Scan shift. ``scan_en`` stays low, and ``scan_out`` is not judged.
+* An open bit that reads 1 for a channel in DROP with residue left. Such a
+  channel drains at its next slot, too soon for a ring read, so
+  ``open_after_abort`` judges only the bit's fall, and a design that left
+  the residue out of the open bit could pass it. FRAME reading open is
+  judged in ``swap``.
+* A counter store saturated across a page swap. A held update whose slot
+  the swap removes is reached only by the statistics unit bench
+  (``tests/unit/txmac_stats_tb.sv``), and the top-level reads are bounded
+  by the bench's 40 ``ring_clk`` cycles, not by the interface's figure.
+* Of the three reset positions of ``ring``'s cut reads, the third (first
+  sampled three cycles after the take) finds the handshake idle on the
+  RTL before the first-cycle mend as well, so only the first two show that
+  fault. ``pulse_ring_reset`` drives the reset with a nonblocking
+  assignment at a ring edge, which bench and design sample at that same
+  edge, one edge before its comment says, and the cut reads move the pin
+  1 ns after the edge instead.
 * A skip inside a frame within the contract on a channel with slots 5 to 8
   cycles apart, which the rules exclude at a threshold of 56 (see above).
 * Two mutants of the merge unit survive every run (run M1). Neither can
