@@ -95,15 +95,24 @@ for { set strip 0 } { $strip < $strips } { incr strip } {
   dict set chains [lindex $core_chains $strip] [loop_order [lrange $core_flops $first $last]]
 }
 
-# the flop that a synchronizer's first stage feeds, directly or through an
-# inverter or buffer
+# The flop that a synchronizer's first stage feeds, directly or through
+# inverters and buffers. Timing repair in placement can put a buffer after
+# the inverter of synthesis, so the search follows up to four of them.
 proc second_stage { inst } {
   set nets [list [[$inst findITerm QN] getNet]]
-  foreach iterm [[lindex $nets 0] getITerms] {
-    set master_name [[[$iterm getInst] getMaster] getName]
-    if { [$iterm isInputSignal] && [regexp {^(INV|BUF)} $master_name] } {
-      lappend nets [[[$iterm getInst] findITerm Y] getNet]
+  set next $nets
+  for { set level 0 } { $level < 4 } { incr level } {
+    set found_nets {}
+    foreach net $next {
+      foreach iterm [$net getITerms] {
+        set master_name [[[$iterm getInst] getMaster] getName]
+        if { [$iterm isInputSignal] && [regexp {^(INV|BUF)} $master_name] } {
+          lappend found_nets [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
     }
+    lappend nets {*}$found_nets
+    set next $found_nets
   }
   set found {}
   foreach net $nets {
