@@ -410,3 +410,10 @@ log_cmd write_db $::env(RESULTS_DIR)/5_4_eco.odb
 
 log_cmd extract_corners $::env(RESULTS_DIR)/5_4_eco.odb $::env(OBJECTS_DIR)/5_4_eco.spef
 report_eco_timing "after ECO"
+
+# setup on the extracted wires
+source [file join [file dirname [info script]] eco_vt.tcl]
+if { [swap_setup_vt 5 slow 20] > 0 } {
+  report_eco_timing "after the Vt swap"
+  log_cmd write_db $::env(RESULTS_DIR)/5_4_eco.odb
+}
