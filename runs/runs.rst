@@ -315,6 +315,31 @@ S46    R16's clone, B0,           lock                                          
 S47    R16's clone, grade,        lock                                                         PASS lock, 3 of 3 items
        --only lock
 CI19   7ba04f5, .ci/run           CI                                                           passed in 9 min 42 s, empty HOME
+CI20   d52155b, .ci/run           CI                                                           passed in 9 min 0 s, empty HOME
+U1     3ab8994, unit benches      unit                                                         stats 10,053 checks: 406 held updates
+                                                                                               merged, 9 exchanged, 3 drained;
+                                                                                               slowest read 47 cycles
+H1     bench of 02cc47a on the    bench                                                        ring, open_after_abort and
+       RTL of d52155b                                                                          counter_read_busy fail (36, 6 and 36
+                                                                                               mismatches); ten others pass
+S48    3ab8994, A0,               sign-off                                                     design, bench pass; 16 of 16 items,
+       --only design,bench                                                                     403.91 Gb/s
+S49    3ab8994, B0,               sign-off                                                     design, bench pass; 16 of 16 items,
+       --only design,bench                                                                     403.89 Gb/s
+CI21   4c2e9cc, .ci/run           CI                                                           passed in 30 min 29 s, empty HOME, at
+                                                                                               4 and 3 threads, niced, beside R17
+R17    4c2e9cc (grade from        signoff                                                      in progress; see runs/mends.rst
+       02e37df), make signoff
+L9     R17 synthesis              rtl                                                          PASS, 7 of 7 items
+P12    R17, A0                    placement     +49.7     0
+C31    P12                        clock tree    +16.8     0         +5.7                       3,241 hold buffers
+G19    C31                        global route  -2.7      0                   0                496 hold buffers; worst path from
+                                                                                               r2_count_q
+P13    R17, grade                 placement     +31.5     0
+C32    P13                        clock tree    +14.4     0         +4.8                       3,406 hold buffers
+G20    C32                        global route  +11.2     0                   0                287 hold buffers
+V1     R17 A0 routed, before      Vt swap       +15.4               +2.9                       121 cells to SLVT in one round; from
+       the repair stage                                                                        -24.8 ps; not written
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
@@ -328,6 +353,7 @@ Records of the runs that decided something:
 * `First routed design <route.rst>`_ (G2, R2, S3 to S6)
 * `B0 change on the routed A0 <b0.rst>`_ (B1, B2, S9, B3, S13, S14)
 * `Netlist pairing with the RTL <rtl_pairing.rst>`_ (L3 to L7)
+* `Three mends of the RTL <mends.rst>`_ (U1, H1, S48, S49, R17, L9, P12 to G20, V1)
 * `Closure of the routed design <closure.rst>`_ (G3 to S7)
 * `Closure from a clean rebuild <closure_rebuild.rst>`_ (C9 to G7, the rebuilds R5 and R6, T1, C17 to C19)
 * `Release 1.0 <release.rst>`_ (S15, S16, X2, B4, the release runs R7 and R8, S19 to S22)

@@ -1,0 +1,146 @@
+Three mends of the RTL: layout run R17 and its sign-off
+=======================================================
+
+Three faults were shown at the ports of ``txmac`` on A0, B0 and the grade
+``txmac_1g25`` alike, each with input that the Kirkham-TXMAC interface
+allows. Each is mended at its cause in the RTL that all three share, the
+bench has a test for each that fails before the mend, and A0, B0 and the
+grade were laid out again from a clean build folder (R17) and signed off
+against the same targets. B0 is still the metal-only change of A0.
+
+Faults and mends
+----------------
+
+Ring reset. The ring node took a request for itself only with the
+handshake idle, and the handshake has no ring reset, so that an access cut
+by a ring reset still completes in the core. A request in the first ring
+cycles after a short ring reset was therefore neither taken nor forwarded
+and never answered. The node now takes it, keeps its fields in a stage
+register while the core may still be sampling the cut access's fields,
+and raises the request from the state HOLD once the handshake is idle
+(``rtl/txmac_ring.sv``, 073530b).
+
+Open bit. A channel in DROP with an empty residue read open, and DROP ends
+only at an EOP segment or a good SOP segment, so the removal sequence of
+the interface never ended after an aborted frame or an underrun. The open
+bit is now state FRAME or residue not 0 (``rtl/txmac_merge.sv`` and the
+grade's patch, 073530b). The framing table and the counts are unchanged.
+
+Counter reads. A read waited for a cycle in which its counter store had no
+update, which never comes when the store is updated in every cycle, and
+the node then dropped every later request. After 15 cycles of waiting a
+read now takes the read port, and the update that it displaces is held.
+The held update goes in at the next cycle without an update, or merges
+with the next update of its channel, which its slot brings one round
+later. One whose slot a page swap removed is exchanged for the next update
+once a round has passed, and that one drains a round later. A read waits
+while an update is held, so no read sees a store without it
+(``rtl/txmac_stats.sv``, 073530b, with the age limit taken from
+``CAL_SLOTS`` in 3ab8994).
+
+Tests
+-----
+
+The unit benches changed with the mends (073530b, 3ab8994). The ring
+bench expected the request during a cut handshake to be dropped and now
+expects it answered, for a read and for a write. The statistics bench
+drives an update in every cycle with one, five and 40 channels in turn,
+across a change of the channels as after a page swap, and with reads back
+to back, and bounds every read at 2 x 40 + 8 cycles. Its run U1 on 3ab8994
+passed with 10,053 checks: 406 held updates merged, 9 exchanged and 3
+drained, the slowest read under saturation 47 cycles.
+
+The top-level bench (02cc47a) has two new runs and a new part of
+``ring`` (Kirkham-TXMAC verification, Runs), since the bench may hold
+twelve runs at most. H1 ran the three on the RTL of d52155b, before the
+mends, with the new bench at 0.8888 ns::
+
+    ring               BENCH FAIL (36 mismatches)
+      mismatch at 12316.300 ns: no response to 0100 after 256 ring cycles
+      mismatch at 12316.300 ns: write of 0100 in the first ring cycle after a ring reset first sampled at take + 1 answered 0 with status 0
+      mismatch at 12456.300 ns: register 0100 reads 0000000000000000, expected 0000000000000041
+    open_after_abort   BENCH FAIL (6 mismatches)
+      mismatch at 8476.300 ns: read of 0005 gives 0000000008002000, model had 0000000000000000 to 0000000000000000 during the access
+      mismatch at 8476.300 ns: channel 13 reads open in DROP with an empty residue
+    counter_read_busy  BENCH FAIL (36 mismatches)
+      mismatch at 9456.300 ns: no response to 1056 after 256 ring cycles
+      mismatch at 12046.300 ns: no response to 0000 after 256 ring cycles
+
+In ``ring`` 12 of the 18 writes after a cut read went unanswered there,
+all at the first two reset positions. The other ten runs pass on that RTL
+with the new bench. On 3ab8994, S48 (``signoff run signoff/txmac.toml
+--only design,bench``) and S49 (the same for B0, with the rebased patch
+of B0's bench) passed 16 of 16 items each, at 403.91 and 403.89 Gb/s.
+
+Layout run R17
+--------------
+
+R17 is ``make signoff`` at 4c2e9cc in the working copy, with the build
+folder emptied first, started at 22:55 with the recorded sign-off runs
+stood in (``record_run=true``), so that they run once the new views are
+committed. Two starts before it, at 21:39 and 21:46, were stopped: the
+first to give the statistics unit ``CAL_SLOTS`` (3ab8994), and its grade
+branch kept running into the second's folders, so both were stopped and
+the folder emptied. No figure here comes from them.
+
+R17's grade branch stopped in placement with FLW-0962: the placement's
+timing repair had put a buffer after the inverter between the core reset
+synchronizer's two stages, and the scan stitch looked through one cell
+only. The search now follows up to four (02e37df), and on R17's A0
+placement it names the same second stage for each of the five
+synchronizers as before, so A0's chains are unchanged. The grade's branch
+was started again from synthesis at 23:30 with the fix.
+
+L9 is ``--only rtl`` on R17's synthesized A0 netlist (a copy of
+``signoff/txmac.toml`` with ``files.odb`` set to ``1_synth.odb``): PASS,
+7 of 7 items, 32 of 35,000 compare points resting on 20,000 random
+cycles, as before the mends.
+
+==========  ============  ==========================  ==========================
+run         stage         A0                          grade
+==========  ============  ==========================  ==========================
+P12, P13    placement     +49.7 ps                    +31.5 ps
+C31, C32    clock tree    +16.8 ps, hold +5.7 ps,     +14.4 ps, hold +4.8 ps,
+                          3,241 hold buffers          3,406 hold buffers
+G19, G20    global route  -2.7 ps, no overflow,       +11.2 ps, no overflow,
+                          496 hold buffers            287 hold buffers
+==========  ============  ==========================  ==========================
+
+A0's worst path at global route runs from ``u_merge.r2_count_q[0]``
+through three buffers to a NAND2x2 that takes 136 ps, and on to
+``u_merge.r3_residue_q[15]``. A0's detailed route took 67 minutes and
+ended with no violation. On the extracted wires the repair stage then
+read::
+
+    [INFO FLW-0952] before ECO, slow corner: worst setup slack -24.8 ps, worst hold slack 2.9 ps
+    [INFO FLW-0952] before ECO, fast corner: worst setup slack 265.6 ps, worst hold slack -0.1 ps
+
+Routing cost A0 22 ps of setup against global route, where R6 lost 5.
+The stage's setup repair, on estimated wires, found no violation, and it
+added 247 hold buffers. Its detailed route met DRT-1231 in its first two
+rounds (a scan enable pin without an access point) and was in its third
+at 02:25.
+
+The repair stage therefore gains a last step (``flow/eco_vt.tcl``): on
+the extracted wires, the logic cells of paths under 5 ps of setup slack at
+the slow corner go from LVT to SLVT, round by round, until the worst slack
+reaches the margin. The two flavors have the same footprint and pins, so
+no wire or cell moves, and clock cells, flops and clock gates keep theirs.
+V1 ran the step on R17's routed A0 before the repair stage
+(``5_3_fillcell.odb`` with that stage's extraction), without writing the
+database::
+
+    [INFO FLW-0963] Vt round 1: 121 cells to SLVT, worst setup slack was -24.8 ps
+    [INFO FLW-0952] after the Vt swap, slow corner: worst setup slack 15.4 ps, worst hold slack 2.9 ps
+    [INFO FLW-0952] after the Vt swap, fast corner: worst setup slack 283.7 ps, worst hold slack -0.1 ps
+
+Hold did not move. The step has not yet run inside the repair stage.
+
+State at this record
+--------------------
+
+Closed: the three mends, their tests, the documents, and the scan stitch
+fix. Open: A0, B0 and the grade of the mended RTL are not signed off yet.
+The views in ``flow/views`` are still release 1.2's, so ``make signoff``
+at the head fails ``rebuilt`` until R17's views are committed, and the
+release figures in the README stand for release 1.2, not for the head.

@@ -56,6 +56,9 @@ timing views had no make rule (fixed in 59c7e0a), and R15 was stopped by
 the machine's shutdown. See `runs/release_1_2.rst` and
 `runs/grade_1g25.rst`.
 
+The head mends three faults of the RTL and is not yet signed off (see
+Status).
+
 ![routed layout](doc/img/routed.png)
 
 ## Targets and results
@@ -114,14 +117,26 @@ figure of the 1.1 and grade columns again (S39 to S44, K7 to K9,
 
 ## Status
 
+The head is not signed off. Its RTL mends three faults that release 1.2
+has in A0, B0 and the grade alike: a ring request in the first cycles
+after a short ring reset was lost, a channel left in DROP read open for
+ever, and a counter read could wait without bound under traffic
+(073530b, 3ab8994). The bench has a test for each that fails on 1.2's RTL
+(runs H1, S48, S49). The layout run R17 of the mended RTL is under way:
+A0 routed clean but 24.8 ps short of setup at SS on its extracted wires,
+and the repair stage gained a Vt step for it (`flow/eco_vt.tcl`), which
+on the routed database took 121 cells to SLVT and gave +15.4 ps (trial
+V1); it has not yet run inside the stage. The committed views are still release 1.2's, so `make signoff` at
+the head fails `rebuilt` until R17's are committed, and the figures below
+are the releases' (`runs/mends.rst`).
+
 The RTL was frozen at commit 92e3421. The `rtl` check had called for one
 register for each pair that synthesis merges, but runs L3 to L7 showed
 that synthesis settings alone answer it: state machines keep their
-encoding and three forwarding selects are kept apart (b24c4d4). The one
-RTL change since puts the seven tie cells of the register block's
-reserved read leg behind a wrapper, like the design's other library cells
-(bc937b9). An RTL change needs a reason from a report, a review or a
-failing test.
+encoding and three forwarding selects are kept apart (b24c4d4). The RTL
+changes since put the seven tie cells of the register block's reserved
+read leg behind a wrapper (bc937b9) and make the three mends above. An
+RTL change needs a reason from a report, a review or a failing test.
 
 Since R4 the clock leaves are bounded where the tree is built, global
 route estimates the merge unit's long nets with the capacitance that
