@@ -390,6 +390,11 @@ while { [catch { tee -variable route_log [list log_cmd detailed_route {*}$route_
 if { ![regexp {.*Number of violations = (\d+)} $route_log -> violations] } {
   utl::error FLW 958 "detailed route reported no violation count"
 }
+source [file join [file dirname [info script]] eco_drc.tcl]
+if { $violations > 0 } {
+  utl::warn FLW 958 "detailed route left $violations violations, the nets in them are routed again"
+  set violations [route_drc_nets $::env(REPORTS_DIR)/5_4_eco_drc.rpt $route_args 3]
+}
 if { $violations > 0 } {
   utl::warn FLW 958 "detailed route left $violations violations, see 5_4_eco_drc.rpt"
 } else {

@@ -134,7 +134,21 @@ database::
     [INFO FLW-0952] after the Vt swap, slow corner: worst setup slack 15.4 ps, worst hold slack 2.9 ps
     [INFO FLW-0952] after the Vt swap, fast corner: worst setup slack 283.7 ps, worst hold slack -0.1 ps
 
-Hold did not move. The step has not yet run inside the repair stage.
+Hold did not move. E6 is the repair stage that followed.
+
+The repair stage's own route needed three rounds, the first two stopped by
+DRT-1231, and the third ran 64 iterations and left 426 violations (333
+metal spacing and 67 shorts, on M1 and M2 over the whole die, 192 of them
+against the VDD and VSS rails and many against clock nets). On its
+extracted wires the stage then read +10.5 ps of setup and +13.2 ps of hold
+at SS, +3.1 ps of hold at FF, and no slew or capacitance violation, so the
+Vt step, applied to its database in a session of its own, found no path
+under its margin and changed nothing. The stage's own route therefore
+gains a further step (``flow/eco_drc.tcl``): the signal nets named in the
+router's report lose their wires and are routed again, up to three rounds.
+At this record that step runs on R17's A0 repair database, in a session
+of its own with the fill cells in place. The stage was not run again
+whole with both steps in it.
 
 State at this record
 --------------------

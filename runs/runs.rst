@@ -340,6 +340,10 @@ C32    P13                        clock tree    +14.4     0         +4.8        
 G20    C32                        global route  +11.2     0                   0                287 hold buffers
 V1     R17 A0 routed, before      Vt swap       +15.4               +2.9                       121 cells to SLVT in one round; from
        the repair stage                                                                        -24.8 ps; not written
+E6     R17 A0, repair stage       repair stage  +10.5     0         +3.1 FF             426    247 hold buffers; route left 426
+                                                                                               violations after 64 iterations
+CI22   02e37df, .ci/run           CI                                                           stopped at 17 min 49 s by hand, with
+                                                                                               the runs of R17's tail; no verdict
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
@@ -353,7 +357,7 @@ Records of the runs that decided something:
 * `First routed design <route.rst>`_ (G2, R2, S3 to S6)
 * `B0 change on the routed A0 <b0.rst>`_ (B1, B2, S9, B3, S13, S14)
 * `Netlist pairing with the RTL <rtl_pairing.rst>`_ (L3 to L7)
-* `Three mends of the RTL <mends.rst>`_ (U1, H1, S48, S49, R17, L9, P12 to G20, V1)
+* `Three mends of the RTL <mends.rst>`_ (U1, H1, S48, S49, R17, L9, P12 to G20, V1, E6)
 * `Closure of the routed design <closure.rst>`_ (G3 to S7)
 * `Closure from a clean rebuild <closure_rebuild.rst>`_ (C9 to G7, the rebuilds R5 and R6, T1, C17 to C19)
 * `Release 1.0 <release.rst>`_ (S15, S16, X2, B4, the release runs R7 and R8, S19 to S22)

@@ -126,7 +126,9 @@ ever, and a counter read could wait without bound under traffic
 A0 routed clean but 24.8 ps short of setup at SS on its extracted wires,
 and the repair stage gained a Vt step for it (`flow/eco_vt.tcl`), which
 on the routed database took 121 cells to SLVT and gave +15.4 ps (trial
-V1); it has not yet run inside the stage. The committed views are still release 1.2's, so `make signoff` at
+V1). The repair stage then met 10.5 ps of setup, but its route left 426
+violations, and a step that routes the nets in them again
+(`flow/eco_drc.tcl`) is running on R17's A0 at this commit. The committed views are still release 1.2's, so `make signoff` at
 the head fails `rebuilt` until R17's are committed, and the figures below
 are the releases' (`runs/mends.rst`).
 
