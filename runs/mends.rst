@@ -52,7 +52,7 @@ drained, the slowest read under saturation 47 cycles.
 
 The top-level bench (02cc47a) has two new runs and a new part of
 ``ring`` (Kirkham-TXMAC verification, Runs), since the bench may hold
-twelve runs at most. H1 ran the three on the RTL of d52155b, before the
+twelve runs at most. N1 ran the three on the RTL of d52155b, before the
 mends, with the new bench at 0.8888 ns::
 
     ring               BENCH FAIL (36 mismatches)
@@ -126,7 +126,7 @@ the extracted wires, the logic cells of paths under 5 ps of setup slack at
 the slow corner go from LVT to SLVT, round by round, until the worst slack
 reaches the margin. The two flavors have the same footprint and pins, so
 no wire or cell moves, and clock cells, flops and clock gates keep theirs.
-V1 ran the step on R17's routed A0 before the repair stage
+Y1 ran the step on R17's routed A0 before the repair stage
 (``5_3_fillcell.odb`` with that stage's extraction), without writing the
 database::
 
@@ -146,9 +146,22 @@ Vt step, applied to its database in a session of its own, found no path
 under its margin and changed nothing. The stage's own route therefore
 gains a further step (``flow/eco_drc.tcl``): the signal nets named in the
 router's report lose their wires and are routed again, up to three rounds.
-At this record that step runs on R17's A0 repair database, in a session
-of its own with the fill cells in place. The stage was not run again
-whole with both steps in it.
+D1 ran that step on E6's database in a session of its own, with the fill
+cells in place, and then Y2 extracted the result and ran the Vt step on
+it, as the stage does after its route::
+
+    [INFO FLW-0964] DRC round 1: 104 nets routed again, 0 violations left
+    [INFO FLW-0952] after ECO, slow corner: worst setup slack 3.2 ps, worst hold slack 13.2 ps
+    [INFO FLW-0952] after ECO, fast corner: worst setup slack 288.9 ps, worst hold slack 3.0 ps
+    [INFO FLW-0963] Vt round 1: 16 cells to SLVT, worst setup slack was 3.2 ps
+    [INFO FLW-0952] after the Vt swap, slow corner: worst setup slack 16.7 ps, worst hold slack 13.2 ps
+    [INFO FLW-0952] after the Vt swap, fast corner: worst setup slack 288.9 ps, worst hold slack 3.0 ps
+
+Y2's database is R17's A0 repair result (``5_route.odb``), and the flow's
+final stage ran on it. The repair stage was not run again whole with both
+steps in it, so a rebuild runs the DRC step before the fill cells rather
+than after them, and whether it then gives the same database was not
+checked. ``doc/img/routed_r17.png`` is R17's routed A0.
 
 State at this record
 --------------------

@@ -319,7 +319,7 @@ CI20   d52155b, .ci/run           CI                                            
 U1     3ab8994, unit benches      unit                                                         stats 10,053 checks: 406 held updates
                                                                                                merged, 9 exchanged, 3 drained;
                                                                                                slowest read 47 cycles
-H1     bench of 02cc47a on the    bench                                                        ring, open_after_abort and
+N1     bench of 02cc47a on the    bench                                                        ring, open_after_abort and
        RTL of d52155b                                                                          counter_read_busy fail (36, 6 and 36
                                                                                                mismatches); ten others pass
 S48    3ab8994, A0,               sign-off                                                     design, bench pass; 16 of 16 items,
@@ -338,10 +338,15 @@ G19    C31                        global route  -2.7      0                   0 
 P13    R17, grade                 placement     +31.5     0
 C32    P13                        clock tree    +14.4     0         +4.8                       3,406 hold buffers
 G20    C32                        global route  +11.2     0                   0                287 hold buffers
-V1     R17 A0 routed, before      Vt swap       +15.4               +2.9                       121 cells to SLVT in one round; from
+Y1     R17 A0 routed, before      Vt swap       +15.4               +2.9                       121 cells to SLVT in one round; from
        the repair stage                                                                        -24.8 ps; not written
 E6     R17 A0, repair stage       repair stage  +10.5     0         +3.1 FF             426    247 hold buffers; route left 426
                                                                                                violations after 64 iterations
+D1     E6's database              DRC re-route                                                 104 nets routed again, no violation
+Y2     D1, extracted              Vt swap       +16.7               +3.0 FF                    16 cells to SLVT; from +3.2 ps;
+                                                                                               R17's A0 repair result
+CI23   9768756, .ci/run           CI                                                           passed in 29 min 38 s, empty HOME,
+                                                                                               niced, beside R17's repair steps
 CI22   02e37df, .ci/run           CI                                                           stopped at 17 min 49 s by hand, with
                                                                                                the runs of R17's tail; no verdict
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
@@ -357,7 +362,7 @@ Records of the runs that decided something:
 * `First routed design <route.rst>`_ (G2, R2, S3 to S6)
 * `B0 change on the routed A0 <b0.rst>`_ (B1, B2, S9, B3, S13, S14)
 * `Netlist pairing with the RTL <rtl_pairing.rst>`_ (L3 to L7)
-* `Three mends of the RTL <mends.rst>`_ (U1, H1, S48, S49, R17, L9, P12 to G20, V1, E6)
+* `Three mends of the RTL <mends.rst>`_ (U1, N1, S48, S49, R17, L9, P12 to G20, Y1, E6, D1, Y2)
 * `Closure of the routed design <closure.rst>`_ (G3 to S7)
 * `Closure from a clean rebuild <closure_rebuild.rst>`_ (C9 to G7, the rebuilds R5 and R6, T1, C17 to C19)
 * `Release 1.0 <release.rst>`_ (S15, S16, X2, B4, the release runs R7 and R8, S19 to S22)

@@ -122,13 +122,16 @@ has in A0, B0 and the grade alike: a ring request in the first cycles
 after a short ring reset was lost, a channel left in DROP read open for
 ever, and a counter read could wait without bound under traffic
 (073530b, 3ab8994). The bench has a test for each that fails on 1.2's RTL
-(runs H1, S48, S49). The layout run R17 of the mended RTL is under way:
+(runs N1, S48, S49). The layout run R17 of the mended RTL is under way:
 A0 routed clean but 24.8 ps short of setup at SS on its extracted wires,
 and the repair stage gained a Vt step for it (`flow/eco_vt.tcl`), which
 on the routed database took 121 cells to SLVT and gave +15.4 ps (trial
-V1). The repair stage then met 10.5 ps of setup, but its route left 426
-violations, and a step that routes the nets in them again
-(`flow/eco_drc.tcl`) is running on R17's A0 at this commit. The committed views are still release 1.2's, so `make signoff` at
+Y1). The repair stage then met 10.5 ps of setup, but its route left 426
+violations. A step that routes the nets in them again
+(`flow/eco_drc.tcl`) cleared them (D1), and with 16 more cells in SLVT
+R17's A0 reads +16.7 ps of setup at SS and +3.0 ps of hold at FF on its
+extracted wires (Y2, `doc/img/routed_r17.png`). Its sign-off runs are
+still to come. The committed views are still release 1.2's, so `make signoff` at
 the head fails `rebuilt` until R17's are committed, and the figures below
 are the releases' (`runs/mends.rst`).
 
