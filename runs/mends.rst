@@ -163,6 +163,31 @@ steps in it, so a rebuild runs the DRC step before the fill cells rather
 than after them, and whether it then gives the same database was not
 checked. ``doc/img/routed_r17.png`` is R17's routed A0.
 
+A0's own checks on R17's final database (``make final-checks``,
+``clock-check``, ``hold-count``, ``hold-count-final``) all passed:
+
+* clock at SS, TT and FF: insertion at most 313.3, 254.8 and 225.4 ps,
+  skew 75.5, 64.0 and 59.0 ps (limits 350 and 80), 10,803 sinks
+* SLVT share 8.7% (5,569 of 64,107 cells)
+* spares 2.39% of 68,895 instances, the farthest core point 19.56 um from
+  a spare cell
+* the scan flush of the final netlist through 32 chains, and the
+  four-state check of the RTL
+* K10, hold buffers in the final design: 3,981 in 2,806 chains (macro
+  input 382, scan 894, between trees 966, same tree 8, other 1,731)
+
+The floorplan sizes the die from the cell area, so the mended RTL's die
+is 203.904 x 127.44 um against release 1.2's 203.04 x 126.9 um (aspect
+1.600 both), and the pins, which follow the placement, moved:
+``scripts/compare_pins.py`` finds 1,228 differences against release 1.2's
+abstract. R17's A0 is therefore not a drop-in replacement for release
+1.2's in a chip that has placed it. Its views are committed (98bd246).
+
+B0's change on R17's A0 was started and stopped by hand in its routing
+at 03:51, so that A0's recorded sign-off run could have the machine's
+memory; B0 is not made. The grade is placed, clocked and globally routed
+(G20) and not routed.
+
 State at this record
 --------------------
 
