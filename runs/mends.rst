@@ -183,6 +183,26 @@ is 203.904 x 127.44 um against release 1.2's 203.04 x 126.9 um (aspect
 abstract. R17's A0 is therefore not a drop-in replacement for release
 1.2's in a chip that has placed it. Its views are committed (98bd246).
 
+S50 is A0's recorded sign-off run on R17 (``make record-a0``, started
+at 03:51 with nothing else running). When this record was written, 45
+minutes in, it had passed lock, rebuilt (R17's committed views),
+placement, size, structure, design, grid, lvs, macros, equiv, parasitics,
+electrical, slack (36 of 36 items), corners, bench (16 of 16), crossings,
+coverage, power, routing, ir, drc (55 of 273 windows), gatesim (24 of 24),
+mutants and rtl (7 of 7), and clocks, sdc, constrained, exceptions and
+the record were still running. Its verdict is not in this record.
+
+S50's mutants check passed its bars, but two control mutants of the
+statistics unit survive the bench, beside the merge unit's two known
+survivors: ``'!event_update_q[lane] || read_forced'`` stuck at 1 in
+``read_issue`` (a read takes the port at once even with an update in its
+lane, displacing the update), and ``held_stale[0]`` stuck at 0 in
+``held_merge`` (a stale held update merges instead of being exchanged).
+Both leave every count right and change only when a read is served, which
+the bench judges against a window of values. The unit bench
+(``tests/unit/txmac_stats_tb.sv``) was not run on either. They want a
+better test, which was not written.
+
 B0's change on R17's A0 was started and stopped by hand in its routing
 at 03:51, so that A0's recorded sign-off run could have the machine's
 memory; B0 is not made. The grade is placed, clocked and globally routed
@@ -192,7 +212,10 @@ State at this record
 --------------------
 
 Closed: the three mends, their tests, the documents, and the scan stitch
-fix. Open: A0, B0 and the grade of the mended RTL are not signed off yet.
-The views in ``flow/views`` are still release 1.2's, so ``make signoff``
-at the head fails ``rebuilt`` until R17's views are committed, and the
-release figures in the README stand for release 1.2, not for the head.
+fix, the repair stage's Vt and DRC steps, and A0's layout with its own
+checks and views. Open: A0's sign-off verdict (S50 was still running),
+B0's change and sign-off, the grade's route and sign-off, and a better
+test for the two surviving statistics mutants. B0's and the grade's
+views in ``flow/views`` are still release 1.2's, so their ``rebuilt``
+checks fail at the head, and the release figures in the README stand for
+the releases, not for the head.

@@ -347,6 +347,9 @@ Y2     D1, extracted              Vt swap       +16.7               +3.0 FF     
                                                                                                R17's A0 repair result
 K10    R17's A0 final database    hold buffers                                                 3,981: macro 382, scan 894, between
                                                                                                trees 966, same tree 8, other 1,731
+S50    R17's A0, recorded         sign-off                                                     24 checks passed at 45 min, among them
+                                                                                               slack, drc, routing, lvs, equiv, rtl;
+                                                                                               verdict not in; see runs/mends.rst
 CI23   9768756, .ci/run           CI                                                           passed in 29 min 38 s, empty HOME,
                                                                                                niced, beside R17's repair steps
 CI22   02e37df, .ci/run           CI                                                           stopped at 17 min 49 s by hand, with
@@ -364,7 +367,7 @@ Records of the runs that decided something:
 * `First routed design <route.rst>`_ (G2, R2, S3 to S6)
 * `B0 change on the routed A0 <b0.rst>`_ (B1, B2, S9, B3, S13, S14)
 * `Netlist pairing with the RTL <rtl_pairing.rst>`_ (L3 to L7)
-* `Three mends of the RTL <mends.rst>`_ (U1, N1, S48, S49, R17, L9, P12 to G20, Y1, E6, D1, Y2, K10)
+* `Three mends of the RTL <mends.rst>`_ (U1, N1, S48, S49, R17, L9, P12 to G20, Y1, E6, D1, Y2, K10, S50)
 * `Closure of the routed design <closure.rst>`_ (G3 to S7)
 * `Closure from a clean rebuild <closure_rebuild.rst>`_ (C9 to G7, the rebuilds R5 and R6, T1, C17 to C19)
 * `Release 1.0 <release.rst>`_ (S15, S16, X2, B4, the release runs R7 and R8, S19 to S22)

@@ -130,10 +130,15 @@ Y1). The repair stage then met 10.5 ps of setup, but its route left 426
 violations. A step that routes the nets in them again
 (`flow/eco_drc.tcl`) cleared them (D1), and with 16 more cells in SLVT
 R17's A0 reads +16.7 ps of setup at SS and +3.0 ps of hold at FF on its
-extracted wires (Y2, `doc/img/routed_r17.png`). Its sign-off runs are
-still to come. The committed views are still release 1.2's, so `make signoff` at
-the head fails `rebuilt` until R17's are committed, and the figures below
-are the releases' (`runs/mends.rst`).
+extracted wires (Y2, `doc/img/routed_r17.png`). Its own checks pass,
+and its recorded sign-off run S50 had passed 24 checks, slack, routing,
+drc, lvs, equiv and rtl among them, when this was written, with clocks,
+sdc, constrained, exceptions and the record still running. The die grew
+to 203.904 by 127.44 um with the larger RTL and the pins moved, so R17's
+A0 is not pin-compatible with release 1.2's. B0 is not made on it, and
+the grade is globally routed only. A0's committed views are R17's, and B0's and the grade's are still
+release 1.2's, so their `rebuilt` checks fail at the head. The figures
+below are the releases' (`runs/mends.rst`).
 
 The RTL was frozen at commit 92e3421. The `rtl` check had called for one
 register for each pair that synthesis merges, but runs L3 to L7 showed
