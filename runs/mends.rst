@@ -185,12 +185,14 @@ abstract. R17's A0 is therefore not a drop-in replacement for release
 
 S50 is A0's recorded sign-off run on R17 (``make record-a0``, started
 at 03:51 with nothing else running). When this record was written, 45
-minutes in, it had passed lock, rebuilt (R17's committed views),
-placement, size, structure, design, grid, lvs, macros, equiv, parasitics,
-electrical, slack (36 of 36 items), corners, bench (16 of 16), crossings,
-coverage, power, routing, ir, drc (55 of 273 windows), gatesim (24 of 24),
-mutants and rtl (7 of 7), and clocks, sdc, constrained, exceptions and
-the record were still running. Its verdict is not in this record.
+minutes in, it had passed 24 checks, and it ended at 04:44::
+
+    SIGNOFF PASS txmac: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    figures: bench_line_rate_gbps=403.91 bench_latency_cycles=7 synth_cells=56896 die_area_um2=25986
+      core_area_um2=24254 power_mw=71.321 period_ns=0.8888 setup_slack_ns=0.016674 hold_slack_ns=0.002991
+
+The power figure rests on the macros' typical-only model and is an
+estimate. The run wrote its 15 figures to ``runs/signoff.csv``.
 
 S50's mutants check passed its bars, but two control mutants of the
 statistics unit survive the bench, beside the merge unit's two known

@@ -1,19 +1,19 @@
 name,figure,value
 txmac,bench_latency_cycles,7
 txmac,bench_line_rate_gbps,403.91
-txmac,cell_area_um2,9307.9
-txmac,core_area_um2,24041.4
-txmac,die_area_um2,25765.8
+txmac,cell_area_um2,9388.09
+txmac,core_area_um2,24253.7
+txmac,die_area_um2,25985.5
 txmac,excepted_endpoints,504
 txmac,exceptions,22
-txmac,hold_slack_ns,0.006309
+txmac,hold_slack_ns,0.002991
 txmac,max_delays_ns,0.8888
 txmac,period_ns,0.8888
-txmac,power_mw,70.6377
-txmac,setup_slack_ns,0.020792
-txmac,synth_cells,56324
-txmac,timed_endpoints,47820
-txmac,wire_length_um,541885
+txmac,power_mw,71.3214
+txmac,setup_slack_ns,0.016674
+txmac,synth_cells,56896
+txmac,timed_endpoints,48402
+txmac,wire_length_um,544721
 txmac_1g25,bench_latency_cycles,7
 txmac_1g25,bench_line_rate_gbps,404.31
 txmac_1g25,cell_area_um2,8826.51
