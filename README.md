@@ -117,7 +117,7 @@ figure of the 1.1 and grade columns again (S39 to S44, K7 to K9,
 
 ## Status
 
-The head is not signed off. Its RTL mends three faults that release 1.2
+Only A0 is signed off at the head. Its RTL mends three faults that release 1.2
 has in A0, B0 and the grade alike: a ring request in the first cycles
 after a short ring reset was lost, a channel left in DROP read open for
 ever, and a counter read could wait without bound under traffic
@@ -131,9 +131,8 @@ violations. A step that routes the nets in them again
 (`flow/eco_drc.tcl`) cleared them (D1), and with 16 more cells in SLVT
 R17's A0 reads +16.7 ps of setup at SS and +3.0 ps of hold at FF on its
 extracted wires (Y2, `doc/img/routed_r17.png`). Its own checks pass,
-and its recorded sign-off run S50 had passed 24 checks, slack, routing,
-drc, lvs, equiv and rtl among them, when this was written, with clocks,
-sdc, constrained, exceptions and the record still running. The die grew
+and its recorded sign-off run S50 gave SIGNOFF PASS (29 checks; setup
++16.7 ps, hold +3.0 ps, 71.32 mW on the workload, an estimate). The die grew
 to 203.904 by 127.44 um with the larger RTL and the pins moved, so R17's
 A0 is not pin-compatible with release 1.2's. B0 is not made on it, and
 the grade is globally routed only. A0's committed views are R17's, and B0's and the grade's are still
