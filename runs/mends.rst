@@ -215,7 +215,7 @@ State at this record
 
 Closed: the three mends, their tests, the documents, and the scan stitch
 fix, the repair stage's Vt and DRC steps, and A0's layout with its own
-checks and views. Open: B0's change and sign-off, the grade's route and sign-off, and a better
+checks, views and sign-off (S50, SIGNOFF PASS). Open: B0's change and sign-off, the grade's route and sign-off, and a better
 test for the two surviving statistics mutants. B0's and the grade's
 views in ``flow/views`` are still release 1.2's, so their ``rebuilt``
 checks fail at the head, and the release figures in the README stand for
