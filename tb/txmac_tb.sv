@@ -12,6 +12,8 @@ module txmac_tb;
   localparam real READY_LAG_NS = 50.0;
   localparam real READY_SLACK_NS = 60.0;
   localparam int REPORT_LIMIT = 20;
+  localparam int COUNTER_SHOW_CYCLES = 9;
+  localparam int READ_WAIT_CYCLES = 15;
 
   localparam int SWAP_NONE = 0;
   localparam int SWAP_FLIGHT = 1;
@@ -176,6 +178,7 @@ module txmac_tb;
   bit acc_reset_hit = 0;
   bit [15:0] acc_address = 0;
   bit [63:0] acc_values [$];
+  longint acc_first_cycle [$];
 
   // uncertain slot write (raced a swap)
   bit uncertain_write = 0;
@@ -567,8 +570,10 @@ module txmac_tb;
       foreach (acc_values[i])
         if (acc_values[i] == value)
           known = 1;
-      if (!known)
+      if (!known) begin
         acc_values.push_back(value);
+        acc_first_cycle.push_back(cycle);
+      end
     end
   endfunction
 
@@ -1054,6 +1059,7 @@ module txmac_tb;
     access_done = 0;
     access_allow_silence = allow_silence;
     acc_values.delete();
+    acc_first_cycle.delete();
     acc_reset_hit = 0;
     acc_address = address;
     acc_armed = !write;
@@ -2468,11 +2474,36 @@ module txmac_tb;
       read_register(counter_address(channel, k), value);
   endtask
 
+  // Every cycle updates the aborted-frame store, so a read of the busy channel waits
+  // 15 cycles after the core receives it, which is no earlier than the node's take. Its
+  // value leaves out the two slots after the last it counts and displaces at most one
+  // of them, so it was read before the other showed, 9 cycles after its slot.
+  task automatic read_behind_updates(int channel, output longint latest);
+    bit [63:0] value;
+    longint counted;
+    read_register(counter_address(channel, COUNT_ABORTED), value);
+    latest = READ_WAIT_CYCLES;
+    counted = -1;
+    foreach (acc_values[i])
+      if (acc_values[i] == value)
+        counted = acc_first_cycle[i];
+    if (counted < 0)
+      return;
+    latest = counted + 1 + COUNTER_SHOW_CYCLES - own_take_cycle;
+    if (latest < READ_WAIT_CYCLES)
+      fail($sformatf("read of %04h gives %0d, which counts slots up to cycle %0d, so it was read by %0d cycles after its take, not after %0d cycles of updates",
+                     counter_address(channel, COUNT_ABORTED), value, counted, latest,
+                     READ_WAIT_CYCLES));
+  endtask
+
   // an aborted frame in every slot, so the aborted-frame store is updated in every
   // cycle, first for channel 20 alone and then for five channels in turn
   task automatic run_counter_read_busy();
     int rotation [$] = '{24, 25, 26, 27, 28};
     bit [63:0] value;
+    longint latest;
+    longint latest_low;
+    longint latest_high;
 
     start_run();
 
@@ -2487,6 +2518,20 @@ module txmac_tb;
       read_register(counter_address(20, COUNT_ABORTED), value);
     read_every_counter(20);
     read_every_counter(21);
+
+    // reads of the busy count at eight ring phases
+    latest_low = 0;
+    latest_high = 0;
+    for (int i = 0; i < 8; i++) begin
+      ring_cycles(i);
+      read_behind_updates(20, latest);
+      if (i == 0 || latest < latest_low)
+        latest_low = latest;
+      if (i == 0 || latest > latest_high)
+        latest_high = latest;
+    end
+    $display("run counter_read_busy: busy reads read by %0d to %0d cycles after their takes, %0d needed",
+             latest_low, latest_high, READ_WAIT_CYCLES);
     drain_all();
     $display("run counter_read_busy: channel 20 aborted %0d frames",
              model.counter[20][COUNT_ABORTED]);
