@@ -91,7 +91,7 @@
      endfunction
 --- a/tb/txmac_tb.sv
 +++ b/tb/txmac_tb.sv
-@@ -152,6 +152,7 @@
+@@ -154,6 +154,7 @@
    longint skips_inside [CHANNELS];
    longint skips_dropping [CHANNELS];
    longint skips_between [CHANNELS];
@@ -99,7 +99,7 @@
  
    // line stream parser, one per channel
    bit parse_in_frame [CHANNELS];
-@@ -493,6 +494,8 @@
+@@ -496,6 +497,8 @@
        if (model.tail_added) begin
          closing_slots++;
          check_tail_place(slot_channel);
@@ -108,7 +108,7 @@
        end
        if (model.flag_set) begin
          model.schedule_skip_set(cycle, slot_channel);
-@@ -1414,6 +1417,8 @@
+@@ -1420,6 +1423,8 @@
        skips_dropping[c] = 0;
        skips_between[c] = 0;
      end
@@ -117,7 +117,7 @@
      for (int i = 0; i < 8; i++)
        response_due[i] = 0;
      clear_core_expectations();
-@@ -1709,6 +1714,7 @@
+@@ -1715,6 +1720,7 @@
      longint underruns_before;
      longint good_before;
      longint breaks_before;
@@ -125,7 +125,7 @@
  
      start_run();
      plan_every(50, 8);
-@@ -1752,23 +1758,54 @@
+@@ -1758,23 +1764,54 @@
        fail("too few frames within the contract");
      drain_all();
  
@@ -186,7 +186,7 @@
      finish_run();
    endtask
  
-@@ -1786,14 +1823,16 @@
+@@ -1792,14 +1829,16 @@
    task automatic run_overflow();
      start_run();
  
@@ -208,7 +208,7 @@
      if (flag_sets != 1 || skips_inside[7] != 1 || skips_of(7) != 1)
        fail($sformatf("the trace set %0d flags and skipped %0d slots, %0d inside a frame",
                       flag_sets, skips_of(7), skips_inside[7]));
-@@ -1851,9 +1890,9 @@
+@@ -1857,9 +1896,9 @@
  
      // register map
      expect_register(ADDRESS_SLOTS, model.cal_slots);
@@ -221,7 +221,7 @@
      write_register(ADDRESS_SLOTS, 32'h12);
      expect_register(ADDRESS_SLOTS, model.cal_slots);
      expect_register(ADDRESS_STATUS, 0);
-@@ -1975,13 +2014,15 @@
+@@ -1981,13 +2020,15 @@
      finish_run();
    endtask
  
@@ -238,7 +238,7 @@
    endtask
  
    task automatic run_core_reset();
-@@ -1995,6 +2036,7 @@
+@@ -2001,6 +2042,7 @@
      start_run();
      core_reset_traffic();
      core_cycles(1500);
@@ -246,7 +246,7 @@
  
      // core reset alone in mid-traffic; the ring keeps forwarding; an access in the
      // first ring cycle after the reset ends
-@@ -2011,10 +2053,12 @@
+@@ -2017,10 +2059,12 @@
      if (status != STATUS_NOT_READY)
        fail($sformatf("access right after core reset answered status %0d", status));
      wait_core_ready();
@@ -259,7 +259,7 @@
  
      // core reset held through a counter read
      fork
-@@ -2035,12 +2079,14 @@
+@@ -2041,12 +2085,14 @@
      #(period_ns * 0.3);
      release_core_reset();
      after_core_reset();
@@ -275,7 +275,7 @@
  
      // one-cycle core reset as a write completes: answered 1 or done before the reset,
      // and never done again after it
-@@ -2060,6 +2106,7 @@
+@@ -2066,6 +2112,7 @@
        $display("run core_reset: one-cycle reset %0.1f ns after the take, answer status %0d",
                 offsets[i], status);
        wait_core_ready();
@@ -283,7 +283,7 @@
        expect_register(ADDRESS_INACTIVE + 7, 0);
        expect_register(ADDRESS_STATUS, 0);
        core_cycles(2 * model.cal_slots);
-@@ -2069,6 +2116,7 @@
+@@ -2075,6 +2122,7 @@
      // one-cycle core reset in mid-frame: every context and counter is cleared
      core_reset_traffic();
      core_cycles(1000);
@@ -291,7 +291,7 @@
      waits = 0;
      while (model.state[10] != STATE_FRAME && waits < 2000) begin
        core_cycles(1);
-@@ -2076,6 +2124,7 @@
+@@ -2082,6 +2130,7 @@
      end
      pulse_core_reset(1);
      wait_core_ready();
@@ -299,7 +299,7 @@
      expect_register(ADDRESS_OPEN_LOW, 0);
      expect_register(ADDRESS_OPEN_HIGH, 0);
      for (int c = 0; c < CHANNELS; c++)
-@@ -2143,6 +2192,7 @@
+@@ -2149,6 +2198,7 @@
      program_calendar();
      offer(30, 202.0, OFFER_CONTRACT, 60, 1518);
      offer(31, 202.0, OFFER_CONTRACT, 60, 300);
@@ -307,7 +307,7 @@
      core_cycles(500);
  
      // packets for other nodes pass with the hop count of a request decremented
-@@ -2201,7 +2251,9 @@
+@@ -2207,7 +2257,9 @@
        fail($sformatf("%0d beats lost across a three-beat response", lost_beats));
  
      // ring reset after the first beat of a three-beat packet: the rest arrives during
@@ -318,7 +318,7 @@
      ring_quiet();
      @(posedge ring_clk);
      ring_rst_n <= 0;
-@@ -2213,7 +2265,10 @@
+@@ -2219,7 +2271,10 @@
      repeat (3) @(posedge ring_clk);
      ring_rst_n <= 1;
      after_ring_reset();
@@ -330,7 +330,7 @@
  
      // the rest of a packet cut by a reset is dropped after it, and the next packet passes
      ring_quiet();
-@@ -2250,6 +2305,7 @@
+@@ -2256,6 +2311,7 @@
      pulse_ring_reset(60);
      after_ring_reset();
      register_access(0, ADDRESS_OPEN_LOW, 0, 0, 1, answered, status, value);
@@ -338,7 +338,7 @@
      core_cycles(1000);
  
      drain_all();
-@@ -2257,6 +2313,34 @@
+@@ -2263,6 +2319,34 @@
      finish_run();
    endtask
  
@@ -373,7 +373,7 @@
    task automatic run_errors();
      int channels [$] = '{40, 41, 42, 43, 44};
      random_source random;
-@@ -2265,6 +2349,25 @@
+@@ -2271,6 +2355,25 @@
  
      start_run();
      random = new(seed_of("errors/reads"));
@@ -399,7 +399,7 @@
      plan_book(channels, '{model.cal_slots / 4, model.cal_slots / 4, model.cal_slots / 4,
                            model.cal_slots / 8, model.cal_slots / 8});
      program_calendar();
-@@ -2308,6 +2411,9 @@
+@@ -2314,6 +2417,9 @@
      if (value[2])
        fail("tag mismatch status bit not cleared");
  
