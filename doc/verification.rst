@@ -250,8 +250,21 @@ Runs
        traffic
      - every access answered within the bench's bound, each read within
        its window of model values, every counter of the channels exact
-       after the traffic, no breach of the contract, frame account
+       after the traffic, no breach of the contract, frame account; eight
+       reads of the busy channel's aborted count at eight ring phases, each
+       served at least 15 cycles after the node took it (see below)
      - Counter reads, Ring protocol
+
+The bench cannot see when the core receives a request, so the timed reads
+of ``counter_read_busy`` count from the node's take, which is no later. A
+value that counts the busy channel's slots up to cycle *n* leaves out
+slots *n* + 1 and *n* + 2. The read displaces at most one of them, and the
+other shows by *n* + 10 (Registers, Register reads), so the read was
+served no later than that. The run fails where this is under 15 cycles
+after the take. The RTL gives 21 cycles on every read at 0.8888 and at
+0.8 ns, and a read that takes the port at once gives 6. Reads of the
+rotating channels are not timed, and a value outside the window, which
+fails the run's read check, is not timed either.
 
 At a threshold of 56 a skip inside a frame needs two or more blind slots.
 With one blind slot (spacings 5 to 8) the flag is set only on a residue of
@@ -395,6 +408,24 @@ These are not reached by the bench.
   1 ns after the edge instead.
 * A skip inside a frame within the contract on a channel with slots 5 to 8
   cycles apart, which the rules exclude at a threshold of 56 (see above).
+* A control mutant of the statistics unit survives: ``held_stale[0]``
+  stuck at 0 in ``held_merge`` (``rtl/txmac_stats.sv``, line 165; runs S50
+  and M4). It changes only a held update of the good-frame store that has
+  aged ``CAL_SLOTS`` cycles, and no input of the interface makes one. An
+  update is held only when a forced read displaces it, and it is written
+  at the next cycle without a good-frame update or merged at the next
+  update of its channel. With the calendar unchanged, the same slot comes
+  back at age 39 and does one or the other. Only a page swap that takes
+  effect between the forced read and that slot could leave it, and a swap
+  takes effect within 40 cycles of its write, while the next access
+  reaches the core some 45 cycles after the write's acknowledge and is
+  forced 15 cycles later. A probe of the twelve runs at 0.8888 and 0.8 ns,
+  with displays in a scratch copy of the RTL, found 28 forced reads, all
+  on the aborted-frame store in ``counter_read_busy`` and all merged, and
+  no held update that aged. The statistics unit bench reaches the state
+  through its own ports, which the core cannot drive that way, and does
+  not catch the mutant either. Forced reads of the good-frame, octet and
+  underrun stores are reached by the unit bench only.
 * Two mutants of the merge unit survive every run (run M1). Neither can
   change an output while the packet buffer keeps to the interface, and the
   tail place check of `Checks in every run`_ fails any run that leaves the

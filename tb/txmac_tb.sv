@@ -2474,7 +2474,7 @@ module txmac_tb;
       read_register(counter_address(channel, k), value);
   endtask
 
-  // Every cycle updates the aborted-frame store, so a read of the busy channel waits
+  // every cycle updates the aborted-frame store, so a read of the busy channel waits
   // 15 cycles after the core receives it, which is no earlier than the node's take. Its
   // value leaves out the two slots after the last it counts and displaces at most one
   // of them, so it was read before the other showed, 9 cycles after its slot.
