@@ -13,42 +13,47 @@ Figures given for R6 hold for B0 unless B0's own are given.
 Outline and pins
 ----------------
 
-The die is 203.040 by 126.900 um, with the core inset by 3.456 um on the
-west and east and by 2.160 um on the south and north (R6). Positions are
-pin centres from the die's south-west corner, along the edge. Each signal
-pin is 0.024 um wide and 0.084 um deep at the die edge, on a track of its
-layer, so the pitch column gives a mean step. Buses start with bit 0 at the
-south or west end.
+The die of the mended RTL is 203.904 by 127.440 um, with the core inset
+by 3.456 um on the west and east and by 2.160 um on the south and north
+(R17). Releases 1.0 to 1.2 and the grade have a die of 203.040 by
+126.900 um. The pins keep their edges, layers and order in both, and the
+pin script spreads them over the die's edges, so their positions move
+with the die. Positions are pin centres from the die's south-west corner,
+along the edge. Each signal pin is 0.024 um wide and 0.084 um deep at the
+die edge, on a track of its layer, so the pitch column gives a mean step.
+Buses start with bit 0 at the south or west end.
 
-=====  ===================================================  =====  =====  =================  ==========
-edge   ports, from the south or west end                    count  layer  span, R6 (um)      pitch (um)
-=====  ===================================================  =====  =====  =================  ==========
-west   ``pb_req_valid``, ``pb_req_channel``                 7      M4     3.276 to 4.620     0.224
-west   ``pb_rsp_valid``, ``pb_rsp_channel``,                17     M4     4.860 to 8.460     0.225
+=====  ===================================================  =====  =====  =================  =================  ==========
+edge   ports, from the south or west end                    count  layer  span, R17 (um)     span, R6 (um)      pitch (um)
+=====  ===================================================  =====  =====  =================  =================  ==========
+west   ``pb_req_valid``, ``pb_req_channel``                 7      M4     3.276 to 4.620     3.276 to 4.620     0.224
+west   ``pb_rsp_valid``, ``pb_rsp_channel``,                17     M4     4.860 to 8.460     4.860 to 8.460     0.225
        ``pb_rsp_sop``, ``pb_rsp_eop``, ``pb_rsp_bytes``,
        ``pb_rsp_error``
-west   ``pb_rsp_data``                                      512    M4     8.652 to 123.612   0.225
-east   ``pcs_valid``, ``pcs_channel``                       7      M4     3.276 to 4.524     0.208
-east   ``pcs_ctrl[i]`` then ``pcs_data[8i+7:8i]``, lane 0   576    M4     4.716 to 123.660   0.207
-south  ``clk``                                              1      M5     3.948
-south  ``rst_n``, ``scan_en``, ``scan_in[i]`` beside        66     M5     6.828 to 52.140    0.697
+west   ``pb_rsp_data``                                      512    M4     8.700 to 124.188   8.652 to 123.612   0.226
+east   ``pcs_valid``, ``pcs_channel``                       7      M4     3.276 to 4.524     3.276 to 4.524     0.208
+east   ``pcs_ctrl[i]`` then ``pcs_data[8i+7:8i]``, lane 0   576    M4     4.716 to 124.188   4.716 to 123.660   0.208
+south  ``clk``                                              1      M5     3.948              3.948
+south  ``rst_n``, ``scan_en``, ``scan_in[i]`` beside        66     M5     6.828 to 52.332    6.828 to 52.140    0.700
        ``scan_out[i]``
-south  ``ring_clk``, ``ring_rst_n``, then valid, first and  70     M5     58.668 to 97.308   0.560
+south  ``ring_clk``, ``ring_rst_n``, then valid, first and  70     M5     58.908 to 97.740   58.668 to 97.308   0.563
        data of ``ring_in`` and of ``ring_out``
 north  none
-=====  ===================================================  =====  =====  =================  ==========
+=====  ===================================================  =====  =====  =================  =================  ==========
 
-A PCS lane (a control bit and its byte) takes 1.872 um of the east edge,
-and a scan chain's two pins take 1.394 um of the south edge (R6). Signals
+The pitch column is R17's. A PCS lane (a control bit and its byte) takes
+1.872 um of the east edge, and a scan chain's two pins take 1.400 um of
+the south edge (R17). Signals
 use M1 to M7, and the abstract obstructs M1 to M9 over the whole outline,
 so the chip routes no signal over the block.
 
 ``VDD`` and ``VSS`` are pins on M9 straps 1.6 um wide that run the full
 height of the die, 8 um apart for each rail and alternating every 4 um.
 The 25 ``VSS`` straps are centred from x = 4.456 to 196.456 and the 24
-``VDD`` straps from x = 8.456 to 192.456 (R6). The M8 straps of the mesh
+``VDD`` straps from x = 8.456 to 192.456 (R6 and R17). The M8 straps of the mesh
 run east to west on the same pitch and show as pins at the west and east
-edges, ``VSS`` centred from y = 3.16 and ``VDD`` from y = 7.16 (R6).
+edges, ``VSS`` centred from y = 3.16 and ``VDD`` from y = 7.16 (R6 and
+R17), 16 and 15 of them in R17.
 
 Clocking
 --------
@@ -365,3 +370,39 @@ threshold of 48 bytes must suit the new PCS's marker spacing. The
 grade's equivalence to B0 also rests on the interface's rule that every
 good segment but the last carries 64 bytes, which the packet buffer must
 keep.
+
+The mended RTL
+--------------
+
+The head mends three faults that releases 1.0 to 1.2 share (Kirkham-TXMAC
+interface, Reset of one domain, Registers and Counter reads). Its A0 is
+laid out anew as R17 and signed off in S50, and its die is larger
+(Outline and pins), so it is not a drop-in replacement for a release's
+A0 in a chip that has placed one. The port budgets, resets, registers
+and packet buffer contract above are unchanged.
+
+======  =============  ===============  ============  ====================
+corner  latest (R17)   earliest (R17)   skew (R17)    mean arrival (S50)
+======  =============  ===============  ============  ====================
+SS      313.3 ps       237.8 ps         75.5 ps       290.0 ps
+TT      254.8 ps       190.8 ps         64.0 ps       228.4 ps
+FF      225.4 ps       166.4 ps         59.0 ps       195.7 ps
+======  =============  ===============  ============  ====================
+
+Every port register lies within 20.0 ps of the mean arrival at SS,
+19.5 ps at TT and 20.1 ps at FF (S50). The worst clock pin slew is
+39.4 ps at TT. ``ring_clk`` arrives at 79.9, 60.3 and 49.7 ps on the
+mean at SS, TT and FF.
+
+==================================  ====================  =====
+figure                              A0                    run
+==================================  ====================  =====
+power on the workload               71.3 mW               S50
+power in the macros                 27.8 mW               S50
+power in the clock network          11.0 mW               S50
+leakage                             1.8 mW                S50
+static drop inside the block, VDD   1.28% (9.0 mV)        S50
+static drop inside the block, VSS   1.50% (10.5 mV)       S50
+==================================  ====================  =====
+
+These are estimates on the typical-only macro model.

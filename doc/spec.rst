@@ -639,24 +639,23 @@ rows of 0.27 um and the width to whole sites of 0.054 um. The die adds
 west, so the die keeps the ratio as well. The script reports its figures
 on the ``outline:`` lines of the floorplan log, and it stops if the flow's
 own outline variables are set. The table gives R4's figures, which the
-other sizes in this specification use.
+other sizes in this specification use, and those of R17, the layout of
+the mended RTL, whose larger netlist gives a larger die.
 
-===============================================  ========================
-item                                             value (R4 floorplan)
-===============================================  ========================
-standard cells of the synthesized netlist         7,525.6 um2
-(55,938, with 10,661 flops)
-scan swap of the 10,661 flops                     777.2 um2
-spare cells, 1,399 at the mean cell size          188.2 um2
-13 macros of 8.36 x 28.00 um                      3,043.0 um2
-total                                             11,534.0 um2
-core area at 48%                                  24,029 um2
-core height, 454 rows of 0.27 um                  122.580 um
-core width, 1.6 x height, 3,632 sites of          196.128 um
-0.054 um
-utilization at floorplan                          48.0%
-die                                               203.040 x 126.900 um
-===============================================  ========================
+===============================================  ========================  ========================
+item                                             R4 floorplan              R17 floorplan
+===============================================  ========================  ========================
+standard cells of the synthesized netlist         7,525.6 um2 (55,938,      7,638.2 um2 (56,909,
+                                                  10,661 flops)             10,804 flops)
+scan swap of the flops                            777.2 um2                 787.6 um2
+spare cells at the mean cell size                 188.2 um2 (1,399)         191.0 um2 (1,423)
+13 macros of 8.36 x 28.00 um                      3,043.0 um2               3,043.0 um2
+total                                             11,534.0 um2              11,659.8 um2
+core height, rows of 0.27 um                      122.580 um (454)          123.120 um (456)
+core width, 1.6 x height, sites of 0.054 um       196.128 um (3,632)        196.992 um (3,648)
+utilization at floorplan                          48.0%                     48.1%
+die                                               203.040 x 126.900 um      203.904 x 127.440 um
+===============================================  ========================  ========================
 
 The outline is set by the synthesized netlist, so the cells that the flow
 adds later fill the space that 48% leaves. In the routed design the cells,
