@@ -353,6 +353,20 @@ CI23   9768756, .ci/run           CI                                            
                                                                                                niced, beside R17's repair steps
 CI22   02e37df, .ci/run           CI                                                           stopped at 17 min 49 s by hand, with
                                                                                                the runs of R17's tail; no verdict
+CI24   a720051, .ci/run           CI                                                           passed in 64 min, empty HOME, niced,
+                                                                                               beside the grade's route and P14
+P14    a720051, A0, make place    placement                                                    database equal to P12's (sha1
+       from R17's floorplan                                                                    23bc864e): the scan stitch fix
+                                                                                               leaves A0's placement as it was
+S51    5c7f5e9, A0,               sign-off                                                     design, bench pass; 16 of 16 items,
+       --only design,bench                                                                     403.91 Gb/s, 5.45 s of simulation
+S52    54dbf05, B0,               sign-off                                                     design, bench pass; 16 of 16 items,
+       --only design,bench                                                                     403.89 Gb/s
+M4     5c7f5e9, A0,               mutants                                                      28 of 30, 19 of 20 control; the read
+       --only mutants                                                                          priority mutant caught by
+                                                                                               counter_read_busy; 10 min
+CI25   d755865, .ci/run           CI                                                           passed in 47 min 54 s, empty HOME,
+                                                                                               niced, beside the grade's repair
 =====  =========================  ============  ========  ========  ========  ========  =====  ===================================
 
 Records of the runs that decided something:
