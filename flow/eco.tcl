@@ -359,37 +359,45 @@ set route_args [concat -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt $route_ar
 # The router can stop with DRT-1231 on a pin of a net that kept its wires.
 # Those nets lose their wires too, and the route starts again. It names one
 # pin a round, and R5's repair stage met one in each of its first two rounds.
-set round 1
-while { [catch { tee -variable route_log [list log_cmd detailed_route {*}$route_args] } message] } {
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if { ![string match *DRT-1231* $message] || [llength $pins] == 0 || $round >= 12 } {
-    utl::error FLW 957 "detailed route failed in round $round: $message"
-  }
-  foreach {line pin} $pins {
-    regexp {^(.*)/([^/]+)$} $pin -> owner term
-    if { $owner eq "PIN" } {
-      set net [[$block findBTerm $term] getNet]
-    } else {
-      set inst [$block findInst $owner]
-      if { $inst eq "NULL" } {
-        set inst [$block findInst [string map {\\ ""} $owner]]
-      }
-      if { $inst eq "NULL" } {
-        set inst [$block findInst [string map {[ \\[ ] \\]} [string map {\\ ""} $owner]]]
-      }
-      if { $inst eq "NULL" } {
-        utl::error FLW 957 "detailed route round $round: no instance $owner for $pin"
-      }
-      set net [[$inst findITerm $term] getNet]
+# Returns the violations left.
+proc route_until_access { route_args } {
+  set block [ord::get_db_block]
+  set round 1
+  while { [catch { tee -variable route_log [list log_cmd detailed_route {*}$route_args] } message] } {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if { ![string match *DRT-1231* $message] || [llength $pins] == 0 || $round >= 12 } {
+      utl::error FLW 957 "detailed route failed in round $round: $message"
     }
-    utl::warn FLW 957 "round $round: $pin has no access point, net [$net getName] is routed again"
-    destroy_wire $net
+    foreach {line pin} $pins {
+      regexp {^(.*)/([^/]+)$} $pin -> owner term
+      if { $owner eq "PIN" } {
+        set net [[$block findBTerm $term] getNet]
+      } else {
+        set inst [$block findInst $owner]
+        if { $inst eq "NULL" } {
+          set inst [$block findInst [string map {\\ ""} $owner]]
+        }
+        if { $inst eq "NULL" } {
+          set inst [$block findInst [string map {[ \\[ ] \\]} [string map {\\ ""} $owner]]]
+        }
+        if { $inst eq "NULL" } {
+          utl::error FLW 957 "detailed route round $round: no instance $owner for $pin"
+        }
+        set net [[$inst findITerm $term] getNet]
+      }
+      utl::warn FLW 957 "round $round: $pin has no access point, net [$net getName] is routed again"
+      destroy_wire $net
+    }
+    incr round
   }
-  incr round
+  if { ![regexp {.*Number of violations = (\d+)} $route_log -> violations] } {
+    utl::error FLW 958 "detailed route reported no violation count"
+  }
+  utl::info FLW 958 "detailed route ended after $round round(s) with $violations violations"
+  return $violations
 }
-if { ![regexp {.*Number of violations = (\d+)} $route_log -> violations] } {
-  utl::error FLW 958 "detailed route reported no violation count"
-}
+
+set violations [route_until_access $route_args]
 source [file join [file dirname [info script]] eco_drc.tcl]
 if { $violations > 0 } {
   utl::warn FLW 958 "detailed route left $violations violations, the nets in them are routed again"
@@ -398,7 +406,7 @@ if { $violations > 0 } {
 if { $violations > 0 } {
   utl::warn FLW 958 "detailed route left $violations violations, see 5_4_eco_drc.rpt"
 } else {
-  utl::info FLW 958 "detailed route clean after $round round(s)"
+  utl::info FLW 958 "detailed route clean"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if { ![design_is_routed] } {

@@ -1,6 +1,8 @@
 # Violations that the router leaves after the ECO's route. The nets named in
 # its report lose their wires and are routed again, up to three rounds, since
 # a net that kept its wires can block the router's way around the new cells.
+# Each round meets DRT-1231 as the first route does (the grade's repair
+# stage stopped on it in its first round).
 proc drc_nets { report } {
   set block [ord::get_db_block]
   set nets [dict create]
@@ -31,10 +33,7 @@ proc route_drc_nets { report route_args rounds } {
       }
     }
     global_route -end_incremental
-    tee -variable route_log [list log_cmd detailed_route {*}$route_args]
-    if { ![regexp {.*Number of violations = (\d+)} $route_log -> violations] } {
-      utl::error FLW 964 "detailed route reported no violation count"
-    }
+    set violations [route_until_access $route_args]
     utl::info FLW 964 "DRC round $round: [dict size $nets] nets routed again, $violations violations left"
     if { $violations == 0 } {
       return 0
