@@ -309,12 +309,10 @@ and BUFx2 on the clocks too.
 ``make views-commit`` copies A0's abstract and its two timing models into
 ``flow/views/a0``, where they are committed, and the ``rebuilt`` check of
 each sign-off run holds them equal to what ``make views`` writes. Those
-in this checkout are release 1.1's, from the routed trial R9, and B0's,
-in ``flow/views/b0``, from the B0 change on it (B5); the release run R11
-rebuilt both equal, as the ``rebuilt`` checks of S25 to S28 found.
-Release 1.0's came
-from R6 and B3 and passed that check in S12 and S14; they are in release
-1.0's commit. The abstract is the same in both releases.
+in this checkout are A0's of R17 and B0's, in ``flow/views/b0``, of the
+B0 change B6 on it, and S50 and S53 found them rebuilt equal. B0's
+abstract equals A0's byte for byte. The releases' views are in their
+commits.
 
 Release 1.2: the speed grade txmac_1g25
 ---------------------------------------
@@ -405,4 +403,5 @@ static drop inside the block, VDD   1.28% (9.0 mV)        S50
 static drop inside the block, VSS   1.50% (10.5 mV)       S50
 ==================================  ====================  =====
 
-These are estimates on the typical-only macro model.
+These are estimates on the typical-only macro model. B0's sign-off run
+S53 on B6 gives mean arrivals within 0.6 ps of A0's and 71.2 mW.

@@ -210,13 +210,95 @@ at 03:51, so that A0's recorded sign-off run could have the machine's
 memory; B0 is not made. The grade is placed, clocked and globally routed
 (G20) and not routed.
 
+A stronger test of counter reads
+--------------------------------
+
+The read priority mutant is now caught. ``counter_read_busy`` reads the
+busy channel's aborted count eight times, at eight ring phases, and fails
+a read served less than 15 cycles after the node's take (Kirkham-TXMAC
+verification, Runs). The RTL gives 21 cycles on every read at 0.8888 and
+0.8 ns, the mutant 6. S51 and S52 (``--only design,bench`` on A0 and on
+B0's patched bench) pass 16 of 16 items, with 5.45 s of simulation for
+all twelve runs on A0. M4 (``--only mutants`` on A0) catches 28 of 30
+and 19 of 20 control mutants in 10 minutes::
+
+    95,control,caught,test=counter_read_busy,"rtl/txmac_stats.sv:161: '!event_update_q[lane] || read_forced' stuck at 1 ...
+    run counter_read_busy: busy reads read by 21 to 21 cycles after their takes, 15 needed
+
+The mutant ``held_stale[0]`` stuck at 0 in ``held_merge`` survives, and
+no input of the interface reaches it: a held update ages to ``CAL_SLOTS``
+only where a page swap takes effect between a forced read and its slot's
+next visit, and a swap takes effect before the next access reaches the
+core. A probe of every run with displays in a scratch copy of the RTL
+found 28 forced reads, all merged, and no held update that aged. The
+verification plan lists it. The record above said that both mutants
+leave every count right; the second would count a good frame twice if
+its state were reached.
+
+P14 is A0's placement stage run again at a720051 from R17's floorplan,
+with the scan stitch fix of 02e37df: its database equals P12's
+(sha1 ``23bc864e``), so the fix leaves A0 as it was.
+
+The grade on R17
+----------------
+
+The grade's detailed route (RG17) took 1 h 22 min at 12 threads and
+26.0 GB and ended with no violation. Its repair stage E7 read on the
+extracted wires::
+
+    [INFO FLW-0952] before ECO, slow corner: worst setup slack -3.7 ps, worst hold slack -8.2 ps
+    [INFO FLW-0952] before ECO, fast corner: worst setup slack 201.5 ps, worst hold slack -6.8 ps
+
+It added 367 hold buffers and 4 slew buffers, and its route met DRT-1231
+in its first round and left 729 violations after the second. The DRC
+step's first round then stopped with DRT-1231 on a scan enable pin, which
+that step did not handle, so the stage failed after 88 minutes and wrote
+no database. Both routes now share the loop that destroys such a net's
+wires and routes again (897f4bf), and the stage was run again (E8).
+
+@GRADE_TAIL@
+
+B0 on R17
+---------
+
+B6 is B0's change on R17's final A0 database (``make b0-eco``, then
+``make b0``), alone on the machine. It rewired 1 + 24 spare cells: the fetch-skip
+threshold gate, and the underrun register's 24 cells with its 7 flops on
+two ``clk`` leaves, in scan chains 9 and 14. No cell was added, moved or
+resized. Its route took 23 min 44 s of the change's 29 min 34 s, at 14
+threads and 29.1 GB at most, and ended with no violation after four
+passes (240, 127, 126, 0). B0's layers below M1 are identical to A0's::
+
+    PASS base layers: .../base/6_final.gds and .../b0/6_final.gds are identical below M1
+
+K11 counts B0's hold buffers as A0's K10 (3,981 in 2,806 chains). The scan
+flush of B0's final netlist passes through 32 chains, the four-state
+check passes on B0's RTL, and B0's abstract equals A0's byte for byte.
+B0's views are committed from ``make views-b0``.
+
+S53 is B0's recorded sign-off run (``make record-b0`` at four jobs,
+09:20 to 10:37, beside the grade's repair stage E8, with B6's views
+committed first)::
+
+    SIGNOFF PASS txmac_b0: 30 passed; not applicable: antenna, levels, faults, record
+
+It gave setup +16.6 ps at SS, hold +12.9, +9.6 and +3.1 ps at SS, TT and
+FF, 403.89 Gb/s, latency 7 and 71.23 mW (an estimate), with ``frozen``
+finding no change to ports, pins, outline, placement, base layers or the
+clock tree, and ``rebuilt`` finding the committed views equal. Its
+mutants check caught 28 of 30 and 19 of 20, the survivors being the
+merge unit's two and ``held_stale[0]`` (above). Its figures are in
+``runs/signoff.csv``.
+
 State at this record
 --------------------
 
-Closed: the three mends, their tests, the documents, and the scan stitch
-fix, the repair stage's Vt and DRC steps, and A0's layout with its own
-checks, views and sign-off (S50, SIGNOFF PASS). Open: B0's change and sign-off, the grade's route and sign-off, and a better
-test for the two surviving statistics mutants. B0's and the grade's
-views in ``flow/views`` are still release 1.2's, so their ``rebuilt``
-checks fail at the head, and the release figures in the README stand for
-the releases, not for the head.
+Closed: the three mends, their tests, the documents, the scan stitch fix,
+the repair stage's Vt and DRC steps, A0's layout with its own checks,
+views and sign-off (S50), and B0's change with its own checks, views and
+sign-off (S53). The read priority mutant is caught (M4, S53). Open: the
+grade's repair stage E8 was running, so its final stage, views, own
+checks and sign-off are not done, and its committed views are release
+1.2's. A0's repair stage has not been run whole with both new steps, so
+a rebuild at the head may differ from R17's A0 from that stage on. The
+stale held-update mutant survives, out of the ports' reach.

@@ -31,16 +31,16 @@ txmac_1g25,timed_endpoints,46962
 txmac_1g25,wire_length_um,514304
 txmac_b0,bench_latency_cycles,7
 txmac_b0,bench_line_rate_gbps,403.89
-txmac_b0,cell_area_um2,9307.9
-txmac_b0,core_area_um2,24041.4
-txmac_b0,die_area_um2,25765.8
+txmac_b0,cell_area_um2,9388.09
+txmac_b0,core_area_um2,24253.7
+txmac_b0,die_area_um2,25985.5
 txmac_b0,excepted_endpoints,504
 txmac_b0,exceptions,22
-txmac_b0,hold_slack_ns,0.006323
+txmac_b0,hold_slack_ns,0.003069
 txmac_b0,max_delays_ns,0.8888
 txmac_b0,period_ns,0.8888
-txmac_b0,power_mw,70.5421
-txmac_b0,setup_slack_ns,0.020767
-txmac_b0,synth_cells,56341
-txmac_b0,timed_endpoints,47834
-txmac_b0,wire_length_um,542537
+txmac_b0,power_mw,71.2277
+txmac_b0,setup_slack_ns,0.016592
+txmac_b0,synth_cells,56913
+txmac_b0,timed_endpoints,48416
+txmac_b0,wire_length_um,545167

@@ -56,88 +56,81 @@ timing views had no make rule (fixed in 59c7e0a), and R15 was stopped by
 the machine's shutdown. See `runs/release_1_2.rst` and
 `runs/grade_1g25.rst`.
 
-The head mends three faults of the RTL and is not yet signed off (see
-Status).
+The head mends three faults of the RTL that releases 1.0 to 1.2 share.
+Its A0 (R17, S50) and B0 (B6, S53) are signed off; the grade is not yet
+(see Status).
 
-![routed layout](doc/img/routed.png)
+![routed layout](doc/img/routed_r17.png)
 
 ## Targets and results
 
-Figures name the run that gave them (see `runs/runs.rst`). Release 1.0:
-R6 is the routed design of commit b44e6fa, built by `make signoff` from a
-fresh clone with an empty build folder (placement P9, clock tree C18,
-global route G13, a clean detailed route, the repair stage E4); S12 is
-the whole sign-off run of A0 on it with the committed views under
-`[[rebuilt]]`, and S13 B0's on the B0 change B3. `make final-checks` ran
-the project's own checks on the same database. Release 1.0's runs S19
-and S20, on R8's build of ae7bdda, give the same figures in every row that
-they measure.
+Figures name the run that gave them (see `runs/runs.rst`). R17 is the
+layout of the head's RTL by `make signoff` at 4c2e9cc, with the grade's
+branch from 02e37df and the repair stage's last steps and the tail run
+by hand (`runs/mends.rst`). S50 is the recorded sign-off run of its A0,
+S53 the recorded run of B0, the change B6 on R17's A0, the grade is not yet signed off at the head: its repair stage was running at this commit (see Status). The releases' figures are in `runs/release_targets.rst`.
 
-Release 1.1: R11 is `make release` from a fresh clone of 132e584, which
-rebuilt the routed trial R9 and its B0 change B5 byte for byte; S25 and
-S27 are the whole recorded sign-off runs of its A0 and B0, S26 and S28 the
-same with the release bars, and K1 the hold buffers of R11's final
-database by class. The picture above is R11's routed design.
-
-The grade: R12 is the routed attempt, with the RTL patch and flow files of d17df4b, on global
-route G18 (`build/1g25`), S29 and S30 its sign-off runs, and K2 its
-final-design hold buffers by class (`runs/grade_1g25.rst`). Its picture is
-`doc/img/routed_1g25.png`. Figures of the grade that differ from 1.1's in
-kind are the period (0.8 ns) and the macros' power (2.23 mW each). The release run R16 of release 1.2 gave every
-figure of the 1.1 and grade columns again (S39 to S44, K7 to K9,
-`runs/release_1_2.rst`).
-
-| target | limit | 1.0 A0 | 1.0 B0 | 1.1 A0 | 1.1 B0 | grade `txmac_1g25` |
-|---|---|---|---|---|---|---|
-| core clock, setup at SS with OCV | 0.8888 ns, slack >= 0 | met: +22.0 ps (S12) | +21.9 ps (S13) | +20.8 ps (S25) | +20.8 ps (S27) | 0.8000 ns: +22.1 ps (S29) |
-| hold at SS, TT and FF | slack >= 0 | +12.5, +10.0, +5.9 ps, both modes (S12) | +12.6, +10.3, +5.8 ps (S13) | +18.2, +13.6, +6.3 ps, both modes (S25) | +18.5, +13.8, +6.3 ps (S27) | +16.2, +11.7, +6.2 ps, both modes (S29) |
-| ring clock | 100 MHz, asynchronous | timed; crossings 7 of 7 (S12) | crossings pass (S13) | crossings 7 of 7 (S25) | crossings 7 of 7 (S27) | crossings 7 of 7 (S29) |
-| modes | `func`, `shift` at 100 MHz | both timed at SS, TT, FF; `sdc`, `constrained`, `exceptions` pass (S12) | the same (S13) | the same (S25) | the same (S27) | the same (S29) |
-| port budgets | 355, 445, 400 ps; ring 5 ns | met; port registers within 16.6 ps of the mean arrival (S12) | met; 16.7 ps (S13) | met; 24.3 ps (S25) | met; 24.3 ps (S27) | the same delays, met; 17.4 ps (S29) |
-| clock insertion, skew | <= 350 ps, <= 80 ps | 323.7/52.3 ps SS, 256.0/39.7 TT, 221.9/37.4 FF, macros counted (R6) | tree unchanged (`frozen`, S13) | 311.0/71.0 ps SS, 249.0/57.2 TT, 218.3/51.8 FF, macros counted (R11) | tree unchanged (`frozen`, S27) | 308.5/68.8 ps SS, 238.5/46.6 TT, 208.5/41.4 FF (R12) |
-| clock slew | 60 ps (sign-off) | 40.4 ps at TT (S12) | 40.4 ps (S13) | 51.4 ps at TT (S25) | 51.4 ps (S27) | 39.6 ps (S29) |
-| data slew, capacitance | Liberty limits | met (S12) | met (S13) | met, `electrical` on the routed design (S25) | met (S27) | met (S29) |
-| SLVT share | <= 32% of cells | 6.2% (R6) | no cell changed (S13) | 6.8% (R11) | no cell changed (S27) | 6.8% (R12) |
-| outline, utilization | 1.6:1, 48% at floorplan | 1.600, 48.23%; die 25,766 um2, core 24,041 um2 (R6, S12) | unchanged (S13) | 1.600, 48.23%; outline and 1,258 pins of the abstract equal to 1.0's (R11, `scripts/compare_pins.py`) | unchanged; abstract equal to 1.0's (R11) | 1.1's outline, rows and 1,258 pins (`make grade-pins`); 46.19% at floorplan, at most 50% (R12) |
-| pin sides, clock pin | west, east, south; clk at the south-west | `scripts/check_flow_settings.tcl` on the final database (R6) | unchanged (S13) | `scripts/check_flow_settings.tcl` on the final database; pins equal to 1.0's (R11) | unchanged (S27) | as 1.1 (R12) |
-| routing layers | signals M1 to M7 | M2 to M7; `routing`, LVS pass; DRC clean on the 55 of 273 windows run; route clean (S12, E4) | the same; ECO route clean (S13, B3) | the same; route clean (S25, R11) | the same; ECO route clean (S27, R11) | the same; route clean (S29, R12) |
-| static IR drop | <= 3% per rail | VDD 1.45%, VSS 1.27% (S12, estimate) | 1.45%, 1.27% (S13, estimate) | VDD 1.39%, VSS 1.34% (S25, estimate) | 1.39%, 1.34% (S27, estimate) | 1.55%, 1.49% with 2.23 mW macros (S29, estimate) |
-| power | below 72.4 mW for 1.1 | 72.4 mW, 27.8 in the macros, 11.5 in the clock network (S12, estimate) | 72.3 mW (S13, estimate) | 70.64 mW, 27.8 in the macros, 10.7 in the clock network (S25, estimate) | 70.54 mW (S27, estimate) | 74.68 mW, 30.7 in the macros, 11.2 in the clock network (S29, estimate) |
-| spare cells | >= 2%, within 30 um | 2.23% of 73,677, 19.13 um (R6) | 1 + 24 used, at most 30 each (B3) | 2.40% of 68,535, 19.13 um (R11) | 1 + 24 used, at most 30 each (R11) | 2.58% of 63,845, 19.13 um (R12) |
-| latency | <= 11 cycles | 7 (S12) | 7 (S13) | 7 (S25) | 7 (S27) | 7 (S29) |
-| throughput | >= 400 Gb/s | 403.91 Gb/s (S12) | 403.89 Gb/s (S13) | 403.91 Gb/s (S25) | 403.89 Gb/s (S27) | 404.31 Gb/s, bench at 0.8 ns (S29) |
-| size | about 68,000 placed cells; 1.1 at most 66,000 | 69,885 (S12); 61,975 at placement (P9) | 69,885, none added, moved or resized (S13) | 64,743 (S25) | 64,743, none added, moved or resized (S27) | 60,053 (S29) |
-| hold buffers | 1.1 at most 5,500 | 9,699 (R6) | as A0 | 4,411 (K1, `scripts/count_hold_buffers.tcl` on the final database) | as A0 | 4,340 (K2) |
-| coverage | 90% of lines and branches | 98.9%, 98.4% (S12) | 98.9%, 98.4% (S13) | 98.9%, 98.4% (S25) | 98.9%, 98.4% (S27) | 98.9%, 98.4% (S29) |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (S12, M1) | 27 of 30, 20 of 20; 28 of 30 with the case added after the release (S13, S18) | 28 of 30, 20 of 20 (S25) | 28 of 30, 20 of 20 (S27) | 28 of 30, 20 of 20 on B0's bench (S29) |
-| gate-level bench | every run on both netlists | 20 of 20 (S12) | 20 of 20 (S13) | 20 of 20 (S25) | 20 of 20 (S27) | 20 of 20 (S29) |
-| equivalence | final = synthesized = RTL | `equiv`, `rtl` pass; 32 of 10,768 registers rest on random runs (S12) | pass against B0's RTL (S13) | `equiv`, `rtl` pass (S25) | pass against B0's RTL (S27) | `equiv`, `rtl` pass (S29); equal to B0's RTL under the proved invariant (Q1, Q2) and in lockstep (W1) |
-| scan chains | flushed end to end | 32 chains, 10,801 flops (R6) | 32 chains, 7 rewired flops in chain 9 (F2) | 32 chains, 10,801 flops, with the clones (R11) | 32 chains on B0's final netlist (R11) | 32 chains on the grade's final netlist (R12) |
-| reset | no unknown control output after reset | none, four-state (R6) | none on B0's RTL (X2) | none, four-state (R11) | none on B0's RTL (R11) | none on the grade's RTL (R12) |
+| target | limit | A0 (R17) | B0 (B6) | grade `txmac_1g25` (R17) |
+|---|---|---|---|---|
+| core clock, setup at SS with OCV | 0.8888 ns, slack >= 0 | met: +16.7 ps (S50) | +16.6 ps (S53) | open |
+| hold at SS, TT and FF | slack >= 0 | +13.2, +8.6, +3.0 ps, both modes (S50) | +12.9, +9.6, +3.1 ps (S53) | open |
+| ring clock | 100 MHz, asynchronous | timed; crossings 7 of 7 (S50) | crossings 7 of 7 (S53) | open |
+| modes | `func`, `shift` at 100 MHz | both timed at SS, TT, FF; `sdc`, `constrained`, `exceptions` pass (S50) | the same (S53) | open |
+| port budgets | 355, 445, 400 ps; ring 5 ns | met; port registers within 20.1 ps of the mean arrival (S50) | met; 20.4 ps (S53) | open |
+| clock insertion, skew | <= 350 ps, <= 80 ps | 313.3/75.5 ps SS, 254.8/64.0 TT, 225.4/59.0 FF, macros counted (R17) | tree unchanged (`frozen`, S53) | open |
+| clock slew | 60 ps (sign-off) | 39.4 ps at TT (S50) | 39.4 ps (S53) | open |
+| data slew, capacitance | Liberty limits | met, `electrical` on the routed design (S50) | met (S53) | open |
+| SLVT share | <= 32% of cells | 8.7% (R17) | no cell changed (S53) | open |
+| outline, utilization | 1.6:1, 48% at floorplan | 1.600, 48.1%; die 25,986 um2, core 24,254 um2 (R17, S50); 1,228 pin positions differ from the releases' abstract | unchanged (S53) | 1.1's outline and pins; 46.5% at floorplan (R17) |
+| pin sides, clock pin | west, east, south; clk at the south-west | `scripts/check_flow_settings.tcl` on the final database (R17) | unchanged (S53) | open |
+| routing layers | signals M1 to M7 | M2 to M7; `routing`, LVS pass; DRC clean on the 55 of 273 windows run; route clean (S50, D1) | the same; ECO route clean (S53, B6) | open |
+| static IR drop | <= 3% per rail | VDD 1.28%, VSS 1.50% (S50, estimate) | 1.28%, 1.50% (S53, estimate) | open |
+| power | below 72.4 mW for 1.1 | 71.32 mW, 27.8 in the macros, 11.0 in the clock network (S50, estimate) | 71.23 mW (S53, estimate) | open |
+| spare cells | >= 2%, within 30 um | 2.39% of 68,895, 19.56 um (R17) | 1 + 24 used, at most 30 each (B6) | open |
+| latency | <= 11 cycles | 7 (S50) | 7 (S53) | open |
+| throughput | >= 400 Gb/s | 403.91 Gb/s (S50) | 403.89 Gb/s (S53) | open |
+| size | about 68,000 placed cells; 1.1 at most 66,000 | 65,092 (S50) | 65,092, none added, moved or resized (S53) | open |
+| hold buffers | 1.1 at most 5,500 | 3,981 (K10) | 3,981, as A0 (K11) | open |
+| coverage | 90% of lines and branches | 97.8%, 96.5% (S50) | 97.8%, 96.5% (S53) | open |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (S50); 19 of 20 with the timed reads of `counter_read_busy` (M4) | 28 of 30, 19 of 20 (S53) | open |
+| gate-level bench | every run on both netlists | 24 of 24 (S50) | 24 of 24 (S53) | open |
+| equivalence | final = synthesized = RTL | `equiv`, `rtl` pass; 32 of 10,879 registers rest on random runs (S50) | pass against B0's RTL (S53) | open |
+| scan chains | flushed end to end | 32 chains (R17) | 32 chains on B0's final netlist (B6) | open |
+| reset | no unknown control output after reset | none, four-state (R17) | none on B0's RTL (B6) | open |
 
 ## Status
 
-Only A0 is signed off at the head. Its RTL mends three faults that release 1.2
-has in A0, B0 and the grade alike: a ring request in the first cycles
-after a short ring reset was lost, a channel left in DROP read open for
-ever, and a counter read could wait without bound under traffic
-(073530b, 3ab8994). The bench has a test for each that fails on 1.2's RTL
-(runs N1, S48, S49). The layout run R17 of the mended RTL is under way:
+The head's RTL mends three faults that releases 1.0 to 1.2 have in A0,
+B0 and the grade alike: a ring request in the first cycles after a short
+ring reset was lost, a channel left in DROP read open for ever, and a
+counter read could wait without bound under traffic (073530b, 3ab8994).
+The bench has a test for each that fails on 1.2's RTL (runs N1, S48,
+S49), and `counter_read_busy` also times reads against the update
+priority of counter reads (M4). R17 laid out A0 and the grade of the
+mended RTL from an empty build folder, and B0 is the metal-only change
+B6 on R17's A0.
+
 A0 routed clean but 24.8 ps short of setup at SS on its extracted wires,
-and the repair stage gained a Vt step for it (`flow/eco_vt.tcl`), which
-on the routed database took 121 cells to SLVT and gave +15.4 ps (trial
-Y1). The repair stage then met 10.5 ps of setup, but its route left 426
-violations. A step that routes the nets in them again
-(`flow/eco_drc.tcl`) cleared them (D1), and with 16 more cells in SLVT
-R17's A0 reads +16.7 ps of setup at SS and +3.0 ps of hold at FF on its
-extracted wires (Y2, `doc/img/routed_r17.png`). Its own checks pass,
-and its recorded sign-off run S50 gave SIGNOFF PASS (29 checks; setup
-+16.7 ps, hold +3.0 ps, 71.32 mW on the workload, an estimate). The die grew
-to 203.904 by 127.44 um with the larger RTL and the pins moved, so R17's
-A0 is not pin-compatible with release 1.2's. B0 is not made on it, and
-the grade is globally routed only. A0's committed views are R17's, and B0's and the grade's are still
-release 1.2's, so their `rebuilt` checks fail at the head. The figures
-below are the releases' (`runs/mends.rst`).
+and the repair stage gained two steps: a Vt step (`flow/eco_vt.tcl`)
+that takes the logic cells of the paths under its margin from LVT to
+SLVT on the extracted wires, and a step that routes the nets named in
+the router's violations again (`flow/eco_drc.tcl`). On A0 these ran by
+hand on the repair stage's database (D1, Y2), so the repair stage has
+not been run whole with both steps on A0, and a rebuild of A0 at the
+head may differ from R17's from that stage on. P14 rebuilt A0's
+placement at the head equal to R17's. The grade routed clean (RG17), and its repair stage stopped on a pin
+without an access point in its DRC step (E7), which now routes on past
+it (897f4bf); the stage was running again (E8) at this commit, so the
+grade's views in `flow/views/1g25` are still release 1.2's and its
+`rebuilt` check fails at the head. B0 is the change B6 on R17's A0: 1 + 24 spare cells rewired, a clean
+route, every layer below M1 identical to A0's, and its recorded run S53
+gave SIGNOFF PASS with 30 checks, `frozen` and `rebuilt` among them.
+
+The die grew to 203.904 by 127.44 um with the larger RTL, and the pins
+moved with it, so the head's A0 and B0 are not drop-in replacements for
+a release's in a chip that has placed one. The grade keeps release 1.1's
+outline and pins. `doc/img/routed_r17.png` is R17's routed A0.
+A0's and B0's committed views are R17's and B6's.
 
 The RTL was frozen at commit 92e3421. The `rtl` check had called for one
 register for each pair that synthesis merges, but runs L3 to L7 showed
@@ -206,7 +199,7 @@ mutant that B0 had left beyond A0's two (M3, S18).
 | release | commit | how it is built | state |
 |---|---|---|---|
 | 1.0 | ae7bdda | a fresh clone of the commit with an empty build folder; `make release` there stops at the sign-off runs, since it passes `--record` beside `--release`, so run `signoff run signoff/txmac.toml --release` and `signoff run signoff/txmac_b0.toml --release` after it, as R8 did (`runs/release.rst`) | signed off: S19 (A0), S20 (B0) |
-| 1.0 at the head | main | `make release TXMAC_LEAF_GATES=0`, with release 1.0's views of ae7bdda in `flow/views` (the committed ones are 1.1's, which its `rebuilt` check would not find equal). Since ae7bdda the flow's files have changed only in the option's branches of the clock stage's scripts, and the tree stage on 1.0's placement still writes 1.0's tree database (C26 and, at 84af0cf, C28: sha1 `c85b625f`); B0's bench gained the `skip_close` case (M3), and each recorded run holds the lock on `runs/signoff.csv` | not run whole at the head |
+| head | main | `make signoff` from a clean checkout with an empty build folder builds A0, B0 and the grade of the mended RTL and signs off all three. It has not been run whole at the head: R17 ran it at 4c2e9cc, and the repair stage's last steps, B0's change and the grade's tail were run by hand (`runs/mends.rst`). `TXMAC_LEAF_GATES=0` builds the mended RTL without release 1.1's leaf clock gates, which is not release 1.0 | A0 signed off (S50), B0 signed off (S53), grade open |
 | 1.2 (grade `txmac_1g25` beside 1.1's A0 and B0) | 5481382 | a fresh clone of the commit with an empty build folder and an empty HOME, then `make release`, which builds A0, B0 and the grade and signs off all three; the committed views of A0, B0 and the grade that the `rebuilt` checks compare are rebuilt equal | signed off: S39 and S40 (A0), S41 and S42 (B0), S43 and S44 (grade), in the release run R16 (`runs/release_1_2.rst`) |
 | 1.1 | 132e584 | a fresh clone of the commit with an empty build folder and an empty HOME, then `make release`, with `TXMAC_LEAF_GATES` at its default of 1; the committed views of A0 and B0 that its `rebuilt` checks compare are R9's and B5's, which R11 rebuilt equal | signed off: S25 and S26 (A0), S27 and S28 (B0), in the release run R11 (`runs/release_1_1.rst`) |
 
