@@ -256,7 +256,22 @@ that step did not handle, so the stage failed after 88 minutes and wrote
 no database. Both routes now share the loop that destroys such a net's
 wires and routes again (897f4bf), and the stage was run again (E8).
 
-@GRADE_TAIL@
+E8 ran the stage again at 897f4bf and repeated E7 to the line up to the
+DRC step: the same repair, the same DRT-1231 in the first route's first
+round and 729 violations after its second. The DRC step's first round
+met DRT-1231 again, routed on past it, and left 771 violations::
+
+    [INFO FLW-0964] DRC round 1: 560 nets routed again, 771 violations left
+
+They are 328 shorts, 198 end-of-line keep-outs, 171 metal spacing, 39
+cut spacing and 35 others. 202 of them lie within 10 um of the west
+edge, 126 on ``pb_rsp_*`` nets (cut spacing on V3 at the input pins,
+x = 0.108 um, among them) and 81 against VDD or VSS, where the repair
+stage's hold buffers on the input ports crowd the edge. Where A0's route
+left 426 violations, one round on 104 nets cleared them (D1); here the
+same nets come back. The step's second and third rounds were running
+when this record was written, and the grade's final stage, views, own
+checks and sign-off had not run.
 
 B0 on R17
 ---------
@@ -296,9 +311,14 @@ State at this record
 Closed: the three mends, their tests, the documents, the scan stitch fix,
 the repair stage's Vt and DRC steps, A0's layout with its own checks,
 views and sign-off (S50), and B0's change with its own checks, views and
-sign-off (S53). The read priority mutant is caught (M4, S53). Open: the
-grade's repair stage E8 was running, so its final stage, views, own
-checks and sign-off are not done, and its committed views are release
-1.2's. A0's repair stage has not been run whole with both new steps, so
-a rebuild at the head may differ from R17's A0 from that stage on. The
-stale held-update mutant survives, out of the ports' reach.
+sign-off (S53). The read priority mutant is caught (M4, S53).
+
+Open: the grade. Its repair stage E8 had 771 route violations after the
+DRC step's first round, so its final stage, views, own checks and
+sign-off are not done, and its committed views are release 1.2's, whose
+``rebuilt`` check fails at the head. The crowding of the west edge by
+the input ports' hold buffers wants a fix at its cause (room for them at
+placement, or their repair before the route), which was not made. A0's
+repair stage has not been run whole with both new steps, so a rebuild at
+the head may differ from R17's A0 from that stage on. The stale
+held-update mutant survives, out of the ports' reach.

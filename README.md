@@ -57,7 +57,7 @@ the machine's shutdown. See `runs/release_1_2.rst` and
 `runs/grade_1g25.rst`.
 
 The head mends three faults of the RTL that releases 1.0 to 1.2 share.
-Its A0 (R17, S50) and B0 (B6, S53) are signed off; the grade is not yet
+Its A0 (R17, S50) and B0 (B6, S53) are signed off, and its grade is not
 (see Status).
 
 ![routed layout](doc/img/routed_r17.png)
@@ -68,7 +68,7 @@ Figures name the run that gave them (see `runs/runs.rst`). R17 is the
 layout of the head's RTL by `make signoff` at 4c2e9cc, with the grade's
 branch from 02e37df and the repair stage's last steps and the tail run
 by hand (`runs/mends.rst`). S50 is the recorded sign-off run of its A0,
-S53 the recorded run of B0, the change B6 on R17's A0, the grade is not yet signed off at the head: its repair stage was running at this commit (see Status). The releases' figures are in `runs/release_targets.rst`.
+S53 the recorded run of B0, the change B6 on R17's A0, the grade is not signed off at the head (see Status). The releases' figures are in `runs/release_targets.rst`.
 
 | target | limit | A0 (R17) | B0 (B6) | grade `txmac_1g25` (R17) |
 |---|---|---|---|---|
@@ -120,9 +120,12 @@ not been run whole with both steps on A0, and a rebuild of A0 at the
 head may differ from R17's from that stage on. P14 rebuilt A0's
 placement at the head equal to R17's. The grade routed clean (RG17), and its repair stage stopped on a pin
 without an access point in its DRC step (E7), which now routes on past
-it (897f4bf); the stage was running again (E8) at this commit, so the
-grade's views in `flow/views/1g25` are still release 1.2's and its
-`rebuilt` check fails at the head. B0 is the change B6 on R17's A0: 1 + 24 spare cells rewired, a clean
+it (897f4bf). Run again (E8), the DRC step's first round left 771
+violations, a quarter of them at the west edge among the input ports'
+hold buffers, and its last rounds were running at this commit. The
+grade is therefore not signed off at the head, its views in
+`flow/views/1g25` are still release 1.2's, and its `rebuilt` check
+fails there. B0 is the change B6 on R17's A0: 1 + 24 spare cells rewired, a clean
 route, every layer below M1 identical to A0's, and its recorded run S53
 gave SIGNOFF PASS with 30 checks, `frozen` and `rebuilt` among them.
 
