@@ -269,9 +269,17 @@ edge, 126 on ``pb_rsp_*`` nets (cut spacing on V3 at the input pins,
 x = 0.108 um, among them) and 81 against VDD or VSS, where the repair
 stage's hold buffers on the input ports crowd the edge. Where A0's route
 left 426 violations, one round on 104 nets cleared them (D1); here the
-same nets come back. The step's second and third rounds were running
-when this record was written, and the grade's final stage, views, own
-checks and sign-off had not run.
+same nets come back. The second and third rounds routed 570 nets each and left 771
+violations both times. The stage then extracted the wires and read, with
+8 cells taken to SLVT by the Vt step::
+
+    [INFO FLW-0952] after the Vt swap, slow corner: worst setup slack 18.2 ps, worst hold slack 19.2 ps
+    [INFO FLW-0952] after the Vt swap, fast corner: worst setup slack 201.8 ps, worst hold slack 7.9 ps
+
+So the grade meets timing on its extracted wires, but its route is not
+clean. Its final stage was started and stopped by hand, so that the
+machine was free for CI, and the grade's views, own checks and sign-off
+have not run.
 
 B0 on R17
 ---------
@@ -313,9 +321,10 @@ the repair stage's Vt and DRC steps, A0's layout with its own checks,
 views and sign-off (S50), and B0's change with its own checks, views and
 sign-off (S53). The read priority mutant is caught (M4, S53).
 
-Open: the grade. Its repair stage E8 had 771 route violations after the
-DRC step's first round, so its final stage, views, own checks and
-sign-off are not done, and its committed views are release 1.2's, whose
+Open: the grade. Its repair stage E8 met timing on extracted wires
+(+18.2 ps setup, +7.9 ps hold at FF) but left 771 route violations after
+three DRC rounds, so its final stage, views, own checks and sign-off are
+not done, and its committed views are release 1.2's, whose
 ``rebuilt`` check fails at the head. The crowding of the west edge by
 the input ports' hold buffers wants a fix at its cause (room for them at
 placement, or their repair before the route), which was not made. A0's

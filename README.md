@@ -120,9 +120,10 @@ not been run whole with both steps on A0, and a rebuild of A0 at the
 head may differ from R17's from that stage on. P14 rebuilt A0's
 placement at the head equal to R17's. The grade routed clean (RG17), and its repair stage stopped on a pin
 without an access point in its DRC step (E7), which now routes on past
-it (897f4bf). Run again (E8), the DRC step's first round left 771
-violations, a quarter of them at the west edge among the input ports'
-hold buffers, and its last rounds were running at this commit. The
+it (897f4bf). Run again (E8), it met timing on the extracted wires
+(+18.2 ps setup at SS, +7.9 ps hold at FF), but each of the DRC step's
+three rounds left 771 violations, a quarter of them at the west edge
+among the input ports' hold buffers. The
 grade is therefore not signed off at the head, its views in
 `flow/views/1g25` are still release 1.2's, and its `rebuilt` check
 fails there. B0 is the change B6 on R17's A0: 1 + 24 spare cells rewired, a clean
