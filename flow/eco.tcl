@@ -333,10 +333,33 @@ proc destroy_wire { net } {
     odb::dbWire_destroy $wire
   }
 }
+# TXMAC_ECO_REROUTE = all takes the wires off every signal net, and the
+# router then builds them all again from the guides of the first global
+# route, with those of the changed nets renewed. The kept wires of a dense
+# die can leave the router no way round the new cells: in the grade's
+# repair stage E8 (371 hold buffers on 1.1's outline) it left 729
+# violations, most of them shorts and spacing between two nets on M2 and
+# M3, and the count stood still for the last 60 of its 64 iterations and
+# through three DRC rounds of up to 570 nets each. The default, changed, routes only the changed nets again.
+set reroute_mode [expr { [env_var_exists_and_non_empty TXMAC_ECO_REROUTE] ? \
+  $::env(TXMAC_ECO_REROUTE) : "changed" }]
+switch $reroute_mode {
+  changed {}
+  all {
+    foreach net [$block getNets] {
+      if { ![$net isSpecial] } {
+        dict set reroute [$net getName] $net
+      }
+    }
+  }
+  default {
+    utl::error FLW 956 "TXMAC_ECO_REROUTE: '$reroute_mode' is neither changed nor all"
+  }
+}
 dict for {name net} $reroute {
   destroy_wire $net
 }
-utl::info FLW 956 "wires removed from [dict size $reroute] nets"
+utl::info FLW 956 "wires removed from [dict size $reroute] nets ($reroute_mode)"
 
 log_cmd global_route -end_incremental
 

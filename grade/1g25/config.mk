@@ -17,3 +17,8 @@ export TXMAC_SDC = $(SDC_FILE)
 # 1.1's outline and pins, with a ceiling on utilization at floorplan
 export PRE_FLOORPLAN_TCL = $(GRADE_DIR)/floorplan.tcl
 export TXMAC_UTILIZATION_MAX = 50
+
+# The repair stage routes every signal net again from its guides (see
+# flow/eco.tcl), since on this outline the router could not place the
+# repair's hold buffers among the kept wires.
+export TXMAC_ECO_REROUTE = all
