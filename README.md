@@ -260,7 +260,7 @@ never committed.
 | `make record-a0`, `make record-b0` | the recorded sign-off run of A0 or B0 alone, under the lock that keeps the two from rewriting `runs/signoff.csv` at once; `make record-lock-test` shows the lock at work with a stand-in command (`tests/record/record_lock.sh`, in CI) |
 | `make ir-sources` | the bump feed points of `signoff/txmac_power.toml` from the floorplan's grid |
 | `make picture`, `make picture-routed` | `doc/img/placed.png` and `doc/img/routed.png` |
-| `make grade-STAGE` | any flow stage or check above (`synth` to `final`, `clock-check`, `hold-count`, `hold-count-final`, `setup-paths`, `picture-routed` and more) on the grade, under `build/1g25`; `make grade-final-checks`, `grade-views`, `grade-pins` (its abstract against A0's) and `record-grade` |
+| `make grade-STAGE` | any flow stage or check above (`synth` to `final`, `clock-check`, `hold-count`, `hold-count-final`, `setup-paths`, `picture-routed` and more) on the grade, under `build/1g25`; `make grade-final-checks`, `grade-views`, `grade-pins` (its abstract against its committed one, which keeps release 1.1's outline and pins) and `record-grade` |
 | `make setup-paths` | setup endpoints within `PATHS_SLACK` ps of failing after the tree and at global route, grouped by start and end unit and register, with the clock-gating checks and the clock skew of the worst paths |
 | `make hold-count-final` | hold buffers by class in the final design, and the input ports' hold buffers at global route and in the final design (`scripts/hold_by_port.tcl`); `make signoff` runs it on A0, B0 (`hold-count-b0`) and the grade |
 | `sh scripts/trace_macro_hold.sh [BUILD]` | a report, not part of `make signoff`: where the macro-input hold buffers of A0's and the grade's final databases sit (pin, macro, launching register, the macro's clock lead at SS and FF), with each one's SPEF, under `BUILD/trace_macro_hold`; run T3 |

@@ -7,10 +7,9 @@ database, and `make views-commit` copies A0's into `a0/`
 (`make views-b0-commit` copies B0's into `b0/`). The `rebuilt` check of
 sign-off holds each of them equal to the views that a rebuild writes.
 
-The files in `a0/` are release 1.1's: they were written by `make views`
-from the routed trial R9, built with leaf clock gates from the flow files
-of commit 0169387, and those in `b0/` by `make views-b0` from the B0 change
-on it (run B5). Release 1.0's, from rebuild R6 and the B0 change B3, are
-in its commit ae7bdda. The release run of 1.1, R11, rebuilt both equal
-from a fresh clone of 132e584, and its `rebuilt` checks (runs S25 to S28)
-passed.
+The files in `a0/` were written by `make views` from the routed A0 of the
+layout R17 (commit 98bd246), and those in `b0/` by `make views-b0` from
+B0's change B6 on it (commit 3c0d51d). Those in `1g25/` are the grade's of
+release 1.2, which `make grade-views-commit` replaces. The views of
+releases 1.0 to 1.2 are in the commits that the README's releases table
+names.
