@@ -266,8 +266,10 @@ met DRT-1231 again, routed on past it, and left 771 violations::
 They are 328 shorts, 198 end-of-line keep-outs, 171 metal spacing, 39
 cut spacing and 35 others. 202 of them lie within 10 um of the west
 edge, 126 on ``pb_rsp_*`` nets (cut spacing on V3 at the input pins,
-x = 0.108 um, among them) and 81 against VDD or VSS, where the repair
-stage's hold buffers on the input ports crowd the edge. Where A0's route
+x = 0.108 um, among them) and 81 against VDD or VSS. The other 569 lie
+over the whole die, 1 to 62 in each 10 um column, and most of them are
+shorts and spacing between two signal nets on M2 and M3, so crowding at
+the west edge does not explain them. Where A0's route
 left 426 violations, one round on 104 nets cleared them (D1); here the
 same nets come back. The second and third rounds routed 570 nets each and left 771
 violations both times. The stage then extracted the wires and read, with
@@ -280,6 +282,36 @@ So the grade meets timing on its extracted wires, but its route is not
 clean. Its final stage was started and stopped by hand, so that the
 machine was free for CI, and the grade's views, own checks and sign-off
 have not run.
+
+The grade's repair stage with every net routed again (E9)
+---------------------------------------------------------
+
+In E8 the count of violations stood still from the route's fifth
+iteration to its 64th and through three DRC rounds, while the nets named
+in them were routed again each round. The router found no way round the
+new cells among the wires that the stage keeps, and the same nets came
+back. ``TXMAC_ECO_REROUTE = all`` (bd0edc4, set in the grade's
+configuration only) takes the wires off every signal net after the
+repair, and the router builds them all again from the guides of the
+first global route, with those of the changed nets renewed. A0 and B0
+keep the default, which routes only the changed nets again.
+
+E9 ran the stage so at bd0edc4, alone at 14 threads, from RG17's
+database. The repair before the route was E8's to the line (371 cells:
+367 hold buffers, 4 slew buffers). The route ended clean after six
+iterations (22,274, 3,139, 2,465, 102, 15, 0), in 62 min 54 s at 27.9 GB
+at most, with 523,126 um of wire against RG17's 522,698, so the DRC step
+did not run. On the extracted wires, with 17 cells taken to SLVT by the
+Vt step::
+
+    [INFO FLW-0952] after ECO, slow corner: worst setup slack 2.2 ps, worst hold slack 20.4 ps
+    [INFO FLW-0952] after ECO, fast corner: worst setup slack 200.5 ps, worst hold slack 3.5 ps
+    [INFO FLW-0952] after the Vt swap, slow corner: worst setup slack 12.2 ps, worst hold slack 20.4 ps
+    [INFO FLW-0952] after the Vt swap, fast corner: worst setup slack 200.5 ps, worst hold slack 3.5 ps
+
+The whole stage took 71 min. Against E8, whose kept wires gave +7.9 ps
+of hold at FF, the new wires leave +3.5 ps: the hold repair was judged
+on RG17's wires, and every net then got new ones.
 
 B0 on R17
 ---------

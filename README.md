@@ -245,7 +245,7 @@ never committed.
 | `make signoff` | the whole sign-off from a clean checkout: every stage to GDS with the post-route repair, then two branches side by side. A0's: the views, the own checks on the final database (`make final-checks`), the clock report after the tree, the hold buffer count, and `signoff run --record` on A0 once B0's routing has ended. B0's: the B0 change (`make b0`), the four-state check of B0's RTL, B0's views and `signoff run --record` on B0. The grade's branch runs its stages through global route beside A0's, routes after B0's change, then its views, pin comparison, own checks and recorded run; no sign-off run starts before the grade's routing has ended. `SIGNOFF_JOBS` (7) cores for each sign-off run; B0's output is in `build/tail/b0.log`, the grade's in `build/tail/grade.log` |
 | `make release` | `make signoff`, then `signoff run --release` on each configuration after its recorded run (`build/signoff/txmac_release`, `build/signoff/txmac_b0_release`), since the command refuses `--record` beside `--release` |
 | `make stage-key` | the key of the committed flow files, tools and settings under `build/flow/stamps`, which `make signoff` writes first. Each of its flow stages runs through `scripts/stage.sh`, which keeps a stage whose input databases and key have the same content as when it last ended well, so a stopped `make signoff` or `make release` goes on from its last whole stage |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | one flow stage each, from the saved database of the stage before; `eco` is the post-route repair |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | one flow stage each, from the saved database of the stage before; `eco` is the post-route repair, which routes the changed nets again, or every signal net with `TXMAC_ECO_REROUTE=all` (the grade's setting) |
 | `make final-checks` | flow settings, SLVT share, insertion and skew, spares, scan flush and four-state check on the final database |
 | `make views`, `make views-b0` | hand-off views of A0 and B0 (GDS, LEF, netlists, SPEF and Liberty at SS and FF, SDCs); `make views-rule-check` (in CI) resolves their rules for A0's and the grade's SDC prefix with the flow stood in, and must refuse a prefix without constraints (`tests/views/views_rules.sh`) |
 | `make b0` | the B0 RTL and bench patches, B0 netlist, the spare-cell ECO on A0's routed database, B0 GDS and the base-layer XOR |
