@@ -16,19 +16,19 @@ txmac,timed_endpoints,48402
 txmac,wire_length_um,544721
 txmac_1g25,bench_latency_cycles,7
 txmac_1g25,bench_line_rate_gbps,404.31
-txmac_1g25,cell_area_um2,8826.51
+txmac_1g25,cell_area_um2,8919.52
 txmac_1g25,core_area_um2,24041.4
 txmac_1g25,die_area_um2,25765.8
 txmac_1g25,excepted_endpoints,504
 txmac_1g25,exceptions,22
-txmac_1g25,hold_slack_ns,0.006154
+txmac_1g25,hold_slack_ns,0.003454
 txmac_1g25,max_delays_ns,0.8
 txmac_1g25,period_ns,0.8
-txmac_1g25,power_mw,74.6813
-txmac_1g25,setup_slack_ns,0.022148
-txmac_1g25,synth_cells,51292
-txmac_1g25,timed_endpoints,46962
-txmac_1g25,wire_length_um,514304
+txmac_1g25,power_mw,75.4854
+txmac_1g25,setup_slack_ns,0.012184
+txmac_1g25,synth_cells,52175
+txmac_1g25,timed_endpoints,47546
+txmac_1g25,wire_length_um,523126
 txmac_b0,bench_latency_cycles,7
 txmac_b0,bench_line_rate_gbps,403.89
 txmac_b0,cell_area_um2,9388.09
