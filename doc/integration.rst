@@ -322,7 +322,8 @@ function, and drops into 1.1's slot: its die, core, rows and all 1,258
 pins of its abstract are 1.1's (``make grade-pins`` on R12). Its views
 are made by ``make grade-views`` into ``build/views_1g25``, and its
 abstract and Liberty at SS and FF, written at 0.8 ns, are committed in
-``flow/views/1g25``. The figures below are of the routed attempt R12 and
+``flow/views/1g25`` (in this checkout, the mended grade's of E9, below;
+release 1.2's are in its commit). The figures below are of the routed attempt R12 and
 its sign-off run S29. The release run R14, from a fresh clone of 0732bea,
 rebuilt R12's final netlist and DEF byte for byte, wrote views equal to
 the committed ones (``rebuilt`` in S35), and its sign-off runs S35 and
@@ -405,3 +406,35 @@ static drop inside the block, VSS   1.50% (10.5 mV)       S50
 
 These are estimates on the typical-only macro model. B0's sign-off run
 S53 on B6 gives mean arrivals within 0.6 ps of A0's and 71.2 mW.
+
+The grade of the mended RTL keeps 1.1's outline and all 1,258 pins
+(``make grade-pins`` on E9, the repair stage run on R17's grade route).
+Its clock tree after E9, and the mean arrivals of its recorded sign-off
+run S54:
+
+======  =============  ===============  ============  ====================
+corner  latest (E9)    earliest (E9)    skew (E9)     mean arrival (S54)
+======  =============  ===============  ============  ====================
+SS      309.8 ps       243.3 ps         66.5 ps       286.8 ps
+TT      244.8 ps       195.1 ps         49.7 ps       225.7 ps
+FF      212.9 ps       169.8 ps         43.1 ps       193.4 ps
+======  =============  ===============  ============  ====================
+
+Every port register lies within 25.6 ps of the mean arrival at SS,
+23.1 ps at TT and 22.6 ps at FF (limit 40 ps at 0.8 ns, S54). The worst
+clock pin slew is 51.6 ps at TT. ``ring_clk`` arrives at 79.6, 60.0 and
+49.2 ps on the mean at SS, TT and FF.
+
+==================================  ====================  =====
+figure                              grade                 run
+==================================  ====================  =====
+power on the workload               75.5 mW               S54
+power in the macros                 30.7 mW               S54
+power in the clock network          11.6 mW               S54
+leakage                             1.8 mW                S54
+static drop inside the block, VDD   1.58% (11.0 mV)       S54
+static drop inside the block, VSS   1.63% (11.4 mV)       S54
+==================================  ====================  =====
+
+These are estimates on the typical-only macro model. The drop uses 1.1's
+bump feed points, since the grid and outline are unchanged.

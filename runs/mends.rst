@@ -313,6 +313,27 @@ The whole stage took 71 min. Against E8, whose kept wires gave +7.9 ps
 of hold at FF, the new wires leave +3.5 ps: the hold repair was judged
 on RG17's wires, and every net then got new ones.
 
+The grade's tail then ran by hand on E9's database, in this order:
+``make grade-final``, ``grade-views``, ``grade-pins`` (outline and 1,258
+pins equal to the committed abstract, which keeps 1.1's),
+``grade-final-checks`` (flow settings, SLVT share 7.3%, spares, the scan
+flush of 32 chains and the four-state check on the grade's RTL, all
+passing), ``grade-clock-check``, ``grade-hold-count`` and
+``grade-hold-count-final`` (K12: 4,162 hold buffers in 3,042 chains,
+835 at macro inputs, 789 on scan shift paths, 823 between trees and
+1,715 others, all on paths from input ports), the layout picture
+``doc/img/routed_1g25_r17.png`` and ``grade-views-commit``. The views were
+committed (9666f4c) before S54, the grade's recorded sign-off run
+(``make record-grade`` at 12 jobs, 36 min, alone on the machine)::
+
+    SIGNOFF PASS txmac_1g25: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+It gave setup +12.2 ps at SS, hold +20.4, +12.0 and +3.5 ps at SS, TT and
+FF in both modes, 404.31 Gb/s and latency 7 on the bench at 0.8 ns,
+60,767 placed cells and 75.49 mW (an estimate), with ``rebuilt`` finding
+the committed views equal and its mutants check catching 28 of 30 and
+19 of 20. Its figures are in ``runs/signoff.csv``.
+
 B0 on R17
 ---------
 
@@ -349,17 +370,13 @@ State at this record
 --------------------
 
 Closed: the three mends, their tests, the documents, the scan stitch fix,
-the repair stage's Vt and DRC steps, A0's layout with its own checks,
-views and sign-off (S50), and B0's change with its own checks, views and
-sign-off (S53). The read priority mutant is caught (M4, S53).
+the repair stage's Vt and DRC steps and its option to route every net
+again, A0's layout with its own checks, views and sign-off (S50), B0's
+change with its own checks, views and sign-off (S53), and the grade's
+repair stage, own checks, views and sign-off (E9, S54). The read
+priority mutant is caught (M4, S53, S54).
 
-Open: the grade. Its repair stage E8 met timing on extracted wires
-(+18.2 ps setup, +7.9 ps hold at FF) but left 771 route violations after
-three DRC rounds, so its final stage, views, own checks and sign-off are
-not done, and its committed views are release 1.2's, whose
-``rebuilt`` check fails at the head. The crowding of the west edge by
-the input ports' hold buffers wants a fix at its cause (room for them at
-placement, or their repair before the route), which was not made. A0's
-repair stage has not been run whole with both new steps, so a rebuild at
-the head may differ from R17's A0 from that stage on. The stale
+Open: A0's repair stage has not been run whole with both new steps, so a
+rebuild at the head may differ from R17's A0 from that stage on, and
+``make signoff`` has not been run whole at the head. The stale
 held-update mutant survives, out of the ports' reach.

@@ -57,8 +57,8 @@ the machine's shutdown. See `runs/release_1_2.rst` and
 `runs/grade_1g25.rst`.
 
 The head mends three faults of the RTL that releases 1.0 to 1.2 share.
-Its A0 (R17, S50) and B0 (B6, S53) are signed off, and its grade is not
-(see Status).
+Its A0 (R17, S50), B0 (B6, S53) and grade (R17 with the repair stage
+E9, S54) are signed off (see Status).
 
 ![routed layout](doc/img/routed_r17.png)
 
@@ -68,35 +68,37 @@ Figures name the run that gave them (see `runs/runs.rst`). R17 is the
 layout of the head's RTL by `make signoff` at 4c2e9cc, with the grade's
 branch from 02e37df and the repair stage's last steps and the tail run
 by hand (`runs/mends.rst`). S50 is the recorded sign-off run of its A0,
-S53 the recorded run of B0, the change B6 on R17's A0, the grade is not signed off at the head (see Status). The releases' figures are in `runs/release_targets.rst`.
+S53 the recorded run of B0, the change B6 on R17's A0, and S54 the
+recorded run of the grade, whose repair stage E9 ran on R17's grade
+route RG17 (see Status). The releases' figures are in `runs/release_targets.rst`.
 
-| target | limit | A0 (R17) | B0 (B6) | grade `txmac_1g25` (R17) |
+| target | limit | A0 (R17) | B0 (B6) | grade `txmac_1g25` (R17, E9) |
 |---|---|---|---|---|
-| core clock, setup at SS with OCV | 0.8888 ns, slack >= 0 | met: +16.7 ps (S50) | +16.6 ps (S53) | open |
-| hold at SS, TT and FF | slack >= 0 | +13.2, +8.6, +3.0 ps, both modes (S50) | +12.9, +9.6, +3.1 ps (S53) | open |
-| ring clock | 100 MHz, asynchronous | timed; crossings 7 of 7 (S50) | crossings 7 of 7 (S53) | open |
-| modes | `func`, `shift` at 100 MHz | both timed at SS, TT, FF; `sdc`, `constrained`, `exceptions` pass (S50) | the same (S53) | open |
-| port budgets | 355, 445, 400 ps; ring 5 ns | met; port registers within 20.1 ps of the mean arrival (S50) | met; 20.4 ps (S53) | open |
-| clock insertion, skew | <= 350 ps, <= 80 ps | 313.3/75.5 ps SS, 254.8/64.0 TT, 225.4/59.0 FF, macros counted (R17) | tree unchanged (`frozen`, S53) | open |
-| clock slew | 60 ps (sign-off) | 39.4 ps at TT (S50) | 39.4 ps (S53) | open |
-| data slew, capacitance | Liberty limits | met, `electrical` on the routed design (S50) | met (S53) | open |
-| SLVT share | <= 32% of cells | 8.7% (R17) | no cell changed (S53) | open |
-| outline, utilization | 1.6:1, 48% at floorplan | 1.600, 48.1%; die 25,986 um2, core 24,254 um2 (R17, S50); 1,228 pin positions differ from the releases' abstract | unchanged (S53) | 1.1's outline and pins; 46.5% at floorplan (R17) |
-| pin sides, clock pin | west, east, south; clk at the south-west | `scripts/check_flow_settings.tcl` on the final database (R17) | unchanged (S53) | open |
-| routing layers | signals M1 to M7 | M2 to M7; `routing`, LVS pass; DRC clean on the 55 of 273 windows run; route clean (S50, D1) | the same; ECO route clean (S53, B6) | open |
-| static IR drop | <= 3% per rail | VDD 1.28%, VSS 1.50% (S50, estimate) | 1.28%, 1.50% (S53, estimate) | open |
-| power | below 72.4 mW for 1.1 | 71.32 mW, 27.8 in the macros, 11.0 in the clock network (S50, estimate) | 71.23 mW (S53, estimate) | open |
-| spare cells | >= 2%, within 30 um | 2.39% of 68,895, 19.56 um (R17) | 1 + 24 used, at most 30 each (B6) | open |
-| latency | <= 11 cycles | 7 (S50) | 7 (S53) | open |
-| throughput | >= 400 Gb/s | 403.91 Gb/s (S50) | 403.89 Gb/s (S53) | open |
-| size | about 68,000 placed cells; 1.1 at most 66,000 | 65,092 (S50) | 65,092, none added, moved or resized (S53) | open |
-| hold buffers | 1.1 at most 5,500 | 3,981 (K10) | 3,981, as A0 (K11) | open |
-| coverage | 90% of lines and branches | 97.8%, 96.5% (S50) | 97.8%, 96.5% (S53) | open |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (S50); 19 of 20 with the timed reads of `counter_read_busy` (M4) | 28 of 30, 19 of 20 (S53) | open |
-| gate-level bench | every run on both netlists | 24 of 24 (S50) | 24 of 24 (S53) | open |
-| equivalence | final = synthesized = RTL | `equiv`, `rtl` pass; 32 of 10,879 registers rest on random runs (S50) | pass against B0's RTL (S53) | open |
-| scan chains | flushed end to end | 32 chains (R17) | 32 chains on B0's final netlist (B6) | open |
-| reset | no unknown control output after reset | none, four-state (R17) | none on B0's RTL (B6) | open |
+| core clock, setup at SS with OCV | 0.8888 ns, slack >= 0 | met: +16.7 ps (S50) | +16.6 ps (S53) | 0.8000 ns: +12.2 ps (S54) |
+| hold at SS, TT and FF | slack >= 0 | +13.2, +8.6, +3.0 ps, both modes (S50) | +12.9, +9.6, +3.1 ps (S53) | +20.4, +12.0, +3.5 ps, both modes (S54) |
+| ring clock | 100 MHz, asynchronous | timed; crossings 7 of 7 (S50) | crossings 7 of 7 (S53) | crossings 7 of 7 (S54) |
+| modes | `func`, `shift` at 100 MHz | both timed at SS, TT, FF; `sdc`, `constrained`, `exceptions` pass (S50) | the same (S53) | the same (S54) |
+| port budgets | 355, 445, 400 ps; ring 5 ns | met; port registers within 20.1 ps of the mean arrival (S50) | met; 20.4 ps (S53) | the same delays, met; 25.6 ps, at most 40 ps at 0.8 ns (S54) |
+| clock insertion, skew | <= 350 ps, <= 80 ps | 313.3/75.5 ps SS, 254.8/64.0 TT, 225.4/59.0 FF, macros counted (R17) | tree unchanged (`frozen`, S53) | 309.8/66.5 ps SS, 244.8/49.7 TT, 212.9/43.1 FF, macros counted (E9) |
+| clock slew | 60 ps (sign-off) | 39.4 ps at TT (S50) | 39.4 ps (S53) | 51.6 ps at TT (S54) |
+| data slew, capacitance | Liberty limits | met, `electrical` on the routed design (S50) | met (S53) | met (S54) |
+| SLVT share | <= 32% of cells | 8.7% (R17) | no cell changed (S53) | 7.3% (E9) |
+| outline, utilization | 1.6:1, 48% at floorplan | 1.600, 48.1%; die 25,986 um2, core 24,254 um2 (R17, S50); 1,228 pin positions differ from the releases' abstract | unchanged (S53) | 1.1's outline and pins, equal in `make grade-pins` (E9); 46.5% at floorplan (R17) |
+| pin sides, clock pin | west, east, south; clk at the south-west | `scripts/check_flow_settings.tcl` on the final database (R17) | unchanged (S53) | as 1.1 (E9) |
+| routing layers | signals M1 to M7 | M2 to M7; `routing`, LVS pass; DRC clean on the 55 of 273 windows run; route clean (S50, D1) | the same; ECO route clean (S53, B6) | the same; route clean after every signal net was routed again (S54, E9) |
+| static IR drop | <= 3% per rail | VDD 1.28%, VSS 1.50% (S50, estimate) | 1.28%, 1.50% (S53, estimate) | VDD 1.58%, VSS 1.63% (S54, estimate) |
+| power | below 72.4 mW for 1.1 | 71.32 mW, 27.8 in the macros, 11.0 in the clock network (S50, estimate) | 71.23 mW (S53, estimate) | 75.49 mW, 30.7 in the macros, 11.6 in the clock network (S54, estimate) |
+| spare cells | >= 2%, within 30 um | 2.39% of 68,895, 19.56 um (R17) | 1 + 24 used, at most 30 each (B6) | 2.55% of 64,559, 19.13 um (E9) |
+| latency | <= 11 cycles | 7 (S50) | 7 (S53) | 7 (S54) |
+| throughput | >= 400 Gb/s | 403.91 Gb/s (S50) | 403.89 Gb/s (S53) | 404.31 Gb/s, bench at 0.8 ns (S54) |
+| size | about 68,000 placed cells; 1.1 at most 66,000 | 65,092 (S50) | 65,092, none added, moved or resized (S53) | 60,767 (S54) |
+| hold buffers | 1.1 at most 5,500 | 3,981 (K10) | 3,981, as A0 (K11) | 4,162 (K12) |
+| coverage | 90% of lines and branches | 97.8%, 96.5% (S50) | 97.8%, 96.5% (S53) | 97.8%, 96.5% (S54) |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (S50); 19 of 20 with the timed reads of `counter_read_busy` (M4) | 28 of 30, 19 of 20 (S53) | 28 of 30, 19 of 20 on B0's bench (S54) |
+| gate-level bench | every run on both netlists | 24 of 24 (S50) | 24 of 24 (S53) | 24 of 24 (S54) |
+| equivalence | final = synthesized = RTL | `equiv`, `rtl` pass; 32 of 10,879 registers rest on random runs (S50) | pass against B0's RTL (S53) | `equiv`, `rtl` pass; 32 of 10,692 registers rest on random runs (S54) |
+| scan chains | flushed end to end | 32 chains (R17) | 32 chains on B0's final netlist (B6) | 32 chains on the grade's final netlist (E9) |
+| reset | no unknown control output after reset | none, four-state (R17) | none on B0's RTL (B6) | none on the grade's RTL (E9) |
 
 ## Status
 
@@ -118,23 +120,30 @@ the router's violations again (`flow/eco_drc.tcl`). On A0 these ran by
 hand on the repair stage's database (D1, Y2), so the repair stage has
 not been run whole with both steps on A0, and a rebuild of A0 at the
 head may differ from R17's from that stage on. P14 rebuilt A0's
-placement at the head equal to R17's. The grade routed clean (RG17), and its repair stage stopped on a pin
-without an access point in its DRC step (E7), which now routes on past
-it (897f4bf). Run again (E8), it met timing on the extracted wires
-(+18.2 ps setup at SS, +7.9 ps hold at FF), but each of the DRC step's
-three rounds left 771 violations, a quarter of them at the west edge
-among the input ports' hold buffers. The
-grade is therefore not signed off at the head, its views in
-`flow/views/1g25` are still release 1.2's, and its `rebuilt` check
-fails there. B0 is the change B6 on R17's A0: 1 + 24 spare cells rewired, a clean
+placement at the head equal to R17's. S50, A0's recorded run, gave
+SIGNOFF PASS with 29 checks.
+
+The grade routed clean (RG17). Its repair stage added 371 cells on the
+extracted wires, and its route among the wires that the stage keeps left
+729 violations that neither the router's later iterations nor three
+rounds of routing the named nets again cleared (E8). With
+`TXMAC_ECO_REROUTE=all` (bd0edc4, the grade's setting) the stage routes
+every signal net again from its guides: E9 routed clean and met +12.2 ps
+of setup at SS and +3.5 ps of hold at FF on the extracted wires. S54,
+the grade's recorded run on E9's final database with its views committed
+first, gave SIGNOFF PASS with 29 checks, `rebuilt` among them, and
+`make grade-pins` found its outline and 1,258 pins equal to 1.1's.
+
+B0 is the change B6 on R17's A0: 1 + 24 spare cells rewired, a clean
 route, every layer below M1 identical to A0's, and its recorded run S53
 gave SIGNOFF PASS with 30 checks, `frozen` and `rebuilt` among them.
 
 The die grew to 203.904 by 127.44 um with the larger RTL, and the pins
 moved with it, so the head's A0 and B0 are not drop-in replacements for
 a release's in a chip that has placed one. The grade keeps release 1.1's
-outline and pins. `doc/img/routed_r17.png` is R17's routed A0.
-A0's and B0's committed views are R17's and B6's.
+outline and pins. `doc/img/routed_r17.png` is R17's routed A0, and
+`doc/img/routed_1g25_r17.png` the grade after E9. The committed views
+are R17's (A0), B6's (B0) and E9's (the grade).
 
 The RTL was frozen at commit 92e3421. The `rtl` check had called for one
 register for each pair that synthesis merges, but runs L3 to L7 showed
@@ -203,7 +212,7 @@ mutant that B0 had left beyond A0's two (M3, S18).
 | release | commit | how it is built | state |
 |---|---|---|---|
 | 1.0 | ae7bdda | a fresh clone of the commit with an empty build folder; `make release` there stops at the sign-off runs, since it passes `--record` beside `--release`, so run `signoff run signoff/txmac.toml --release` and `signoff run signoff/txmac_b0.toml --release` after it, as R8 did (`runs/release.rst`) | signed off: S19 (A0), S20 (B0) |
-| head | main | `make signoff` from a clean checkout with an empty build folder builds A0, B0 and the grade of the mended RTL and signs off all three. It has not been run whole at the head: R17 ran it at 4c2e9cc, and the repair stage's last steps, B0's change and the grade's tail were run by hand (`runs/mends.rst`). `TXMAC_LEAF_GATES=0` builds the mended RTL without release 1.1's leaf clock gates, which is not release 1.0 | A0 signed off (S50), B0 signed off (S53), grade open |
+| head | main | `make signoff` from a clean checkout with an empty build folder builds A0, B0 and the grade of the mended RTL and signs off all three. It has not been run whole at the head: R17 ran it at 4c2e9cc, and the repair stage's last steps, B0's change and the grade's repair stage (E9) and tail were run by hand (`runs/mends.rst`). `TXMAC_LEAF_GATES=0` builds the mended RTL without release 1.1's leaf clock gates, which is not release 1.0 | A0 signed off (S50), B0 signed off (S53), grade signed off (S54) |
 | 1.2 (grade `txmac_1g25` beside 1.1's A0 and B0) | 5481382 | a fresh clone of the commit with an empty build folder and an empty HOME, then `make release`, which builds A0, B0 and the grade and signs off all three; the committed views of A0, B0 and the grade that the `rebuilt` checks compare are rebuilt equal | signed off: S39 and S40 (A0), S41 and S42 (B0), S43 and S44 (grade), in the release run R16 (`runs/release_1_2.rst`) |
 | 1.1 | 132e584 | a fresh clone of the commit with an empty build folder and an empty HOME, then `make release`, with `TXMAC_LEAF_GATES` at its default of 1; the committed views of A0 and B0 that its `rebuilt` checks compare are R9's and B5's, which R11 rebuilt equal | signed off: S25 and S26 (A0), S27 and S28 (B0), in the release run R11 (`runs/release_1_1.rst`) |
 
