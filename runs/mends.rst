@@ -366,12 +366,26 @@ mutants check caught 28 of 30 and 19 of 20, the survivors being the
 merge unit's two and ``held_stale[0]`` (above). Its figures are in
 ``runs/signoff.csv``.
 
+A0's record with the head's bench
+---------------------------------
+
+S50 ran before the timed reads of ``counter_read_busy`` joined the bench.
+S55 (``make record-a0`` at 12 jobs, 30 min, alone on the machine,
+started at c10beda, with only documents changed while it ran) ran A0's
+recorded sign-off again on R17's final database::
+
+    SIGNOFF PASS txmac: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Every figure that it writes to ``runs/signoff.csv`` came out as S50's
+(setup +16.7 ps, hold +3.0 ps, 71.32 mW as an estimate, 403.91 Gb/s), so
+the file is unchanged, and its mutants check caught 28 of 30 and 19 of 20.
+
 State at this record
 --------------------
 
 Closed: the three mends, their tests, the documents, the scan stitch fix,
 the repair stage's Vt and DRC steps and its option to route every net
-again, A0's layout with its own checks, views and sign-off (S50), B0's
+again, A0's layout with its own checks, views and sign-off (S50, and S55 with the head's bench), B0's
 change with its own checks, views and sign-off (S53), and the grade's
 repair stage, own checks, views and sign-off (E9, S54). The read
 priority mutant is caught (M4, S53, S54).

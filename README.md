@@ -94,7 +94,7 @@ route RG17 (see Status). The releases' figures are in `runs/release_targets.rst`
 | size | about 68,000 placed cells; 1.1 at most 66,000 | 65,092 (S50) | 65,092, none added, moved or resized (S53) | 60,767 (S54) |
 | hold buffers | 1.1 at most 5,500 | 3,981 (K10) | 3,981, as A0 (K11) | 4,162 (K12) |
 | coverage | 90% of lines and branches | 97.8%, 96.5% (S50) | 97.8%, 96.5% (S53) | 97.8%, 96.5% (S54) |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (S50); 19 of 20 with the timed reads of `counter_read_busy` (M4) | 28 of 30, 19 of 20 (S53) | 28 of 30, 19 of 20 on B0's bench (S54) |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (S50); 19 of 20 with the timed reads of `counter_read_busy` (M4, S55) | 28 of 30, 19 of 20 (S53) | 28 of 30, 19 of 20 on B0's bench (S54) |
 | gate-level bench | every run on both netlists | 24 of 24 (S50) | 24 of 24 (S53) | 24 of 24 (S54) |
 | equivalence | final = synthesized = RTL | `equiv`, `rtl` pass; 32 of 10,879 registers rest on random runs (S50) | pass against B0's RTL (S53) | `equiv`, `rtl` pass; 32 of 10,692 registers rest on random runs (S54) |
 | scan chains | flushed end to end | 32 chains (R17) | 32 chains on B0's final netlist (B6) | 32 chains on the grade's final netlist (E9) |
@@ -121,7 +121,10 @@ hand on the repair stage's database (D1, Y2), so the repair stage has
 not been run whole with both steps on A0, and a rebuild of A0 at the
 head may differ from R17's from that stage on. P14 rebuilt A0's
 placement at the head equal to R17's. S50, A0's recorded run, gave
-SIGNOFF PASS with 29 checks.
+SIGNOFF PASS with 29 checks, and S55 repeated it on the same database
+with the head's bench (the timed reads of `counter_read_busy`): SIGNOFF
+PASS, 29 checks, every figure of `runs/signoff.csv` as S50's, and 19 of
+20 control mutants caught.
 
 The grade routed clean (RG17). Its repair stage added 371 cells on the
 extracted wires, and its route among the wires that the stage keeps left
