@@ -409,8 +409,8 @@ These are not reached by the bench.
 * A skip inside a frame within the contract on a channel with slots 5 to 8
   cycles apart, which the rules exclude at a threshold of 56 (see above).
 * A control mutant of the statistics unit survives: ``held_stale[0]``
-  stuck at 0 in ``held_merge`` (``rtl/txmac_stats.sv``, line 165; runs S50
-  and M4). It changes only a held update of the good-frame store that has
+  stuck at 0 in ``held_merge`` (``rtl/txmac_stats.sv``, line 165; runs S50,
+  M4, S54 on the grade and S55). It changes only a held update of the good-frame store that has
   aged ``CAL_SLOTS`` cycles, and no input of the interface makes one. An
   update is held only when a forced read displaces it, and it is written
   at the next cycle without a good-frame update or merged at the next
