@@ -215,7 +215,7 @@ mutant that B0 had left beyond A0's two (M3, S18).
 | release | commit | how it is built | state |
 |---|---|---|---|
 | 1.0 | ae7bdda | a fresh clone of the commit with an empty build folder; `make release` there stops at the sign-off runs, since it passes `--record` beside `--release`, so run `signoff run signoff/txmac.toml --release` and `signoff run signoff/txmac_b0.toml --release` after it, as R8 did (`runs/release.rst`) | signed off: S19 (A0), S20 (B0) |
-| head | main | `make signoff` from a clean checkout with an empty build folder builds A0, B0 and the grade of the mended RTL and signs off all three. It has not been run whole at the head: R17 ran it at 4c2e9cc, and the repair stage's last steps, B0's change and the grade's repair stage (E9) and tail were run by hand (`runs/mends.rst`). `TXMAC_LEAF_GATES=0` builds the mended RTL without release 1.1's leaf clock gates, which is not release 1.0 | A0 signed off (S50), B0 signed off (S53), grade signed off (S54) |
+| head | main | `make signoff` from a clean checkout with an empty build folder builds A0, B0 and the grade of the mended RTL and signs off all three. It has not been run whole at the head: R17 ran it at 4c2e9cc, and the repair stage's last steps, B0's change and the grade's repair stage (E9) and tail were run by hand (`runs/mends.rst`). `TXMAC_LEAF_GATES=0` builds the mended RTL without release 1.1's leaf clock gates, which is not release 1.0 | A0 signed off (S50, S55), B0 signed off (S53), grade signed off (S54) |
 | 1.2 (grade `txmac_1g25` beside 1.1's A0 and B0) | 5481382 | a fresh clone of the commit with an empty build folder and an empty HOME, then `make release`, which builds A0, B0 and the grade and signs off all three; the committed views of A0, B0 and the grade that the `rebuilt` checks compare are rebuilt equal | signed off: S39 and S40 (A0), S41 and S42 (B0), S43 and S44 (grade), in the release run R16 (`runs/release_1_2.rst`) |
 | 1.1 | 132e584 | a fresh clone of the commit with an empty build folder and an empty HOME, then `make release`, with `TXMAC_LEAF_GATES` at its default of 1; the committed views of A0 and B0 that its `rebuilt` checks compare are R9's and B5's, which R11 rebuilt equal | signed off: S25 and S26 (A0), S27 and S28 (B0), in the release run R11 (`runs/release_1_1.rst`) |
 
