@@ -380,6 +380,19 @@ Every figure that it writes to ``runs/signoff.csv`` came out as S50's
 (setup +16.7 ps, hold +3.0 ps, 71.32 mW as an estimate, 403.91 Gb/s), so
 the file is unchanged, and its mutants check caught 28 of 30 and 19 of 20.
 
+A0's repair stage run whole (E10)
+---------------------------------
+
+E10 ran A0's repair stage whole at 9936125 (``make eco`` with the flow
+folder in a scratch copy holding R17's ``5_3_fillcell.odb`` and
+``5_1_grt.sdc``), alone at 14 threads, to see whether the stage that
+``make signoff`` runs gives R17's A0, whose DRC and Vt steps ran by hand
+(D1, Y2). Every timing, repair, route round and violation line of its
+log equalled E6's, through the route's 64th iteration and its 426
+violations. It was stopped by hand as its DRC step began, 1 h 44 min in,
+so that the session could end between runs. Whether the DRC step in the
+same session gives D1's result is not known.
+
 State at this record
 --------------------
 
@@ -390,7 +403,8 @@ change with its own checks, views and sign-off (S53), and the grade's
 repair stage, own checks, views and sign-off (E9, S54). The read
 priority mutant is caught (M4, S53, S54).
 
-Open: A0's repair stage has not been run whole with both new steps, so a
-rebuild at the head may differ from R17's A0 from that stage on, and
+Open: A0's repair stage has been run whole only up to its DRC step (E10,
+equal to E6 so far), so a rebuild at the head may differ from R17's A0
+from the DRC step on, and
 ``make signoff`` has not been run whole at the head. The stale
 held-update mutant survives, out of the ports' reach.

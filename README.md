@@ -118,8 +118,9 @@ that takes the logic cells of the paths under its margin from LVT to
 SLVT on the extracted wires, and a step that routes the nets named in
 the router's violations again (`flow/eco_drc.tcl`). On A0 these ran by
 hand on the repair stage's database (D1, Y2), so the repair stage has
-not been run whole with both steps on A0, and a rebuild of A0 at the
-head may differ from R17's from that stage on. P14 rebuilt A0's
+not been run whole with both steps on A0. Run whole at the head (E10),
+it followed E6 line by line up to the DRC step, where it was stopped, so
+a rebuild of A0 at the head may differ from R17's from that step on. P14 rebuilt A0's
 placement at the head equal to R17's. S50, A0's recorded run, gave
 SIGNOFF PASS with 29 checks, and S55 repeated it on the same database
 with the head's bench (the timed reads of `counter_read_busy`): SIGNOFF
